@@ -1,0 +1,195 @@
+Gunnera-ROB plan
+================
+
+Gunnera-ROB is the egress packet reorder engine of a 64-core network
+processor. Cores finish packets out of order, and every completion carries a
+6-bit sequence number in one of 512 order domains. The engine holds
+completions in per-domain windows of 8 slots and releases each domain's
+descriptors in sequence to the two Interlaken transmitters. It is the chip's
+only reorder point. doc/interface.rst specifies its ports and registers.
+
+The design is built in ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C).
+It is a hierarchy of two levels with about 107,000 standard cells and 36 SRAM
+macros.
+
+Levels
+------
+
+=============  ===========  ==============================  ================  ============================
+Level          Module       Instances                       Cells (estimate)  Macros
+=============  ===========  ==============================  ================  ============================
+``rob_slice``  rob_slice    ``u_slice0`` to ``u_slice3``    23,000 each       8 x ``fakeram7_128x64``
+``rob_top``    rob_top      top                             15,000 own        4 x ``fakeram_256x64``
+=============  ===========  ==============================  ================  ============================
+
+``DOMAINS``, a parameter of ``rob_slice``, is the number of domains that a
+slice holds. It is set by its default in the RTL (never at the instance),
+within 96 to 128.
+
+Clocks and modes
+----------------
+
+============  ============  ============  ============  ==========================================
+Clock         func          bist          shift         Notes
+============  ============  ============  ============  ==========================================
+``core_clk``  1.111 ns      1.111 ns      10 ns         one tree; each slice builds its own below its pin
+``reg_clk``   4.0 ns        4.0 ns        10 ns         asynchronous to ``core_clk``
+============  ============  ============  ============  ==========================================
+
+In ``shift`` ``scan_en`` and ``test_mode`` are 1 by case analysis, in
+``func`` and ``bist`` both are 0. ``bist`` times the memory paths with the
+BIST selects at 1. Setup uncertainty is 33 ps and hold uncertainty 8 ps for
+every clock in every mode.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+================  =====  =====  ================================================
+Port              Dir    Width  Meaning
+================  =====  =====  ================================================
+``core_clk``      in     1      core clock
+``rst_n``         in     1      synchronous reset from the top's distribution
+``in_valid``      in     1      completion from the crossbar
+``in_ready``      out    1      from a flip-flop
+``in_local``      in     7      local domain index (``domain[8:2]``)
+``in_seq``        in     6      sequence
+``in_desc``       in     64     descriptor
+``out_valid``     out    1      released descriptor, from a flip-flop
+``out_ready``     in     1      from a flip-flop in the top
+``out_desc``      out    64     from a flip-flop
+``rb_req``        in     1      register bus request, one-cycle pulse
+``rb_write``      in     1      1 for a write
+``rb_addr``       in     12     slice register address (``csr_addr[11:0]``)
+``rb_wdata``      in     32     write data
+``rb_ack``        out    1      one-cycle pulse, ends the access
+``rb_rdata``      out    32     read data, valid with ``rb_ack``
+``mb_start``      in     1      BIST start, level
+``mb_done``       out    1      BIST done, level
+``mb_fail``       out    8      bit ``b``: bank ``b`` failed, valid while ``mb_done``
+``scan_en``       in     1      scan shift enable, test enable of the clock gates
+``scan_in``       in     6      scan chain inputs
+``scan_out``      out    6      scan chain outputs, tied low until stitched
+================  =====  =====  ================================================
+
+Every input is registered in the slice before it reaches logic, and every
+output comes from a flip-flop (``in_ready``, ``out_*``, ``rb_ack``,
+``rb_rdata``, ``mb_*``), so the partition's budgets are one register-to-pin
+path on each side.
+
+The register bus carries one access at a time. The top raises ``rb_req`` for
+one cycle with the fields and waits for ``rb_ack``, which the slice raises
+for one cycle between 2 and 8 cycles later.
+
+The BIST signals form a four-phase handshake that tolerates any delay.
+``mb_start`` rises, the slice runs its march and raises ``mb_done`` with
+``mb_fail``, the controller drops ``mb_start``, and the slice drops
+``mb_done``. ``mb_fail`` is held from the rise of ``mb_done`` until the next
+rise of ``mb_start``.
+
+Pipeline
+~~~~~~~~
+
+A completion passes the slice input register (a 2-entry skid buffer whose
+ready comes from a flip-flop) and the window check into the pending register.
+The window check reads the domain's enable, expected sequence and slot-valid
+bits, and compares with the completion in the pending register, so a second
+completion with the same sequence is a duplicate. Bank ``(q + l) mod 8`` of
+local domain ``l`` holds sequence ``q``. A completion that waits beyond the
+window stays in the input register and is checked again every cycle.
+
+The pending completion is written when it is loaded into its bank's input
+flip-flops, and its slot-valid bit is set on that edge. If the registered
+grant reads the same bank on that edge, the write waits one cycle and the
+picker makes no grant in that cycle. If its domain is disabled while it waits
+in the pending register, it is cancelled.
+
+Each domain has a head bit, which is set when its expected slot is valid. A
+domain is ready when its head bit and enable are set. The picker is a 128-way
+round-robin arbiter over ready domains. A grant clears the head slot's
+valid bit, increments the expected sequence and re-arms the head bit in one
+cycle. The re-armed head bit is the next slot's valid bit OR a write that
+commits to that slot of the same domain on the same edge. The grant (local
+index and bank) is registered, and the read is loaded into the bank's input
+flip-flops on the following edge. The picker grants only while the output
+queue has a free entry for every read in flight.
+
+Each bank's read data goes by wire alone to its own 64-bit capture register.
+The 8-to-1 slot multiplexer follows the capture registers and feeds the
+output queue, whose head drives ``out_desc``.
+
+Latency
+~~~~~~~
+
+Edges count from the transfer at the cluster port, on an idle engine with
+egress ready high.
+
+====  ======  ===========================================================
+Edge  Level   Stage
+====  ======  ===========================================================
+0     top     transferred into the port skid register
+1     top     parity, slice decode, crossbar grant, register beside the slice
+2     slice   slice input register
+3     slice   window check, pending register
+4     slice   write loaded into the bank's input flip-flops, slot-valid set
+5     slice   bank written; head bit set, grant register
+6     slice   read loaded into the bank's input flip-flops
+7     slice   bank read
+8     slice   capture register
+9     slice   slot multiplexer, output queue
+10    top     merge grant, FIFO bypass register at the east end
+11    top     egress output register, ``eg<p>_valid`` high
+12    top     transferred at the egress port
+====  ======  ===========================================================
+
+The requirement of 14 cycles leaves 2 cycles for repeater registers.
+
+Top
+---
+
+Completions enter through a 2-entry skid register per cluster port, where
+parity is checked. One 8-way round-robin arbiter per slice picks among the
+cluster heads that target it, into a 2-entry skid register beside the slice's
+input pins. A cluster's head blocks that cluster's later completions.
+
+One 2-way round-robin arbiter per egress port merges its two slices. The
+release FIFO of each port holds 512 descriptors in two ``fakeram_256x64``
+macros with alternate entries, keeps its head in flip-flops, and passes
+descriptors around the macros while it is nearly empty. The egress output is
+a 2-entry skid at the east edge. The live ``eg<p>_ready`` drives only the
+output register's select and the spare entry's load.
+
+The register front end on ``reg_clk`` passes each access to the core clock by
+a four-phase handshake of synchronised levels, with the request fields and the
+read data held in registers that the handshake qualifies. The read-data
+register is loaded only in the core domain, outside every gated group and
+without reset, and its load enable is low during core reset. The core side
+serves the top's registers and the slices through the register bus.
+
+The BIST controller starts one engine in each slice and one for the four FIFO
+macros through the four-phase ``mb_*`` handshake, collects their fail bits and
+counts cycles. Each engine runs March C- (10 accesses per word) on all its
+macros at once at ``core_clk`` and compares read data after the capture
+registers. The BIST multiplexers sit on the D side of the macro input
+flip-flops.
+
+Resets
+------
+
+ASAP7 scan flip-flops have no asynchronous reset, so every flip-flop has a
+synchronous reset or none. ``core_rst_n`` and ``reg_rst_n`` are each
+synchronised by two flip-flops. The core reset passes one distribution
+register in the top and the slice's own input register (``rst_n`` is
+registered in the slice), and the top's port logic uses a reset of the same
+depth, so no port accepts while a slice is in reset. Each clock-gate wrapper
+ORs the synchronised reset into its enable.
+
+Scan
+----
+
+Every flip-flop is scanned, at most 700 per chain, with separate chains for
+``core_clk`` and ``reg_clk``. Each slice has 6 chains on its own scan ports,
+and the top has 7 ``core_clk`` chains and one ``reg_clk`` chain, 32 chains in
+all, each on its own pin pair. Scan shift runs at 100 MHz.
