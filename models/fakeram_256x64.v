@@ -11,12 +11,14 @@ module fakeram_256x64 (
   reg [63:0] memory [0:255];
   reg        stuck;
   reg [8*256-1:0] stuck_path;
+  reg [8*256-1:0] own_path;
 
   // +bist_stuck=TEXT holds bit 0 of every read at 1 in each instance whose path contains TEXT
   initial begin
     stuck = 1'b0;
+    $sformat(own_path, "%m");
     if ($value$plusargs("bist_stuck=%s", stuck_path))
-      stuck = path_contains($sformatf("%m"), stuck_path);
+      stuck = path_contains(own_path, stuck_path);
   end
 
   function automatic path_contains(input [8*256-1:0] path, input [8*256-1:0] text);
