@@ -205,8 +205,8 @@ Address        Name                Access  Bits
                                            sequence and bits 6:0 its local index (of the
                                            latest one that waited)
 0x102          ``WAIT_CYCLES``     RW      cycles with a completion waiting beyond the window
-0x103          ``ACCEPT_COUNT``    RW      completions accepted into the window
-0x104          ``RELEASE_COUNT``   RW      descriptors released
+0x103          ``ACCEPT_COUNT``    RW      completions that passed the window check
+0x104          ``RELEASE_COUNT``   RW      descriptors transferred to the top
 0x105          ``DUPLICATE_COUNT`` RW      duplicates discarded
 0x106          ``STALE_COUNT``     RW      stale completions discarded
 0x107          ``DISABLED_COUNT``  RW      completions discarded for a disabled domain
@@ -215,6 +215,9 @@ Address        Name                Access  Bits
 =============  ==================  ======  ============================================
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
+A completion that passes the window check and is then cancelled by a disable
+counts in both ``ACCEPT_COUNT`` and ``DISABLED_COUNT``. Counters and
+``WAIT_STATUS`` follow their events by one cycle.
 ``SLOT_VALID`` bit ``k`` stands for the slot of sequences ``q`` with
 ``q mod 8 = k``. Registers of a domain that is not implemented read 0 and
 ignore writes.

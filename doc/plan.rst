@@ -74,10 +74,12 @@ Port              Dir    Width  Meaning
 ``scan_out``      out    6      scan chain outputs, tied low until stitched
 ================  =====  =====  ================================================
 
-Every input is registered in the slice before it reaches logic, and every
-output comes from a flip-flop (``in_ready``, ``out_*``, ``rb_ack``,
-``rb_rdata``, ``mb_*``), so the partition's budgets are one register-to-pin
-path on each side.
+Every input but ``out_ready`` is registered in the slice before it reaches
+logic, and every output comes from a flip-flop (``in_ready``, ``out_*``,
+``rb_ack``, ``rb_rdata``, ``mb_*``), so the partition's budgets are one
+register-to-pin path on each side. ``out_ready`` comes from a flip-flop in the
+top and drives only the output register's select and load, because a
+registered copy would break the valid and ready transfer rule.
 
 The register bus carries one access at a time. The top raises ``rb_req`` for
 one cycle with the fields and waits for ``rb_ack``, which the slice raises
