@@ -257,9 +257,12 @@ Resets
 synchronised by two flip-flops into its own clock domain. The core reset then
 passes two more register stages to reach the slices and the top's port logic,
 so the core logic is in reset from the 4th ``core_clk`` edge after
-``core_rst_n`` falls until the 4th edge after it rises. The register front end
-is in reset from the 2nd ``reg_clk`` edge after ``reg_rst_n`` falls until the
-2nd after it rises.
+``core_rst_n`` falls until the 4th edge after it rises: every ``cpl<i>_ready``
+and ``eg<p>_valid`` is low after the 4th edge, and may rise again after the 4th
+edge after the reset ends. The register front end is in reset from the 3rd
+``reg_clk`` edge after ``reg_rst_n`` falls until the 3rd after it rises, and
+``csr_ack`` is low in that time. The core reset is also synchronised into
+``reg_clk``, so that a core reset stops new acknowledges early.
 
 Each reset must be held low for at least 40 ns (10 cycles of ``reg_clk``, 36
 of ``core_clk``), with its clock running.
@@ -280,7 +283,9 @@ core reset during access    the access completes after the core reset ends
                             and returns post-reset data, unless its
                             acknowledge was already crossing to ``reg_clk``,
                             in which case it completes with the data read
-                            before the reset.
+                            before the reset, up to 12 ``core_clk`` cycles
+                            into the reset. That is the only ``csr_ack``
+                            while the core domain is in reset.
 both together               as a core reset; no ``csr_ack`` until both end
 ==========================  =================================================
 
