@@ -1,0 +1,22 @@
+module vt_bad(clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire q;
+  NAND2x1_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv0 (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_SL u_inv1 (.A(n2), .Y(n3));
+  AND2x2_ASAP7_75t_L u_and (.A(n3), .B(a), .Y(n4));
+  DFFHQNx1_ASAP7_75t_R \u_flop  (.CLK(clk), .D(n4), .QN(q));
+  INVx1_ASAP7_75t_R u_inv2 (.A(q), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap0 ();
+  TAPCELL_ASAP7_75t_R u_tap1 ();
+  TAPCELL_ASAP7_75t_R u_tap2 ();
+  TAPCELL_ASAP7_75t_R u_tap3 ();
+  fakeram7_128x64 u_macro (.clk(clk));
+endmodule
