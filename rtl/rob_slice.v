@@ -1,5 +1,5 @@
 module rob_slice #(
-  parameter DOMAINS = 128
+  parameter DOMAINS = 104
 ) (
   input         core_clk,
   input         rst_n,
