@@ -24,7 +24,10 @@ Level          Module       Instances                       Cells (estimate)  Ma
 
 ``DOMAINS``, a parameter of ``rob_slice``, is the number of domains that a
 slice holds. It is set by its default in the RTL (never at the instance),
-within 96 to 128.
+within 96 to 128. It is 104, the value whose synthesized slice comes nearest
+23,000 cells (runs/slice_domains.rst). Local indices 104 to 127 are not
+implemented, so domains 416 to 511 are discarded and counted in their slice's
+``UNIMPL_COUNT``.
 
 Clocks and modes
 ----------------
