@@ -1,0 +1,188 @@
+include tools/tools.mk
+
+THREADS := 3
+BUILD := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# libraries, rvt first so that it gives the flops and clock buffers
+VTS := RVT LVT SLVT
+cell_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+SS_LIBS := $(call cell_libs,SS) $(MACRO_LIBS)
+TT_LIBS := $(call cell_libs,TT) $(MACRO_LIBS)
+FF_LIBS := $(call cell_libs,FF) $(MACRO_LIBS)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# DFFHQx4 has no scan twin, and every other flop but DFFHQN lacks one or has an asynchronous pin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+SLICE_RTL := $(sort $(wildcard rtl/rob_slice*.v) $(wildcard rtl/rob_march*.v)) \
+  rtl/rob_sram_128x64.v rtl/rob_clock_gate.v rtl/rob_skid.v
+TOP_RTL := $(sort $(wildcard rtl/*.v))
+
+export PLATFORM_DIR
+export FLOW_LEFS := $(LEFS)
+export FLOW_LIBS := $(SS_LIBS)
+export FLOW_THREADS := $(THREADS)
+export FLOW_DONT_USE := $(DONT_USE)
+
+S := $(BUILD)/rob_slice
+T := $(BUILD)/rob_top
+
+# a stamp holds the checksum of its inputs and is rewritten only when that changes,
+# so a stage reruns when the content of its inputs changes, never for a date alone
+define stamp
+@mkdir -p $(@D)
+@cat $(filter-out FORCE,$^) | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE all slice top synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
+  views-slice equiv-slice ci-flow ci-early ci-check check-slice check-top \
+  check-cases images bumps clean-slice clean-top
+
+all: slice top
+slice: $(S)/2_place.odb
+top: $(T)/2_place.odb
+
+# synthesis
+synth-slice: $(S)/synth/rob_slice.v
+$(S)/stamps/synth.sum: $(SLICE_RTL) constraints/rob_slice.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(S)/synth/rob_slice.v: $(S)/stamps/synth.sum
+	@mkdir -p $(S)/logs
+	SYNTH_TOP=rob_slice SYNTH_OUT=$(S)/synth SYNTH_SDC=constraints/rob_slice.sdc \
+	  SYNTH_FILES="$(SLICE_RTL)" SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  $(SYNTH_RUN) > $(S)/logs/synth.log 2>&1 || (tail -30 $(S)/logs/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(S)/logs/synth.log
+
+synth-top: $(T)/synth/rob_top.v
+$(T)/stamps/synth.sum: $(TOP_RTL) constraints/rob_top.sdc tools/synth.tcl $(S)/views/rob_slice_ss.lib FORCE
+	$(stamp)
+$(T)/synth/rob_top.v: $(T)/stamps/synth.sum
+	@mkdir -p $(T)/logs
+	SYNTH_TOP=rob_top SYNTH_OUT=$(T)/synth SYNTH_SDC=constraints/rob_top.sdc SYNTH_BLACKBOX=rob_slice \
+	  SYNTH_FILES="$(TOP_RTL)" SYNTH_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" SYNTH_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN) > $(T)/logs/synth.log 2>&1 || (tail -30 $(T)/logs/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(T)/logs/synth.log
+
+# equivalence of the slice netlist with its RTL
+equiv-slice: $(S)/equiv/passed
+$(S)/stamps/equiv.sum: $(S)/synth/rob_slice.v FORCE
+	$(stamp)
+$(S)/equiv/passed: $(S)/stamps/equiv.sum
+	@rm -f $@
+	LIBS="$(SS_LIBS)" THREADS=$(THREADS) $(EQUIV) rob_slice $(S)/equiv $(S)/synth/rob_slice.v $(S)/synth/stages \
+	  "'core_clk'" -- $(SLICE_RTL) > $(S)/logs/equiv.log 2>&1 || (tail -20 $(S)/logs/equiv.log; exit 1)
+	@tail -3 $(S)/logs/equiv.log
+	@touch $@
+
+# slice layout
+floorplan-slice: $(S)/1_floorplan.odb
+$(S)/stamps/floorplan.sum: $(S)/synth/rob_slice.v constraints/rob_slice.sdc flow/common.tcl \
+  flow/rob_slice/floorplan.tcl flow/rob_slice/pdn.tcl scripts/scan_swap.tcl FORCE
+	$(stamp)
+$(S)/1_floorplan.odb: $(S)/stamps/floorplan.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/1_floorplan.log flow/rob_slice/floorplan.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/1_floorplan.log
+
+$(S)/stamps/global_place.sum: $(S)/1_floorplan.odb flow/common.tcl flow/rob_slice/global_place.tcl FORCE
+	$(stamp)
+$(S)/2_1_global_place.odb: $(S)/stamps/global_place.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_1_global_place.log flow/rob_slice/global_place.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/2_1_global_place.log
+
+place-slice: $(S)/2_place.odb
+$(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl FORCE
+	$(stamp)
+$(S)/2_place.odb: $(S)/stamps/place.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_place.log flow/rob_slice/place.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/2_place.log
+	@grep -E "^(setup|hold|cells|utilization)" $(S)/reports/2_place.summary
+
+# views of the placed slice for the top, one session a corner
+views-slice: $(S)/views/rob_slice_ss.lib
+$(S)/stamps/views.sum: $(S)/2_place.odb flow/rob_slice/views.tcl constraints/rob_slice.sdc FORCE
+	$(stamp)
+$(S)/views/rob_slice_ss.lib: $(S)/stamps/views.sum
+	@mkdir -p $(S)/views
+	BUILD_DIR=$(S) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ff.log flow/rob_slice/views.tcl > /dev/null
+	BUILD_DIR=$(S) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS)" $(PNR_RUN) -log $(S)/logs/views_tt.log flow/rob_slice/views.tcl > /dev/null
+	BUILD_DIR=$(S) VIEW_CORNER=ss FLOW_LIBS="$(SS_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ss.log flow/rob_slice/views.tcl > /dev/null
+
+# top layout
+export SLICE_VIEWS := $(S)/views
+floorplan-top: $(T)/1_floorplan.odb
+$(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v constraints/rob_top.sdc flow/common.tcl \
+  flow/rob_top/floorplan.tcl flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
+	$(stamp)
+$(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
+	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+	  $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/1_floorplan.log
+
+place-top: $(T)/2_place.odb
+$(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.tcl FORCE
+	$(stamp)
+$(T)/2_place.odb: $(T)/stamps/place.sum
+	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+	  $(PNR_RUN) -log $(T)/logs/2_place.log flow/rob_top/place.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/2_place.log
+	@grep -E "^(setup|hold|cells|utilization)" $(T)/reports/2_place.summary
+
+# floorplan and scan targets on a placed design, with the open tools
+CHECK_RUN = FLOW_LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+check-slice: $(S)/2_place.odb
+	CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+check-top: $(T)/2_place.odb
+	CHECK_LEVEL=rob_top CHECK_DEF=$(T)/2_place.def FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# the check must fail on the bad case and pass on the real slice
+check-cases: $(S)/2_place.odb
+	@if CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def CHECK_CASE=tests/cases/bad_floorplan.tcl \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $(S)/logs/check_case.log 2>&1; then \
+	  echo "the check passed tests/cases/bad_floorplan.tcl"; exit 1; fi
+	@grep MISS $(S)/logs/check_case.log
+	@echo "tests/cases/bad_floorplan.tcl: failed as it must"
+	CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# continuous integration
+ci-flow: $(S)/2_1_global_place.odb $(S)/equiv/passed
+ci-early: $(S)/2_place.odb $(T)/synth/rob_top.v
+	signoff run signoff/rob_slice.toml --early $(S)/2_place.def --out $(BUILD)/signoff/rob_slice.early -j $(THREADS)
+	signoff run signoff/rob_top.toml --early $(T)/synth/rob_top.v --out $(BUILD)/signoff/rob_top.early -j $(THREADS)
+ci-check: check-cases
+
+# the supply bumps of the top floorplan, as the sign-off configuration's power sources
+bumps: $(T)/1_floorplan.odb
+	cp $(T)/bumps.toml signoff/rob_top.bumps.toml
+
+# layout pictures
+images: $(S)/2_place.odb $(T)/2_place.odb
+	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(S)/2_place.def IMAGE_PNG=runs/rob_slice_placed.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+	FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" IMAGE_DEF=$(T)/2_place.def IMAGE_PNG=runs/rob_top_placed.png IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+# a stage fails on a flow error or a constraint that matches nothing
+.PHONY: check-log
+check-log:
+	@if grep -E "^\[ERROR|FLOW-FAIL" $(LOG); then echo "failed: see $(LOG)"; exit 1; fi
+	@if grep -E "^\[WARNING STA-[0-9]+\] .*(not found|does nothing|is dropped)" $(LOG); then \
+	  echo "a constraint matches nothing: see $(LOG)"; exit 1; fi
+
+clean-slice:
+	rm -rf $(S)
+clean-top:
+	rm -rf $(T)
+
+print-%:
+	@echo $($*)

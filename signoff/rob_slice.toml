@@ -1,0 +1,46 @@
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice.json"
+
+[files]
+synth = "build/rob_slice/synth/rob_slice.v"
+def = "build/rob_slice/2_place.def"
+
+# partition budgets, as the slice constraints derive them from the top floorplan
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"

@@ -1,0 +1,77 @@
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/rob_top/synth/rob_top.v"
+def = "build/rob_top/2_place.def"
+
+# scan pins outside shift carry only the first and last flop of each chain, at the completion budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/rob_slice/views/rob_slice.lef"
+lib = { slow = "build/rob_slice/views/rob_slice_ss.lib", typical = "build/rob_slice/views/rob_slice_tt.lib", fast = "build/rob_slice/views/rob_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes both resets straight from their pins, under the tester's control"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous pins, each synchronised by two flops in its own clock domain"
+
+# register front end handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.request*", "u_csr_front.acknowledge*", "u_reset_dist.centre_stage*"]
+reason = "four-phase request and acknowledge levels, and the core reset seen by the register front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.field_write*", "u_csr_front.field_addr*", "u_csr_front.field_wdata*"]
+reason = "request fields held on reg_clk from the start of an access until its handshake returns to zero"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.read_data_hold*"]
+reason = "read data held on core_clk from the acknowledge until the next access"
