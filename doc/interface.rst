@@ -96,18 +96,24 @@ its domain discards it.
 The dispatch contract
 ~~~~~~~~~~~~~~~~~~~~~
 
-Dispatch keeps at most 8 sequences of a domain between the oldest one not yet
-released and the newest one dispatched. Under that contract no completion
-waits beyond the window, and the slice input never blocks on a window.
+Dispatch keeps the newest dispatched sequence of a domain at most 7 above
+the oldest one not yet transferred at the egress port. Under that contract no
+completion waits beyond the window, and the slice input never blocks on a
+window. A core never repeats a completion. A repeat is recognised as a
+duplicate or as stale only while it arrives within 8 releases of the
+original; a later one waits beyond the window or is taken as a new sequence.
 
 Disable, enable and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Disabling a domain clears its slot-valid bits, so held descriptors are lost.
-A completion of that domain that has passed the window check but is not yet
-written is cancelled and counted in ``DISABLED_COUNT``. Completions that
-arrive while it is disabled are discarded and counted. The expected sequence
-keeps its value while the domain is disabled.
+A descriptor already granted to the release path before the disable takes
+effect still leaves. A completion of that domain that has passed the window
+check but is not yet written is cancelled and counted in ``DISABLED_COUNT``,
+and so is a completion that waits beyond the window at the slice input.
+Completions that arrive while the domain is disabled are discarded and
+counted. The expected sequence keeps its value while the domain is
+disabled.
 
 Only a change of an enable bit from 0 to 1 enables a domain. Through
 ``DOMAIN_CTRL`` the expected sequence is then loaded from the value written
@@ -120,7 +126,9 @@ Restart procedure. Software disables the domain and keeps it disabled until
 every sequence dispatched before the disable has completed (and been
 discarded) or its core has been stopped. It then enables the domain at the
 old expected sequence plus 8. The first 8 sequences above the old window are
-thereby skipped, and dispatch resumes at the new expected sequence. A
+thereby skipped, and dispatch resumes at the new expected sequence. The
+engine reports no drain status per domain, so software takes it from its own
+dispatch records and the cores' completion reports. A
 completion of the old window that arrives after the restart would otherwise
 be stale only until the first new release, and after that would wait beyond
 the window and block the slice.

@@ -138,8 +138,8 @@ Edge  Level   Stage
 1     top     parity, slice decode, crossbar grant, register beside the slice
 2     slice   slice input register
 3     slice   window check, pending register
-4     slice   write loaded into the bank's input flip-flops, slot-valid set
-5     slice   bank written; head bit set, grant register
+4     slice   write loaded into the bank's input flip-flops, slot-valid and head bit set
+5     slice   bank written, grant register
 6     slice   read loaded into the bank's input flip-flops
 7     slice   bank read
 8     slice   capture register
@@ -198,3 +198,151 @@ Every flip-flop is scanned, at most 700 per chain, with separate chains for
 ``core_clk`` and ``reg_clk``. Each slice has 6 chains on its own scan ports,
 and the top has 7 ``core_clk`` chains and one ``reg_clk`` chain, 32 chains in
 all, each on its own pin pair. Scan shift runs at 100 MHz.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the cell estimates and the macro views.
+Cell areas, flip-flop counts and powers are estimates, to be recomputed from
+the first synthesis.
+
+Areas and outlines
+~~~~~~~~~~~~~~~~~~
+
+A cell is taken at 0.19 um2 on average, about two thirds of a scan
+flip-flop, which reproduces the outline first planned. The standard cells
+fill 54% of the area that the macros leave free.
+
+==========================  ==================  ==================
+Item                        ``rob_slice``       ``rob_top`` (own)
+==========================  ==================  ==================
+cells (estimate)            23,000              15,000
+cell area                   4,370 um2           2,850 um2
+at 54% utilization          8,093 um2           5,278 um2
+macros                      8 x 361.2 um2       4 x 702.2 um2
+macro area                  2,889 um2           2,809 um2
+total                       10,982 um2          8,087 um2
+==========================  ==================  ==================
+
+A ``fakeram7_128x64`` is 16.72 x 21.6 um and a ``fakeram_256x64`` is
+16.72 x 42.0 um. The slice at 2:1 is therefore about 148 x 74 um. Its eight
+banks in two rows of four take about 67 x 43 um at the end away from the
+pins.
+
+The top is set by the slices. Two slices side by side with the 12 um channel
+and 2 um at each edge give a width of 312 um, and the 3:2 ratio gives a
+height of 208 um. The two slice rows take 148 um of that height, so the spine
+is about 58 um tall and 312 um long (18,100 um2). It holds the top's 8,087
+um2 of logic and FIFO macros at about 45%. An unrotated ``fakeram_256x64``
+(42.0 um tall) fits the spine's height with 16 um to spare. The die is about
+0.065 mm2.
+
+Pins
+~~~~
+
+Pins on an east or west edge use the horizontal layers M4 (48 nm pitch) and
+M6 (64 nm), and pins on a north or south edge the vertical layers M5 (48 nm)
+and M7 (64 nm).
+
+=================================================  =====  =====  ==================================
+Group                                              Pins   Edge   Room
+=================================================  =====  =====  ==================================
+completions, 8 x (80 + valid + ready)              656    west   58 um at the spine's west end
+egress, 2 x (64 + valid + ready)                   132    east   58 um at the spine's east end
+register port (req, ack, write, 16, 32, 32)        83     south  312 um
+scan (32 in, 32 out, enable, test mode)            66     south
+clocks and resets                                  4      south
+slice ports                                        249    slice  148 um long edge, facing the spine
+=================================================  =====  =====  ==================================
+
+The 656 completion pins split into 328 on each of M4 and M6 over 58 um,
+which uses 27% of the M4 tracks and 36% of the M6 tracks there. The 249
+slice pins at four M5 tracks each take 48 um at one end of the slice's long
+edge.
+
+Latency
+~~~~~~~
+
+The latency table reaches 12 cycles from transfer to transfer. The
+requirement is 14, so two repeater stages can be added on the long top paths
+(crossbar to a slice, slice to the merge) without a change of specification.
+
+Port budgets
+~~~~~~~~~~~~
+
+The core clock period is 1,111 ps and setup uncertainty is 33 ps.
+
+================  ==========  ================  ===========================
+Ports             Outside     Inside            Path inside the block
+================  ==========  ================  ===========================
+completions       500 ps      578 ps            pin to skid register, flop to ``cpl<i>_ready``
+egress            722 ps      356 ps            pin to output register, flop to ``eg<p>_*``
+register port     1,600 ps    2,367 ps          on ``reg_clk`` (4,000 ps)
+scan              4,000 ps    5,967 ps          on the 10 ns shift clock
+================  ==========  ================  ===========================
+
+For egress, 1,111 - 722 = 389 ps remain between the clock at the port
+registers and the east edge, 356 ps after uncertainty. The egress skid
+registers therefore sit at the east edge, and the live ``eg<p>_ready`` drives
+only the output register's select and the spare entry's load. Budgets count
+from the mean clock arrival at the port registers.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% is split into 0.5% in the slice and 2.5% in
+the top, because the two drops add along a path from a bump to a slice
+cell. At the SS supply of 0.63 V this is 3.2 mV in the slice and 15.8 mV in
+the top.
+
+==========================  ==============  ==========================
+Consumer                    Power (TT)      Basis
+==========================  ==============  ==========================
+32 slice banks              128 mW          4 mW per macro (estimate)
+4 FIFO macros               24 mW           6 mW per macro (estimate)
+standard cells              38 mW           estimate
+total                       190 mW          estimate
+==========================  ==============  ==========================
+
+Over 0.065 mm2 this is about 2.9 W/mm2 on average. Over the footprint of a
+FIFO macro alone it is 6 mW / 702 um2, about 8.5 W/mm2, the densest spot of
+the die, so the two ports' FIFO pairs are placed apart. A slice draws about
+40 mW (32 mW in its banks), about 3.7 W/mm2.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- makes 10 accesses per word, one per cycle. All engines run at once,
+so the longest memory sets the time.
+
+=====================  =====  ==============
+Macro                  Words  Cycles
+=====================  =====  ==============
+``fakeram7_128x64``    128    1,280
+``fakeram_256x64``     256    2,560
+=====================  =====  ==============
+
+With the start and done handshakes (a few tens of cycles) the march ends
+after about 2,600 cycles against the limit of 4,000.
+
+Scan chains
+~~~~~~~~~~~
+
+A chain holds at most 700 flip-flops. The slice is estimated at about 4,300
+flip-flops at 128 domains: 2,048 per-domain bits (expected sequence, slot
+valid, enable and head), 584 bank input flip-flops, 512 in the capture
+registers, about 450 in the output queue, and about 700 in the input, pending
+and grant registers, counters, register bus and BIST engine. Six chains hold
+4,200, so the slice is at the limit and the count must be checked after the
+first synthesis. The top's own logic (port skids, crossbar and merge
+registers, FIFO heads and macro flops, counters and BIST controller) is
+estimated at about 4,100 core-clock flip-flops, which fills 7 chains to
+about 85%, and the ``reg_clk`` logic takes one more chain.
+
+=========  ======  ======
+Level      Chains  Pins
+=========  ======  ======
+slice      6       4 x 12
+top        8       16
+total      32      64
+=========  ======  ======

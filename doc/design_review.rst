@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. Each fault
+that could be shown with a failing case is listed below with its fix and the
+test or run that covers it. Cases C1 to C5 were found later, while the
+specification, the protocol models and the floorplan were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One domain receives an in-order stream at one completion per cycle.
+       Sequence q is granted on the edge at which q+1 commits to the next
+       slot, so the head bit is re-armed from the old slot-valid bit (0). The
+       domain keeps a valid head slot with its head bit clear and never
+       releases again, and no error is recorded.
+     - high
+     - The re-armed head bit is the next slot's valid bit OR a commit to that
+       slot of the same domain on the same edge.
+     - Pipeline model without the bypass term (``make -C model r1``). Slice
+       bench stream, top bench workload and aligned.
+   * - R2
+     - With the slot chosen as ``q mod 8``, every domain sits at sequence 0
+       after reset, and aligned traffic sends each write to the bank that the
+       picker is reading. A slice then takes one completion every two cycles
+       and egress reaches 1.0 descriptors per cycle instead of 2.
+     - high
+     - Bank ``(q + l) mod 8`` for local index ``l``, so domains that move in
+       step use different banks.
+     - Top bench workload and aligned, each printing its egress rate. Slice
+       bench throughput.
+   * - R3
+     - A bank-conflict hold is known late in the cycle and would have to stop
+       the slice input, the pin register and the crossbar register 150 um
+       away in the same cycle. With a registered ready and single registers
+       the next completion overwrites the held one. The merge has the same
+       shape.
+     - high
+     - Every stage that can be held is a 2-entry skid buffer or is fed by
+       credits, and every ready comes from a flip-flop. The output queue
+       covers the read latency and the top's ready lag.
+     - Top bench workload, aligned, flow and conflict, with the scoreboard
+       checking every descriptor exactly once. Slice bench conflict. Placed
+       timing of the slice input and merge paths at SS (runs/).
+   * - R4
+     - Clock gates enabled by flip-flops that reset to 0 give gated
+       registers no edge during a synchronous reset. ``csr_ack`` then pulses
+       unasked and BIST holds every ``cpl<i>_ready`` low after reset.
+     - high
+     - Each clock-gate wrapper ORs the synchronised reset into its enable.
+     - Top bench resets from a random start state, netlist runs of the
+       bench, and the four-state reset simulation.
+   * - R5
+     - About 190 mW at the typical corner on 0.065 mm2 gives an
+       estimated 3.1% drop across the die and 4.8% around the FIFO macros,
+       above a 2% share for the top.
+     - high
+     - Limit shared as 0.5% in the slice and 2.5% in the top. VDD and VSS
+       bumps each on their own 40 um grid with spread feed points, and the two
+       ports' FIFO pairs placed apart.
+     - Sign-off ir at both levels with the bumps as sources, and the run
+       record of the top's drop map.
+   * - R6
+     - Loading the read into the bank flip-flops on the grant edge puts the
+       pick, the conflict compare, the accept and the fan-out to 1,024
+       slot-valid enables into one cycle, about 1,040 ps at SS against about
+       887 ps available.
+     - medium
+     - The grant is registered and the read is loaded one edge later. The
+       conflict check compares the write with the registered grant. One
+       cycle of latency is spent.
+     - Placed timing of the slice at SS (runs/).
+   * - R7
+     - If the egress output advanced on a flopped copy of ``eg<p>_ready``, the
+       stale 1 after XOFF would drop a descriptor and the stale 0 after XON
+       would send one twice.
+     - medium
+     - A 2-entry skid at the east edge. The live ready drives only the output
+       register's select and the spare entry's load.
+     - Top bench flow (ready toggling every cycle and long XOFF bursts).
+       Egress port timing at SS in sign-off.
+   * - R8
+     - The latency count ended when ``eg<p>_valid`` rose, one edge before the
+       transfer, so the spare for repeater stages was 2 cycles, not 3.
+     - medium
+     - Latency counts from transfer edge to transfer edge. The table reaches
+       12 of the 14 cycles allowed.
+     - Top bench latency, printing ``latency_cycles``.
+   * - R9
+     - With ``DOMAINS`` below 128, a completion for a local index that does
+       not exist reads undefined state and can wait at the slice input with
+       no enable to clear it.
+     - medium
+     - Such a completion is discarded at the window check, counted, and sets
+       a sticky error. Its enable bits read 0 and ignore writes.
+     - Top bench errors whenever ``DOMAINS`` is below 128. At 128 the rule
+       is listed as not exercised.
+   * - R10
+     - Re-enabling a domain set its expected sequence to 0, so completions of
+       the old window were released in place of new ones. A read-modify-write
+       of a packed enable word restarted every live domain in it.
+     - medium
+     - Only a 0 to 1 change of an enable acts, and it loads the expected
+       sequence given with it. Software restarts at the old expected
+       sequence plus 8.
+     - Top bench restart (completions held, waiting and in flight, and a
+       read-modify-write of ``DOMAIN_ENABLE`` under traffic). Slice bench
+       restart and regs.
+   * - R11
+     - The top's port logic left reset before the slices, so a cluster port
+       could accept while its slice was still in reset. An acknowledge
+       already crossing when the core domain entered reset pulsed ``csr_ack``
+       against the stated rule.
+     - medium
+     - Ports leave reset from the same stage as the slices. Each reset is
+       defined from its synchronised edge, and an acknowledge already
+       crossing completes with the data read before the reset.
+     - Top bench resets (each reset alone in mid-traffic and mid-access, both
+       together, at the minimum length, and an access in the first cycle
+       after each).
+   * - R12
+     - If a slot-valid bit were set at the window check and the write then
+       waited for a conflict, the picker could read the slot before the
+       write reached the bank and release old data.
+     - medium
+     - A slot-valid bit is set only on the edge at which its write is loaded
+       into the bank's input flip-flops.
+     - Pipeline model (data checks). Slice bench conflict, top bench
+       conflict.
+   * - C1
+     - A completion of the old window that arrives after a restart is stale
+       only until the first new release. After it, its offset is 55, so it
+       waits beyond the window and blocks the whole slice.
+     - high
+     - The restart procedure keeps the domain disabled until every sequence
+       dispatched before the disable has completed and been discarded, or
+       its core has been stopped.
+     - Completion model with the drain step removed (``make -C model c1``).
+       Top bench restart (late completion). Slice bench restart.
+   * - C2
+     - A completion checked before a disable is held by a conflict and
+       commits after it, so it is released as a new packet once the domain
+       is enabled again. Two back-to-back completions with one sequence are
+       both checked before the first sets its slot-valid bit.
+     - high
+     - A disable cancels the completion in the pending register, and the
+       duplicate check also compares with the pending register.
+     - Pipeline model (ownership and data checks). Slice bench restart and
+       window, top bench restart and conflict.
+   * - C3
+     - The FIFO SRAMs were rotated by 90 degrees, which the FinFET process
+       does not allow.
+     - high
+     - Every macro is placed R0, MX, MY or R180. The FIFO pairs are laid out
+       unrotated in the spine.
+     - Floorplan check script in CI (macro orientation).
+   * - C4
+     - The egress output budget left out the clock insertion delay, so the
+       722 ps outside the block were not tied to a clock edge at the port
+       registers.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers, so
+       the 722 ps are measured from the clock there. The chip must deliver
+       the transmitter clock with the same insertion delay (integration
+       note, open).
+     - Settled in the constraints. Port skew is held by sign-off's clocks
+       check.
+   * - C5
+     - A core reset changed the register read data while its acknowledge was
+       still crossing to ``reg_clk``.
+     - medium
+     - The core-side read-data register is outside every gated group and
+       has no reset, and its load enable is low during core reset.
+     - Top bench resets (core reset asserted in each cycle of a register
+       transfer).
