@@ -101,8 +101,9 @@ specification, the protocol models and the floorplan were written.
      - medium
      - Such a completion is discarded at the window check, counted, and sets
        a sticky error. Its enable bits read 0 and ignore writes.
-     - Top bench errors whenever ``DOMAINS`` is below 128. At 128 the rule
-       is listed as not exercised.
+     - ``DOMAINS`` is 104, so the rule is exercised: top bench errors and
+       slice benches window and regs send completions and register accesses
+       to domains that are not implemented.
    * - R10
      - Re-enabling a domain set its expected sequence to 0, so completions of
        the old window were released in place of new ones. A read-modify-write
