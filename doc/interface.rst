@@ -84,8 +84,15 @@ close behind it arrives.
 An enabled domain whose expected slot is held releases that descriptor on
 its egress port and advances its expected sequence by one. Each domain's
 descriptors leave in sequence order. Descriptors of different domains have
-no order between them, and the engine keeps none, even within one cluster
-port.
+no order between them at the egress ports, and the engine keeps none, even
+within one cluster port.
+
+Arbitration is round robin everywhere. Each slice picks, in each cycle in
+which it may release, the ready domain with the lowest local index above the
+one it picked last, wrapping to the lowest ready index. After reset the
+search starts at local index 0. The crossbar picks among the cluster ports
+that target a slice, and each egress merge among its two slices, by the same
+rule.
 
 A completion that waits beyond the window holds its slice input, so the
 completions behind it, from every cluster, wait too. It is re-checked every
