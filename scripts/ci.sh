@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# continuous integration: every step runs, and the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+threads=${CI_THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAILED in $((SECONDS - start)) s"
+  fi
+  tail -n 4 "build/ci/$name.log" | sed 's/^/   | /'
+}
+
+# the bad inputs must fail
+expect_failure() {
+  if "$@"; then
+    echo "a check passed its bad input: $*"
+    return 1
+  fi
+  return 0
+}
+
+# function: lock, design, benches and mutants
+step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_rob_slice
+step top_function signoff run signoff/rob_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_rob_top
+
+# flow through global placement of the slice, and the netlist proved equal to the RTL
+step slice_flow make ci-flow THREADS="$threads"
+
+# constraints and taps of both levels
+step early make ci-early THREADS="$threads"
+
+# floorplan and scan targets, with the bad floorplan
+step floorplan make ci-check THREADS="$threads"
+
+# outlines, threshold share and reset of the control outputs, each with its bad input
+step outline python3 scripts/check_outline.py rob_slice build/rob_slice/2_place.def "$FLOW_HOME"/platforms/asap7/lef/*.lef
+step outline_bad expect_failure python3 scripts/check_outline.py rob_top tests/cases/outline_bad_top.def "$FLOW_HOME"/platforms/asap7/lef/*.lef tests/cases/outline_bad_slice.lef
+step vt python3 scripts/check_vt.py build/rob_slice/synth/rob_slice.v
+step vt_bad expect_failure python3 scripts/check_vt.py tests/cases/vt_bad.v
+step fourstate tools/fourstate/run.sh rob_top
+step fourstate_bad tools/fourstate/bad_case.sh
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
