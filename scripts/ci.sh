@@ -35,8 +35,8 @@ expect_failure() {
 }
 
 # function: lock, design, benches and mutants
-step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_rob_slice
-step top_function signoff run signoff/rob_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_rob_top
+step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_slice
+step top_function signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_top
 
 # flow through global placement of the slice, and the netlist proved equal to the RTL
 step slice_flow make ci-flow THREADS="$threads"

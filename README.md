@@ -55,8 +55,8 @@ The test command, which continuous integration runs, is
 
     scripts/ci.sh
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, synthesis and the flow through global placement of the slice with an
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, synthesis and the flow through global placement of the slice with an
 equivalence proof, the early constraint check of both levels, and the
 project's own floorplan, outline, threshold and reset checks, each with a bad
 input that must fail. The last line counts the steps that passed and failed.
