@@ -66,6 +66,7 @@
       "+test=latency",
       "+test=bist",
       "+test=bist_stuck +bist_stuck=u_slice2.g_bank[5]",
+      "+test=bist_stuck +bist_stuck=u_fifo1.u_sram0",
       "+test=flow",
       "+test=conflict",
       "+test=errors",

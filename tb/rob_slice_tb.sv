@@ -100,6 +100,9 @@ module rob_slice_tb;
   bit          uncertain = 0;
   int          uncertain_sent = 0;
 
+  bit          record_order = 0;
+  int          release_order [$];
+
   int          fall_edges = 0;
   int          rise_edges = 1000;
   bit          pin_last = 0;
@@ -271,8 +274,6 @@ module rob_slice_tb;
       end
       if (in_ready !== 0 && in_ready !== 1 || out_valid !== 0 && out_valid !== 1)
         fail("unknown in_ready or out_valid after reset");
-      if (scan_out !== 0)
-        fail($sformatf("scan_out %b, tied low until stitched", scan_out));
 
       if (out_valid === 1 && out_ready) begin
         released++;
@@ -280,6 +281,8 @@ module rob_slice_tb;
           latency_seen = cycle - sent_cycle[out_desc];
         if (!model.egress(0, out_desc))
           fail(model.last_error);
+        if (record_order)
+          release_order.push_back(descriptor_domain(out_desc) / 4);
       end else if (count_bubbles && out_ready) begin
         bubbles++;
       end
@@ -439,6 +442,195 @@ module rob_slice_tb;
     model.reset();
   endtask
 
+  // release order between domains from a known last grant
+  task automatic check_round_robin(int last_local, int members);
+    int pending [128];
+    int chosen [$];
+    bit [79:0] words [$];
+    int candidate;
+    int domain;
+    int leading;
+    int pointer;
+    int next;
+    int total;
+
+    for (int local_index = 0; local_index < 128; local_index++)
+      pending[local_index] = 0;
+    ready_mode = FORCED;
+    ready_forced = 0;
+
+    // one domain fills the output queue, and the rest of its window stays ready
+    domain = domain_of(last_local);
+    for (int number = 0; number < 8; number++)
+      void'(send(domain, model.expected[domain] + 6'(number)));
+    wait_sent();
+    cycles(20);
+
+    // the others become ready while nothing can be granted, sent in random order
+    while (chosen.size() < members) begin
+      candidate = $urandom_range(model.domains - 1);
+      if (candidate != last_local && pending[candidate] == 0) begin
+        pending[candidate] = $urandom_range(1, 3);
+        chosen.push_back(candidate);
+      end
+    end
+    foreach (chosen[index])
+      for (int number = 0; number < pending[chosen[index]]; number++) begin
+        domain = domain_of(chosen[index]);
+        words.push_back(make_completion(domain, model.expected[domain] + 6'(number), 0));
+      end
+    words.shuffle();
+    foreach (words[index])
+      void'(send(int'(words[index][78:70]), words[index][69:64]));
+    wait_sent();
+    cycles(20);
+
+    release_order.delete();
+    record_order = 1;
+    ready_forced = 1;
+    wait_idle();
+    record_order = 0;
+    ready_mode = ALWAYS;
+
+    leading = 0;
+    while (leading < release_order.size() && release_order[leading] == last_local)
+      leading++;
+    if (leading == 0 || leading > 8) begin
+      fail($sformatf("round robin from local %0d: %0d releases of it lead", last_local, leading));
+      return;
+    end
+    pending[last_local] = 8 - leading;
+    total = 0;
+    foreach (pending[index])
+      total += pending[index];
+    if (release_order.size() != leading + total)
+      fail($sformatf("round robin from local %0d: %0d releases, expected %0d", last_local, release_order.size(), leading + total));
+    pointer = last_local;
+    for (int position = leading; position < release_order.size(); position++) begin
+      next = -1;
+      for (int step = 1; step <= 128 && next < 0; step++)
+        if (pending[(pointer + step) % 128] > 0)
+          next = (pointer + step) % 128;
+      if (next < 0)
+        break;
+      if (release_order[position] != next) begin
+        fail($sformatf("round robin from local %0d: release %0d is local %0d, expected %0d after %0d",
+                       last_local, position, release_order[position], next, pointer));
+        break;
+      end
+      pending[next]--;
+      pointer = next;
+    end
+  endtask
+
+  // every implemented domain: a write beside the grant of the head, to the slot after it and to one further
+  // on, then every slot used twice
+  task automatic sweep_traffic();
+    int domain;
+    bit [5:0] first;
+
+    for (int local_index = 0; local_index < model.domains; local_index++) begin
+      domain = domain_of(local_index);
+      first = model.expected[domain];
+      void'(send(domain, first));
+      void'(send(domain, first + 2));
+      wait_idle();
+      void'(send(domain, first + 1));
+      for (int number = 3; number < 11; number++)
+        void'(send(domain, first + 6'(number)));
+      wait_idle();
+      for (int number = 11; number < 19; number++)
+        void'(send(domain, first + 6'(number)));
+      wait_idle();
+    end
+    for (int local_index = 0; local_index < 128; local_index++)
+      expect_domain(domain_of(local_index));
+  endtask
+
+  // every implemented domain: held slots lost by a disable, a discard while disabled, a restart at old + 8
+  task automatic sweep_disable();
+    int domain;
+    bit [5:0] first;
+    bit [31:0] word;
+
+    // two passes, so every slot is held at some disable
+    for (int pass = 0; pass < 2; pass++)
+    for (int local_index = 0; local_index < model.domains; local_index++) begin
+      domain = domain_of(local_index);
+      first = model.expected[domain];
+      for (int number = 1; number < 8; number++)
+        void'(send(domain, first + 6'(number)));
+      wait_sent();
+      cycles(8);
+      expect_domain(domain);
+      set_domain_ctrl(domain, 0, 6'(local_index + 17));
+      expect_domain(domain);
+      void'(send(domain, first));
+      wait_idle();
+      rb_access(0, 12'('h080 + local_index / 32), 0);
+      word = rb_result;
+      if (word[local_index % 32] !== 0)
+        fail($sformatf("DOMAIN_ENABLE bit of local %0d still set after a disable", local_index));
+      word[local_index % 32] = 1;
+      rb_access(1, 12'('h080 + local_index / 32), word);
+      model.set_enable(domain, 1, first + 8);
+      expect_domain(domain);
+      void'(send(domain, first + 9));
+      void'(send(domain, first + 8));
+      wait_idle();
+      expect_domain(domain);
+    end
+    expect_counters();
+  endtask
+
+  // writes that leave an enable at 1, then random enable words, read back word by word
+  task automatic sweep_enables();
+    bit [31:0] pattern [4];
+    int domain;
+
+    for (int local_index = 0; local_index < model.domains; local_index++)
+      rb_access(1, 12'(local_index), {18'd0, 6'(model.expected[domain_of(local_index)] + local_index + 3), 7'd0, 1'b1});
+    for (int index = 0; index < 4; index++)
+      rb_access(1, 12'('h080 + index), 32'hFFFF_FFFF);
+    for (int local_index = 0; local_index < 128; local_index++)
+      expect_domain(domain_of(local_index));
+
+    for (int round = 0; round < 8; round++) begin
+      for (int index = 0; index < 4; index++) begin
+        pattern[index] = (round == 6) ? ~(32'd1 << $urandom_range(31)) : $urandom;
+        rb_access(1, 12'('h080 + index), pattern[index]);
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+          domain = domain_of(32 * index + bit_index);
+          model.set_enable(domain, pattern[index][bit_index], model.expected[domain] + 8);
+        end
+      end
+      for (int index = 0; index < 4; index++)
+        expect_register(12'('h080 + index), enable_word(index), $sformatf("DOMAIN_ENABLE[%0d] after a random write", index));
+    end
+    for (int index = 0; index < 4; index++) begin
+      rb_access(1, 12'('h080 + index), 32'hFFFF_FFFF);
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        domain = domain_of(32 * index + bit_index);
+        model.set_enable(domain, 1, model.expected[domain] + 8);
+      end
+    end
+    for (int local_index = 0; local_index < 128; local_index++)
+      expect_domain(domain_of(local_index));
+
+    // one completion at each expected sequence
+    for (int local_index = 0; local_index < model.domains; local_index++)
+      void'(send(domain_of(local_index), model.expected[domain_of(local_index)]));
+    wait_idle();
+  endtask
+
+  function bit [31:0] enable_word(int index);
+    bit [31:0] word;
+
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      word[bit_index] = model.enable[domain_of(32 * index + bit_index)];
+    return word;
+  endfunction
+
   // runs
   task automatic run_stream();
     int worst;
@@ -484,6 +676,15 @@ module rob_slice_tb;
     generator_stop();
     ready_mode = ALWAYS;
     wait_idle();
+
+    // release order between domains
+    check_round_robin(50, 30);
+    check_round_robin(0, 20);
+    check_round_robin(model.domains - 1, 20);
+    check_round_robin(13, 40);
+    check_round_robin($urandom_range(model.domains - 1), 30);
+
+    sweep_traffic();
     expect_counters();
   endtask
 
@@ -713,6 +914,7 @@ module rob_slice_tb;
     wait_idle();
     expect_domain(domain_of(4));
     expect_domain(held_domain);
+    sweep_enables();
     expect_counters();
   endtask
 
@@ -745,6 +947,8 @@ module rob_slice_tb;
       expect_domain(domain_of(local_index));
     rb_access(1, 'h040, 32'h0000_2A01);
     expect_domain(domain_of(64));
+
+    sweep_disable();
 
     // slot-valid bits
     void'(send(domain_of(9), model.expected[domain_of(9)] + 2));

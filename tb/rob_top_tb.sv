@@ -662,6 +662,99 @@ module rob_top_tb;
     hold_cluster = 0;
   endtask
 
+  // sweeps over every implemented domain of every slice, the four slices side by side
+  task automatic send_expected_all();
+    for (int local_index = 0; local_index < model.domains; local_index++)
+      for (int slice = 0; slice < 4; slice++)
+        void'(send((local_index + slice) % 8, local_index * 4 + slice, model.expected[local_index * 4 + slice]));
+    wait_idle();
+  endtask
+
+  // a write beside the grant of the head, to the slot after it and to one further on, then every slot used twice
+  task automatic sweep_traffic();
+    int domain;
+    int port;
+    bit [5:0] first [4];
+
+    for (int local_index = 0; local_index < model.domains; local_index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        domain = local_index * 4 + slice;
+        port = slice + 4 * (local_index % 2);
+        first[slice] = model.expected[domain];
+        void'(send(port, domain, first[slice]));
+        void'(send(port, domain, first[slice] + 2));
+      end
+      wait_idle();
+      for (int slice = 0; slice < 4; slice++) begin
+        domain = local_index * 4 + slice;
+        port = slice + 4 * (local_index % 2);
+        void'(send(port, domain, first[slice] + 1));
+        for (int number = 3; number < 11; number++)
+          void'(send(port, domain, first[slice] + 6'(number)));
+      end
+      wait_idle();
+      for (int slice = 0; slice < 4; slice++) begin
+        domain = local_index * 4 + slice;
+        port = slice + 4 * (local_index % 2);
+        for (int number = 11; number < 19; number++)
+          void'(send(port, domain, first[slice] + 6'(number)));
+      end
+      wait_idle();
+    end
+  endtask
+
+  function bit [31:0] enable_word(int slice, int index);
+    bit [31:0] word;
+
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      word[bit_index] = model.enable[(32 * index + bit_index) * 4 + slice];
+    return word;
+  endfunction
+
+  task automatic write_enable_word(int slice, int index, bit [31:0] word);
+    int domain;
+
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      domain = (32 * index + bit_index) * 4 + slice;
+      update_domain(domain, word[bit_index], model.expected[domain] + 8);
+    end
+    csr_write_to(slice_address(slice, 'h080 + index), word);
+  endtask
+
+  // random enable words read back in every slice, then a restart of everything at old + 8
+  task automatic sweep_enables();
+    for (int round = 0; round < 6; round++) begin
+      for (int slice = 0; slice < 4; slice++)
+        for (int index = 0; index < 4; index++)
+          write_enable_word(slice, index, $urandom);
+      for (int slice = 0; slice < 4; slice++)
+        for (int index = 0; index < 4; index++)
+          expect_register(slice_address(slice, 'h080 + index), enable_word(slice, index),
+                          $sformatf("DOMAIN_ENABLE[%0d] of slice %0d after a random write", index, slice));
+    end
+    for (int slice = 0; slice < 4; slice++)
+      for (int index = 0; index < 4; index++)
+        write_enable_word(slice, index, 32'hFFFF_FFFF);
+    send_expected_all();
+  endtask
+
+  // every domain disabled, restarted through DOMAIN_CTRL at a loaded value, then written with all ones
+  task automatic sweep_restart();
+    int domain;
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int index = 0; index < 4; index++)
+        write_enable_word(slice, index, 32'h0);
+    for (int local_index = 0; local_index < model.domains; local_index++)
+      for (int slice = 0; slice < 4; slice++)
+        set_domain_ctrl(local_index * 4 + slice, 1, 6'($urandom));
+    send_expected_all();
+    for (int slice = 0; slice < 4; slice++)
+      for (int index = 0; index < 4; index++)
+        write_enable_word(slice, index, 32'hFFFF_FFFF);
+    send_expected_all();
+  endtask
+
   // runs
   task automatic run_rate(bit aligned);
     int first;
@@ -808,7 +901,7 @@ module rob_top_tb;
   task automatic run_flow();
     int first;
     bit [31:0] word;
-    int xoff_domains [4] = '{0, 1, 4, 5};
+    int xoff_domains [4];
     int base [4];
     int start_cycle;
 
@@ -826,64 +919,71 @@ module rob_top_tb;
     generator_stop();
     wait_idle();
 
-    // long XOFF on port 0 with in-order streams on four domains, while port 1 keeps its traffic
-    egress_mode[0] = FORCED;
-    egress_mode[1] = ALWAYS;
-    egress_forced = 2'b00;
-    set_active(0, 23, 4'b1100);
-    generator_sync();
-    generator_ports = 8'hF0;
-    generate_random = 1;
-    first = egress_seen[1];
-    start_cycle = cycle;
-    for (int port = 0; port < 4; port++)
-      base[port] = model.expected[xoff_domains[port]];
-    // paced at one completion per two cycles, so the slices release as fast as they accept
-    for (int round = 0; round < 125; round++)
-      for (int port = 0; port < 4; port++) begin
-        void'(send(port, xoff_domains[port], 6'(base[port] + round)));
-        cycles(2);
-      end
-    wait_ports(4'hF);
-    cycles(100);
-    if ((egress_seen[1] - first) * 2 < cycle - start_cycle)
-      fail($sformatf("port 1 moved %0d descriptors in %0d cycles while port 0 was held", egress_seen[1] - first, cycle - start_cycle));
-
-    // 500 descriptors fit in the FIFO and windows, so nothing may wait yet
-    expect_register(slice_address(0, 'h100), 0, "STICKY of slice 0 with 500 descriptors held");
-    expect_register(slice_address(1, 'h100), 0, "STICKY of slice 1 with 500 descriptors held");
-    if (eg_valid[0] !== 1)
-      fail("eg0 valid low with descriptors held");
-
-    // beyond the FIFO the windows fill and the slice inputs wait
-    for (int round = 125; round < 165; round++)
+    // long XOFF on each port in turn with in-order streams on four domains, while the other keeps its traffic
+    for (int held = 0; held < 2; held++) begin
       for (int port = 0; port < 4; port++)
-        void'(send(port, xoff_domains[port], 6'(base[port] + round)));
-    cycles(300);
-    if (cluster_idle() || port_queue[0].size() == 0)
-      fail("back-pressure of a full FIFO did not reach the cluster ports");
-    csr_read(slice_address(0, 'h101), word);
-    if (word[31] !== 1)
-      fail($sformatf("WAIT_STATUS of slice 0 %h with a full FIFO", word));
-    model.sticky[0][3] = 1;
-    model.sticky[1][3] = 1;
-    generator_stop();
-    generator_ports = 8'hFF;
+        xoff_domains[port] = (port / 2) * 4 + port % 2 + 2 * held;
+      egress_mode[held] = FORCED;
+      egress_mode[1 - held] = ALWAYS;
+      egress_forced = 2'b00;
+      set_active(0, 23, held ? 4'b0011 : 4'b1100);
+      generator_sync();
+      generator_ports = 8'hF0;
+      generate_random = 1;
+      first = egress_seen[1 - held];
+      start_cycle = cycle;
+      for (int port = 0; port < 4; port++)
+        base[port] = model.expected[xoff_domains[port]];
+      // paced at one completion per two cycles, so the slices release as fast as they accept
+      for (int round = 0; round < 125; round++)
+        for (int port = 0; port < 4; port++) begin
+          void'(send(port, xoff_domains[port], 6'(base[port] + round)));
+          cycles(2);
+        end
+      wait_ports(4'hF);
+      cycles(100);
+      if ((egress_seen[1 - held] - first) * 2 < cycle - start_cycle)
+        fail($sformatf("port %0d moved %0d descriptors in %0d cycles while port %0d was held", 1 - held,
+                       egress_seen[1 - held] - first, cycle - start_cycle, held));
 
-    first = egress_seen[0];
-    egress_forced = 2'b01;
-    start_cycle = cycle;
-    while (egress_seen[0] - first < 500 && cycle - start_cycle < 2000)
-      @(posedge core_clk);
-    $display("NOTE 500 descriptors left port 0 in %0d cycles after XON", cycle - start_cycle);
-    if (cycle - start_cycle > 560)
-      fail($sformatf("500 descriptors took %0d cycles after XON, expected 560 or fewer", cycle - start_cycle));
-    wait_idle();
-    expect_counters();
-    csr_write_to(slice_address(0, 'h100), 32'hF);
-    csr_write_to(slice_address(1, 'h100), 32'hF);
-    model.sticky[0][3] = 0;
-    model.sticky[1][3] = 0;
+      // 500 descriptors fit in the FIFO and windows, so nothing may wait yet
+      expect_register(slice_address(2 * held, 'h100), 0, $sformatf("STICKY of slice %0d with 500 descriptors held", 2 * held));
+      expect_register(slice_address(2 * held + 1, 'h100), 0, $sformatf("STICKY of slice %0d with 500 descriptors held", 2 * held + 1));
+      if (eg_valid[held] !== 1)
+        fail($sformatf("eg%0d valid low with descriptors held", held));
+
+      // beyond the FIFO the windows fill and the slice inputs wait
+      for (int round = 125; round < 165; round++)
+        for (int port = 0; port < 4; port++)
+          void'(send(port, xoff_domains[port], 6'(base[port] + round)));
+      cycles(300);
+      if (cluster_idle() || port_queue[0].size() == 0)
+        fail("back-pressure of a full FIFO did not reach the cluster ports");
+      csr_read(slice_address(2 * held, 'h101), word);
+      if (word[31] !== 1)
+        fail($sformatf("WAIT_STATUS of slice %0d %h with a full FIFO", 2 * held, word));
+      model.sticky[2 * held][3] = 1;
+      model.sticky[2 * held + 1][3] = 1;
+      generator_stop();
+      generator_ports = 8'hFF;
+
+      first = egress_seen[held];
+      egress_forced[held] = 1;
+      start_cycle = cycle;
+      while (egress_seen[held] - first < 500 && cycle - start_cycle < 2000)
+        @(posedge core_clk);
+      $display("NOTE 500 descriptors left port %0d in %0d cycles after XON", held, cycle - start_cycle);
+      if (cycle - start_cycle > 560)
+        fail($sformatf("500 descriptors took %0d cycles after XON, expected 560 or fewer", cycle - start_cycle));
+      wait_idle();
+      expect_counters();
+      csr_write_to(slice_address(2 * held, 'h100), 32'hF);
+      csr_write_to(slice_address(2 * held + 1, 'h100), 32'hF);
+      model.sticky[2 * held][3] = 0;
+      model.sticky[2 * held + 1][3] = 0;
+    end
+    egress_mode[0] = FORCED;
+    egress_mode[1] = FORCED;
 
     // short XOFF bursts on both ports
     set_active(0, 31);
@@ -938,6 +1038,7 @@ module rob_top_tb;
     cycles(600);
     generator_stop();
     wait_idle();
+    sweep_traffic();
     expect_counters();
     csr_write_to(slice_address(0, 'h109), 0);
     expect_register(slice_address(0, 'h109), 0, "CONFLICT_COUNT after a clear");
@@ -1092,6 +1193,9 @@ module rob_top_tb;
     send_bad_parity(6, 0, 1);
     wait_idle();
     expect_counters();
+
+    sweep_enables();
+    expect_counters();
   endtask
 
   task automatic run_restart();
@@ -1205,6 +1309,7 @@ module rob_top_tb;
     expect_domain(4 * 4 + 1);
     expect_domain(9 * 4 + 3);
     expect_domain(held_domain);
+    sweep_restart();
     expect_counters();
   endtask
 
