@@ -6,8 +6,8 @@ SYNTH_SUMMARY = grep -h -E "FLOW-040"
 
 SYNTH_RUN = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
 
-# the router takes OpenROAD's Tcl; each stage is one session
-PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+# the router takes OpenROAD's Tcl; each stage is one session, with the options of its own from pnr_hooks.tcl
+PNR_RUN = FLOW_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 # the simulator
 SIM_RUN = poppy sim --seed 1
