@@ -45,12 +45,14 @@ define stamp
 endef
 
 .PHONY: FORCE all slice top synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
-  views-slice equiv-slice ci-flow ci-early ci-check check-slice check-top \
+  clock-slice route-slice eco-slice gds-slice clock-top route-top eco-top gds-top \
+  views-slice views-top handoff flat-timing signoff-slice signoff-top \
+  equiv-slice ci-flow ci-early ci-check check-slice check-top \
   check-cases images bumps clean-slice clean-top
 
-all: slice top
-slice: $(S)/2_place.odb
-top: $(T)/2_place.odb
+all: handoff
+slice: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib
+top: $(T)/6_final.gds
 
 # synthesis
 synth-slice: $(S)/synth/rob_slice.v
@@ -100,22 +102,58 @@ $(S)/2_1_global_place.odb: $(S)/stamps/global_place.sum
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_1_global_place.log
 
 place-slice: $(S)/2_place.odb
-$(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl FORCE
+$(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl scripts/scan_stitch.tcl FORCE
 	$(stamp)
 $(S)/2_place.odb: $(S)/stamps/place.sum
 	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_place.log flow/rob_slice/place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_place.log
 	@grep -E "^(setup|hold|cells|utilization)" $(S)/reports/2_place.summary
 
-# views of the placed slice for the top, one session a corner
+# clock tree, routing and repair on the routed slice, with hold at the fast corner too
+$(S)/3_clock.odb $(S)/4_route.odb $(S)/5_eco.odb: export FLOW_FAST_LIBS = $(FF_LIBS)
+clock-slice: $(S)/3_clock.odb
+$(S)/stamps/clock.sum: $(S)/2_place.odb flow/common.tcl flow/rob_slice/clock.tcl FORCE
+	$(stamp)
+$(S)/3_clock.odb: $(S)/stamps/clock.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/3_clock.log
+	@grep -E "^(setup|hold|cells|utilization|clock)" $(S)/reports/3_clock.summary
+
+route-slice: $(S)/4_route.odb
+$(S)/stamps/route.sum: $(S)/3_clock.odb flow/common.tcl flow/rob_slice/route.tcl FORCE
+	$(stamp)
+$(S)/4_route.odb: $(S)/stamps/route.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/4_route.log flow/rob_slice/route.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/4_route.log
+	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/4_route.summary
+
+eco-slice: $(S)/5_eco.odb
+$(S)/stamps/eco.sum: $(S)/4_route.odb flow/common.tcl flow/rob_slice/eco.tcl FORCE
+	$(stamp)
+$(S)/5_eco.odb: $(S)/stamps/eco.sum
+	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/5_eco.log
+	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/5_eco.summary
+
+# the layout stream, merged from the final DEF and the cells' layouts
+GDS_RUN = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-slice: $(S)/6_final.gds
+$(S)/6_final.gds: $(S)/5_eco.odb scripts/gds_merge.py
+	$(GDS_RUN) -rd design=rob_slice -rd def_path=$(S)/5_eco.def -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty="fakeram.*" -rd output=$@ > $(S)/logs/6_gds.log 2>&1 || (tail -20 $(S)/logs/6_gds.log; exit 1)
+	@tail -1 $(S)/logs/6_gds.log
+
+# views of the routed slice for the top, one session a corner
 views-slice: $(S)/views/rob_slice_ss.lib
-$(S)/stamps/views.sum: $(S)/2_place.odb flow/rob_slice/views.tcl constraints/rob_slice.sdc FORCE
+$(S)/stamps/views.sum: $(S)/5_eco.odb flow/rob_slice/views.tcl constraints/rob_slice.sdc FORCE
 	$(stamp)
 $(S)/views/rob_slice_ss.lib: $(S)/stamps/views.sum
 	@mkdir -p $(S)/views
 	BUILD_DIR=$(S) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ff.log flow/rob_slice/views.tcl > /dev/null
 	BUILD_DIR=$(S) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS)" $(PNR_RUN) -log $(S)/logs/views_tt.log flow/rob_slice/views.tcl > /dev/null
 	BUILD_DIR=$(S) VIEW_CORNER=ss FLOW_LIBS="$(SS_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ss.log flow/rob_slice/views.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(S)/logs/views_ss.log
 
 # top layout
 export SLICE_VIEWS := $(S)/views
@@ -129,13 +167,94 @@ $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	@$(MAKE) -s check-log LOG=$(T)/logs/1_floorplan.log
 
 place-top: $(T)/2_place.odb
-$(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.tcl FORCE
+$(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.tcl scripts/scan_stitch.tcl FORCE
 	$(stamp)
 $(T)/2_place.odb: $(T)/stamps/place.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
 	  $(PNR_RUN) -log $(T)/logs/2_place.log flow/rob_top/place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/2_place.log
 	@grep -E "^(setup|hold|cells|utilization)" $(T)/reports/2_place.summary
+
+$(T)/3_clock.odb $(T)/4_route.odb $(T)/5_eco.odb: export FLOW_FAST_LIBS = $(FF_LIBS) $(S)/views/rob_slice_ff.lib
+TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef"
+clock-top: $(T)/3_clock.odb
+$(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl FORCE
+	$(stamp)
+$(T)/3_clock.odb: $(T)/stamps/clock.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/3_clock.log
+	@grep -E "^(setup|hold|cells|utilization|clock)" $(T)/reports/3_clock.summary
+
+route-top: $(T)/4_route.odb
+$(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl FORCE
+	$(stamp)
+$(T)/4_route.odb: $(T)/stamps/route.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/4_route.log
+	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/4_route.summary
+
+eco-top: $(T)/5_eco.odb
+$(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl FORCE
+	$(stamp)
+$(T)/5_eco.odb: $(T)/stamps/eco.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/5_eco.log
+	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/5_eco.summary
+
+gds-top: $(T)/6_final.gds
+$(T)/6_final.gds: $(T)/5_eco.odb $(S)/6_final.gds scripts/gds_merge.py
+	$(GDS_RUN) -rd design=rob_top -rd def_path=$(T)/5_eco.def -rd lefs="$(LEFS) $(S)/views/rob_slice.lef" \
+	  -rd cells="$(CELL_GDS) $(S)/6_final.gds" -rd allow_empty="fakeram.*" -rd output=$@ \
+	  > $(T)/logs/6_gds.log 2>&1 || (tail -20 $(T)/logs/6_gds.log; exit 1)
+	@tail -1 $(T)/logs/6_gds.log
+
+# views of the routed top, one session a corner
+views-top: $(T)/views/rob_top_ss.lib
+$(T)/stamps/views.sum: $(T)/5_eco.odb flow/rob_top/views.tcl constraints/rob_top.sdc FORCE
+	$(stamp)
+$(T)/views/rob_top_ss.lib: $(T)/stamps/views.sum
+	@mkdir -p $(T)/views
+	$(TOP_ENV) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib" \
+	  $(PNR_RUN) -log $(T)/logs/views_ff.log flow/rob_top/views.tcl > /dev/null
+	$(TOP_ENV) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS) $(S)/views/rob_slice_tt.lib" \
+	  $(PNR_RUN) -log $(T)/logs/views_tt.log flow/rob_top/views.tcl > /dev/null
+	$(TOP_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(T)/logs/views_ss.log flow/rob_top/views.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(T)/logs/views_ss.log
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib $(T)/6_final.gds $(T)/views/rob_top_ss.lib
+	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/rob_top
+	cp $(S)/6_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
+	cp $(S)/views/rob_slice.lef $(S)/views/rob_slice_ss.lib $(S)/views/rob_slice_tt.lib $(S)/views/rob_slice_ff.lib \
+	  $(S)/views/rob_slice.v $(S)/views/rob_slice.spef $(HANDOFF)/rob_slice/
+	cp constraints/rob_slice.sdc $(HANDOFF)/rob_slice/
+	cp $(T)/6_final.gds $(HANDOFF)/rob_top/rob_top.gds
+	cp $(T)/views/rob_top.lef $(T)/views/rob_top_ss.lib $(T)/views/rob_top_tt.lib $(T)/views/rob_top_ff.lib \
+	  $(T)/views/rob_top.v $(T)/views/rob_top.spef $(HANDOFF)/rob_top/
+	cp constraints/rob_top.sdc $(HANDOFF)/rob_top/
+	@ls $(HANDOFF)/*
+
+# timing of the flat design from both levels' final netlists and parasitics, every mode at SS and FF
+FLAT_SDC ?= constraints/rob_top.sdc
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= ss ff
+flat-timing: $(T)/views/rob_top_ss.lib
+	@rm -f $(T)/logs/flat_*.log; failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) FLAT_TOP=$(T)/views FLAT_SLICE=$(S)/views \
+	    sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(T)/logs/flat_$${mode}_$$corner.log 2>&1; \
+	  grep -h -E "^flat |^Error" $(T)/logs/flat_$${mode}_$$corner.log; \
+	  grep -q "^FLAT PASS" $(T)/logs/flat_$${mode}_$$corner.log || failed=1; \
+	done; done; \
+	if [ $$failed = 1 ]; then echo "flat timing failed: see $(T)/logs/flat_*.log"; exit 1; fi
+
+# whole sign-off of each level, one at a time
+signoff-slice: $(S)/6_final.gds
+	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j 4
+signoff-top: $(T)/6_final.gds
+	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j 4
 
 # floorplan and scan targets on a placed design, with the open tools
 CHECK_RUN = FLOW_LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
@@ -166,10 +285,14 @@ bumps: $(T)/1_floorplan.odb
 	cp $(T)/bumps.toml signoff/rob_top.bumps.toml
 
 # layout pictures
-images: $(S)/2_place.odb $(T)/2_place.odb
+images: $(S)/2_place.odb $(T)/2_place.odb $(S)/5_eco.odb $(T)/5_eco.odb
 	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(S)/2_place.def IMAGE_PNG=runs/rob_slice_placed.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
 	FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" IMAGE_DEF=$(T)/2_place.def IMAGE_PNG=runs/rob_top_placed.png IMAGE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(S)/5_eco.def IMAGE_PNG=runs/rob_slice_routed.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+	FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" IMAGE_DEF=$(T)/5_eco.def IMAGE_PNG=runs/rob_top_routed.png IMAGE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
 
 # a stage fails on a flow error or a constraint that matches nothing

@@ -56,49 +56,59 @@ set egress_inputs [get_ports eg*_ready]
 set egress_outputs [get_ports {eg*_valid eg*_data*}]
 set register_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
 set register_outputs [get_ports {csr_ack csr_rdata*}]
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# chain 31 holds the reg_clk flops, every other chain core_clk flops
+set scan_inputs {}
+set scan_outputs {}
+for {set bit 0} {$bit < 31} {incr bit} {
+  lappend scan_inputs [get_ports "scan_in\[$bit\]"]
+  lappend scan_outputs [get_ports "scan_out\[$bit\]"]
+}
+set reg_scan_input [get_ports {scan_in[31]}]
+set reg_scan_output [get_ports {scan_out[31]}]
 set resets [get_ports {core_rst_n reg_rst_n}]
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max 4000 [concat $completion_inputs $egress_inputs $scan_inputs [get_ports core_rst_n]]
-  set_input_delay {*}$core_outside -min 0 [concat $completion_inputs $egress_inputs $scan_inputs [get_ports core_rst_n]]
+  set_input_delay {*}$core_outside -max 4000 [concat $completion_inputs $egress_inputs $scan_inputs]
+  set_input_delay {*}$core_outside -min 0 [concat $completion_inputs $egress_inputs $scan_inputs]
   set_output_delay {*}$core_outside -max 4000 [concat $completion_outputs $egress_outputs $scan_outputs]
   set_output_delay {*}$core_outside -min 0 [concat $completion_outputs $egress_outputs $scan_outputs]
-  set_input_delay {*}$reg_outside -max 4000 [concat $register_inputs [get_ports reg_rst_n]]
-  set_input_delay {*}$reg_outside -min 0 [concat $register_inputs [get_ports reg_rst_n]]
-  set_output_delay {*}$reg_outside -max 4000 $register_outputs
+  set_input_delay {*}$reg_outside -max 4000 [concat $register_inputs $reg_scan_input]
+  set_input_delay {*}$reg_outside -min 0 [concat $register_inputs $reg_scan_input]
+  set_output_delay {*}$reg_outside -max 4000 [concat $register_outputs $reg_scan_output]
+  set_output_delay {*}$reg_outside -min 0 [concat $register_outputs $reg_scan_output]
+} else {
+  # clusters sit beside the west edge
+  set_input_delay {*}$core_outside -max 500 $completion_inputs
+  set_input_delay {*}$core_outside -min 0 $completion_inputs
+  set_output_delay {*}$core_outside -max 500 $completion_outputs
+  set_output_delay {*}$core_outside -min 0 $completion_outputs
+
+  # transmitters sit at the far die edge, 65 % of the period away
+  set_input_delay {*}$core_outside -max 722 $egress_inputs
+  set_input_delay {*}$core_outside -min 0 $egress_inputs
+  set_output_delay {*}$core_outside -max 722 $egress_outputs
+  set_output_delay {*}$core_outside -min 0 $egress_outputs
+
+  # register port, 40 % of reg_clk
+  set_input_delay {*}$reg_outside -max 1600 $register_inputs
+  set_input_delay {*}$reg_outside -min 0 $register_inputs
+  set_output_delay {*}$reg_outside -max 1600 $register_outputs
   set_output_delay {*}$reg_outside -min 0 $register_outputs
-  return
+
+  # scan pins carry only the last flop of each chain outside shift, at the completion budget
+  set_input_delay {*}$core_outside -max 500 $scan_inputs
+  set_input_delay {*}$core_outside -min 0 $scan_inputs
+  set_output_delay {*}$core_outside -max 500 $scan_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_outputs
+  set_input_delay {*}$reg_outside -max 500 $reg_scan_input
+  set_input_delay {*}$reg_outside -min 0 $reg_scan_input
+  set_output_delay {*}$reg_outside -max 500 $reg_scan_output
+  set_output_delay {*}$reg_outside -min 0 $reg_scan_output
 }
 
-# clusters sit beside the west edge
-set_input_delay {*}$core_outside -max 500 $completion_inputs
-set_input_delay {*}$core_outside -min 0 $completion_inputs
-set_output_delay {*}$core_outside -max 500 $completion_outputs
-set_output_delay {*}$core_outside -min 0 $completion_outputs
-
-# transmitters sit at the far die edge, 65 % of the period away
-set_input_delay {*}$core_outside -max 722 $egress_inputs
-set_input_delay {*}$core_outside -min 0 $egress_inputs
-set_output_delay {*}$core_outside -max 722 $egress_outputs
-set_output_delay {*}$core_outside -min 0 $egress_outputs
-
-# register port, 40 % of reg_clk
-set_input_delay {*}$reg_outside -max 1600 $register_inputs
-set_input_delay {*}$reg_outside -min 0 $register_inputs
-set_output_delay {*}$reg_outside -max 1600 $register_outputs
-set_output_delay {*}$reg_outside -min 0 $register_outputs
-
-# scan pins carry only the last flop of each chain outside shift, at the completion budget
-set_input_delay {*}$core_outside -max 500 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 500 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-
-# asynchronous resets
+# asynchronous resets, in every mode
 # Each reset pin is synchronised by two flops in its own domain. The bound keeps the pin's
 # wire to the first stage within one period of that domain, and hold has no meaning there.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
@@ -109,7 +119,7 @@ set_max_delay -ignore_clock_latency 4000 -from [get_ports reg_rst_n]
 # hold on an asynchronous pin
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# register front end crossings
+# register front end crossings, in every mode, since the two clocks stay asynchronous in shift
 # The request and acknowledge levels and the core reset reach the other domain through the
 # first stages of two-flop synchronisers. Each wire is bounded by one core_clk period, the
 # shorter of the two, and has no hold relation.

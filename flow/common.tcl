@@ -6,8 +6,34 @@ file mkdir $build/reports
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# a stage that repairs hold also times the fast corner
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# fill and decap of every threshold, since each row's implant must continue
+set fillers {}
+foreach threshold {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4} {
+    lappend fillers ${cell}_ASAP7_75t_$threshold
+  }
+}
+
+# options that only the router in use takes
+set cts_options {}
+set extract_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
 }
 
 # parasitics estimate
@@ -17,11 +43,104 @@ proc set_wire_estimate {} {
   set_wire_rc -clock -layer M5
 }
 
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extract_options
+}
+
 proc load_stage {design stage sdc} {
   read_db $::build/$stage.odb
   read_sdc $sdc
   set_wire_estimate
   set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Scan paths are timed in the layout, so that the shift path gets its hold repair. The
+# constraints hold scan_en at 0 in func and bist, which the sign-off modes keep.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# flops. Their clock pins are taken off before the tree is built. Afterwards each macro gets
+# a buffer of its own, fed from the net that feeds the leaf buffer of the nearest flop on the
+# same clock, so that it is clocked level with that flop. A macro's clock pin loads as much
+# as forty flops, and on the leaf net itself it broke the clock slew limit.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rob_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend detached [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+proc buffered_from {net root} {
+  while {[$net getName] ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry iterm root
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best ne "" && $distance >= $best_distance} {
+        continue
+      }
+      if {[buffered_from [$clock getNet] $root]} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "no flop on $root near [[$iterm getInst] getName]"
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    set feed $leaf
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set name [string map {. _ \\ "" [ _ ] _} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_buffer_$name]
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] clock from [$feed getName] through [$buffer getName]"
+  }
+  detailed_placement
 }
 
 proc save_stage {stage} {
@@ -109,6 +228,26 @@ proc check_constrained {{allowed {}}} {
   }
 }
 
+proc note_stage {stage text} {
+  set stream [open $::build/reports/$stage.summary a]
+  puts $stream $text
+  close $stream
+}
+
+proc count_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match -nocase "*violation type*" $line]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  return $count
+}
+
 proc report_stage {stage} {
   set file $::build/reports/$stage.summary
   set setup [sta::worst_slack -max]
@@ -121,6 +260,9 @@ proc report_stage {stage} {
   set square [expr {[[ord::get_db_block] getDbUnitsPerMicron] ** 2}]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $square}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
       continue

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow at full size at the SS corner, with
-5 % OCV and 33 ps of setup uncertainty, ideal clocks and estimated parasitics. Area and
-cells count standard cells without taps and macros. Routing and DRC have not been run, so
-overflow and DRC counts are empty.
+Each row is one run of the flow at full size at the SS corner, with 5 % OCV and 33 ps of
+setup uncertainty. Up to placement the clocks are ideal and the parasitics estimated. From
+the clock tree on the clocks are propagated and hold is the worse of SS and FF. The ECO
+rows are on extracted parasitics, but for layout-1, whose timer still held the estimates.
+Area and cells count standard cells without taps, fill, decap and macros.
 
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 Run        Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Cells
@@ -17,11 +18,25 @@ synth-2    rob_slice  synthesis  3         0         n/a        n/a       n/a   
 synth-2    rob_top    synthesis  1         0         n/a        n/a       n/a    2,895        19,058
 place-2    rob_slice  placement  90.9      0         16.7       n/a       n/a    3,433        24,621
 place-2    rob_top    placement  51.0      0         16.4       n/a       n/a    3,834        24,937
+layout-1   rob_slice  ECO        30.0      0         11.4       n/a       0      3,712        27,582
+layout-1   rob_top    ECO        65.9      0         10.3       n/a       0      4,160        29,299
+layout-2   rob_slice  placement  54.3      0         -5.1       n/a       n/a    3,455        24,845
+layout-2   rob_slice  clock      15.1      0         10.1       n/a       n/a    3,664        27,092
+layout-2   rob_slice  routing    26.9      0         11.3       0         0      3,714        27,476
+layout-2   rob_slice  ECO        45.9      0         14.4       n/a       0      3,734        27,720
+layout-2   rob_top    placement  50.4      0         -4.4       n/a       n/a    3,619        23,035
+layout-2   rob_top    clock      -0.8      -1.5      10.0       n/a       n/a    3,996        27,244
+layout-2   rob_top    routing    17.0      0         10.8       0         0      4,140        28,559
+layout-2   rob_top    ECO        21.9      0         12.5       n/a       0      4,219        29,625
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
 at synthesis leave out the four slice instances and the four FIFO macros. Run 1 has ``DOMAINS`` at 128 and run 2 at 104, with other RTL changes between them. The records
-are `synthesis`_ and `placement`_.
+are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
+`sign-off`_.
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
+.. _layout: layout.rst
+.. _flat timing: flat_timing.rst
+.. _sign-off: signoff.rst

@@ -3,7 +3,8 @@ design = "designs/rob_slice.json"
 
 [files]
 synth = "build/rob_slice/synth/rob_slice.v"
-def = "build/rob_slice/2_place.def"
+def = "build/rob_slice/5_eco.def"
+gds = "build/rob_slice/6_final.gds"
 
 # partition budgets, as the slice constraints derive them from the top floorplan
 [[timing.port]]

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rob_top/synth/rob_top.v"
-def = "build/rob_top/2_place.def"
+def = "build/rob_top/5_eco.def"
+gds = "build/rob_top/6_final.gds"
 
 # scan pins outside shift carry only the first and last flop of each chain, at the completion budget
 [[timing.port]]
@@ -27,6 +28,7 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "rob_slice"
 lef = "build/rob_slice/views/rob_slice.lef"
+gds = "build/rob_slice/6_final.gds"
 lib = { slow = "build/rob_slice/views/rob_slice_ss.lib", typical = "build/rob_slice/views/rob_slice_tt.lib", fast = "build/rob_slice/views/rob_slice_ff.lib" }
 
 [[mode]]

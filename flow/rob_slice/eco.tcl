@@ -2,14 +2,16 @@ source flow/common.tcl
 load_stage rob_slice 4_route constraints/rob_slice.sdc
 set ::clock_tree_built 1
 read_sdc constraints/rob_slice.sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # one repair round on the routed design with extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 
 # only new and resized cells move
@@ -26,8 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+filler_placement $fillers
 global_connect
 
+extract_for_timing
 report_stage 5_eco
+note_stage 5_eco "drc [count_violations $build/reports/eco_drc.rpt]"
 save_stage 5_eco

@@ -96,7 +96,8 @@ set_wire_estimate
 # power: the M6 strap pattern is symmetric about the middle of the die, so every
 # orientation puts the straps on the same grid for the top's M8
 set strap_pitch 10.8
-set strap_width 0.864
+# M6 allows no wire wider than 0.64 um
+set strap_width 0.576
 set strap_centre [expr {fmod($height, $strap_pitch) / 2}]
 while {$strap_centre - $strap_width / 2 < $margin + 1} {
   set strap_centre [expr {$strap_centre + $strap_pitch / 2}]

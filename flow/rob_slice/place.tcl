@@ -1,7 +1,12 @@
 source flow/common.tcl
 load_stage rob_slice 2_1_global_place constraints/rob_slice.sdc
 
-# electrical repair, then setup repair on the legal placement
+# six chains on core_clk
+set scan_plan {core_clk {0 1 2 3 4 5}}
+source scripts/scan_stitch.tcl
+
+# a buffer at every port, then electrical repair and setup repair on the legal placement
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

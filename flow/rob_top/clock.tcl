@@ -1,21 +1,29 @@
 source flow/common.tcl
 load_stage rob_top 2_place constraints/rob_top.sdc
 
-# one tree from the clock pin, buffered on M5 and above
+# one tree from the clock pin, buffered on M5 and above, with the macros on the register tree.
+# Sign-off allows 60 ps at the clock pins at the typical corner. The aim of 40 ps at the slow
+# corner leaves room for the routed leaf nets, which came out up to 84 ps at 60.
+set_max_transition 40 -clock_path [all_clocks]
+set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 {*}$cts_options
+attach_macro_clocks $macro_clocks
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc constraints/rob_top.sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
+estimate_parasitics -placement
+report_clock_skew > $build/reports/3_clock.skew
 report_stage 3_clock
 save_stage 3_clock

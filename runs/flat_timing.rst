@@ -1,0 +1,99 @@
+Flat timing across both levels
+==============================
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` in OpenSTA once for each mode and
+corner. Each run reads the top's final netlist and parasitics, the slice's final netlist,
+and the slice's parasitics under each of the four instances (``read_spef -path``), then the
+top's constraints of that mode. The slices' memory test select gets the value that the
+slice's own constraints give it in that mode. A run fails on any setup or hold violation,
+and the target fails if any run does.
+
+First pass
+----------
+
+The first pass met func and bist at FF but missed setup at SS by 32.8 ps (TNS 99.3 ps),
+from a slice's output register through the top's merge to the release FIFO's fill counter:
+
+.. code-block:: text
+
+   Startpoint: u_slice2/u_outq.head_valid$_SDFFE_PP0P_
+   Endpoint: u_fifo1.fill[9]$_DFF_P_
+    520.0  520.0   clock network delay (propagated)
+    404.5 1515.5   clock network delay (propagated)
+           -32.8   slack (VIOLATED)
+
+The slice's registers were clocked 115 ps after the top's capture register. The top had
+balanced its tree against a slice insertion delay of about 233 ps from the slice's SS view,
+where the slice's tree measures 295 ps in OpenSTA. The view had been written from a timer
+that still held placement estimates (`Clock tree, routing and GDS of both levels`_). With
+the extracted wires in the timer the view gives 340 ps, and the same path met.
+
+The first pass also stopped in shift mode, since the top's constraints returned early there
+and OpenSTA's own reader refuses a return at the top level. The script now sources the
+constraints inside a procedure.
+
+Shift mode
+----------
+
+The second pass met func and bist at both corners and missed hold in shift:
+
+=====  ======  ==========  =========  ==============================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Failing endpoint
+=====  ======  ==========  =========  ==============================================================
+shift  SS      5,396.7     -290.3     ``u_csr_front.u_request_sync.first_stage`` from ``reg_clk``
+shift  SS                  -27.2      ``u_core_reset_sync.u_sync.first_stage`` from ``core_rst_n``
+shift  FF      5,659.5     -163.6     ``u_csr_front.u_request_sync.first_stage`` from ``reg_clk``
+=====  ======  ==========  =========  ==============================================================
+
+The top's constraints left out the reset bounds and the register crossings in shift mode,
+so both clocks ran at 10 ns as if related, and the reset pins were timed for hold like data.
+Both clocks stay asynchronous and both resets asynchronous in every mode, so the crossing
+exceptions and the resets' hold exceptions now apply in all three modes.
+
+The first try also applied the resets' ``set_max_delay`` bounds in shift, where the resets
+still had a 4 ns input delay, which the bound of 1,111 ps then included. Shift setup missed
+by 3,819.9 ps from ``core_rst_n`` to ``u_reset_dist.slice_stage[0]``. The second try left the
+bounds out in shift, and sign-off then failed the resets as ports timed for setup with hold
+cut (``constrained``, item ``port_hold``). The resets now have no input delay in shift and
+keep their bounds in every mode, as asynchronous pins.
+
+Final pass
+----------
+
+With the exceptions in every mode, all six runs pass (about 2.5 minutes a run, 3 threads).
+The func and bist runs are from the constraints before the last change to the resets,
+which left those modes as they were, and the shift runs are from the final constraints:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      9.9         31.6
+func   FF      167.5       11.3
+bist   SS      11.2        31.6
+bist   FF      167.5       11.3
+shift  SS      715.8       39.5
+shift  FF      918.4       12.5
+=====  ======  ==========  =========
+
+Shift setup is far below the 10 ns period because the reset bounds of 1,111 ps hold there
+too.
+
+A bad input
+-----------
+
+To see that the target fails on a bad input, it was run on a copy of the top's constraints
+with the ``core_clk`` period cut from 1,111 to 1,000 ps, passed through ``FLAT_SDC``
+(``make flat-timing FLAT_SDC=... FLAT_MODES=func FLAT_CORNERS=ss``). It failed as it must:
+
+.. code-block:: text
+
+   flat func ss: setup -101.1 ps (tns -107848.3), hold 31.6 ps (tns 0.0)
+   flat timing failed: see build/rob_top/logs/flat_*.log
+
+Not checked
+-----------
+
+Slew and capacitance limits are reported by the script but do not fail it. Flat timing
+reads the parasitics that the router extracted, not those of sign-off's own extraction.
+
+.. _Clock tree, routing and GDS of both levels: layout.rst

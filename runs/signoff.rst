@@ -1,0 +1,124 @@
+Sign-off of both levels
+=======================
+
+Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME -j 4``,
+every mode at the slow, typical and fast corners, on the final DEF and GDS. Runs with
+``--only`` between layouts are not listed. No level is signed off.
+
+Slice
+-----
+
+=====================  =========  =========  ==========================================================
+Run                    Time       Verdict    Failed checks
+=====================  =========  =========  ==========================================================
+slice-1 (layout-1)     13 min     FAIL       clocks, electrical, drc, record, and all that needs the
+                                             testbench, which was not in the checkout yet
+slice-2                18 min     FAIL       ir, record
+slice-3 (layout-2)     20 min     FAIL       gatesim, power, ir, mutants, record
+=====================  =========  =========  ==========================================================
+
+Slice-1 found four faults of the layout, each mended before slice-2:
+
+.. code-block:: text
+
+   fail slew/func/TT: 84.312 ps (at most 60), g_bank[0].u_bank.data[32]$_DFFE_PP_/CLK; 131 of 3998 pins over
+   fail slew/func/SS: 55 pins over; worst _35697_/B 0.3226 ns (at most 0.32)
+   fail port_buffers: 73 ports meet logic with no buffer or pad between: in_desc[0], ...
+   fail rule/M6.W.2: 13 of 'Max. vertical width of M6 : 640nm' at (79.38, 39.69) in rob_slice, ...
+
+The clock slew came from the banks' clock pins on the leaf nets of the bank channels, the
+data slew from a net that the ECO did not repair, the port faults from ports without a
+buffer of their own, and M6.W.2 from 0.864 um supply straps. The flow now gives each bank a
+clock buffer of its own, repairs slew and capacitance in the ECO, buffers every port at
+placement and draws 0.576 um straps (`Clock tree, routing and GDS of both levels`_).
+
+Slice-2 measured the static drop for the first time, with the M5 supply columns at a pitch
+of 5.4 um:
+
+.. code-block:: text
+
+   fail drop/VDD: 0.91257 % (at most 0.5), 6.39 mV at clock_buffer_g_bank_0__u_bank_u_sram_u_macro (20.52, 2.43)
+   fail drop/VSS: 0.641 % (at most 0.5), 4.49 mV at clock_buffer_g_bank_0__u_bank_u_sram_u_macro (20.52, 2.16)
+
+The drop peaks in the bank channels at the south edge, where the banks' clock buffers sit,
+and reaches 3 to 4 mV over most of the bank area. The columns were then set 2.7 um apart.
+The drop of that grid is not known: in slice-3 the testbench stopped on the stitched
+netlist before it gave the activity that the drop needs.
+
+Slice-3 passed setup, hold, clocks, electrical, DRC, LVS, equivalence, RTL comparison and
+crossings in every mode. Its misses:
+
+.. code-block:: text
+
+   fail final/test=stream: fails from seed1, seed2, seed3, ones: BENCH FAIL (2559 errors),
+        after: ERROR 3.346 ns: scan_out 111110, tied low until stitched
+   error run: the workload test=stream fails on the final netlist: BENCH FAIL (2559 errors)
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   error run: runs/signoff.csv has no row for rob_slice: run once with --record, and commit it
+
+The testbench requires ``scan_out`` to stay low, as it was while the outputs were tied.
+Once the chains are stitched ``scan_out`` carries the last flop of each chain, so the gate
+runs, the power and the drop fail on that check alone. The mutant score and the missing
+record are not faults of the layout.
+
+=========================  ============  ============
+Figure (slice-3)           Value         Limit
+=========================  ============  ============
+setup slack                52.2 ps       0
+hold slack                 14.0 ps       0
+cell area                  3,733.9 um2
+wire length                222,250 um
+=========================  ============  ============
+
+Top
+---
+
+The top was run once on layout-2, with the slice's views and GDS from layout-2 and the
+constraints before the last change to the resets (`Flat timing`_).
+
+=====================  =========  =========  ==========================================================
+Run                    Time       Verdict    Failed checks
+=====================  =========  =========  ==========================================================
+top-1 (layout-2)       59 min     FAIL       constrained, crossings, mutants, levels, record
+=====================  =========  =========  ==========================================================
+
+It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
+comparison, the bench and the gate runs. It also passed DRC (56 minutes of the run) and the goals (2,000 descriptors a kilocycle at egress, 12 cycles of latency, 2,572 cycles of BIST). Its misses:
+
+.. code-block:: text
+
+   fail port_hold: 2 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): core_rst_n, reg_rst_n
+   fail other/core_rst_n: core_rst_n: matches no crossing that an earlier entry has not taken
+   fail reset/core_rst_n: core_rst_n to u_reset_dist.port_east_stage: stage 1 of 2 (u_reset_dist.port_east_stage)
+        must feed one flip-flop of its own clock and nothing else, and feeds u_egress0.u_skid.main_valid, ...
+
+``port_hold`` came from the shift-mode constraints of that run, which cut hold on the reset
+pins while they kept an input delay. The constraints now give the resets no input delay in
+shift and a bound in every mode, which flat timing passed. The top has not been run again
+since.
+
+The crossing check finds no crossing in shift, where scan holds every flop on its scan
+input, so the configuration's shift entry for the resets matches nothing. In func and bist
+it follows ``core_rst_n`` through the test-mode bypass of ``rob_reset_sync`` straight to the
+first stages of ``rob_reset_dist``, whose outputs fan out to the port registers, so it
+takes those stages for a synchroniser that feeds more than one flop.
+
+The mutant score was 70 % (21 of 30, at least 85). ``levels`` fails because the slice's own
+run did not pass, and the record has no row yet, as at the slice.
+
+=========================  ============  ============
+Figure (top-1)             Value         Limit
+=========================  ============  ============
+setup slack                24.2 ps       0
+hold slack                 10.8 ps       0
+power                      19.5 mW
+cell area                  4,218.7 um2
+wire length                249,890 um
+=========================  ============  ============
+
+The top's own timing rests on the slices' Liberty views as given. These carry the slice's
+clock insertion only for the tree builder, so paths into and out of the slices are timed
+by flat timing alone.
+
+.. _Clock tree, routing and GDS of both levels: layout.rst
+.. _Flat timing: flat_timing.rst
