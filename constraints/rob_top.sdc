@@ -23,7 +23,7 @@ if {$mode eq "shift"} {
   # shift mode holds every flop in its scan path, opens the clock gates and takes the resets from the pins
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 } else {
-  # functional and memory test modes keep scan, the gates' test enables and the reset bypass off
+  # functional and memory test modes keep scan and the gates' test enables off
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

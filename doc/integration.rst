@@ -33,8 +33,10 @@ in doc/interface.rst.
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 1 during scan shift and 0 otherwise. In test
-mode the resets are taken straight from their pins. The memory BIST is
+``test_mode`` and ``scan_en`` are 1 during scan shift and 0 otherwise.
+``test_mode`` also holds the top's clock gates open, so that capture cycles
+clock every register of the top. The reset synchronisers are on the scan
+chains, so the tester controls the internal resets through them. The memory BIST is
 started and read through the register port and needs no test pins.
 
 Power

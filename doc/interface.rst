@@ -34,7 +34,7 @@ Port                               Dir    Width   Meaning
 ``csr_ack``                        out    1       one ``reg_clk`` cycle, ends the access
 ``csr_rdata``                      out    32      read data, valid while ``csr_ack`` is high
 ``scan_en``                        in     1       scan shift enable
-``test_mode``                      in     1       test mode, resets taken from the pins
+``test_mode``                      in     1       test mode, holds the top's clock gates open
 ``scan_in``                        in     32      scan chain inputs
 ``scan_out``                       out    32      scan chain outputs
 =================================  =====  ======  ==========================================
@@ -198,7 +198,7 @@ Address  Name                Access  Bits
 0x002    ``BIST_FAIL_SLICE`` R       bit ``8*s + b``: bank ``b`` of slice ``s`` failed
 0x003    ``BIST_FAIL_FIFO``  R       bit ``2*p + k``: FIFO macro ``k`` of port ``p`` failed
 0x004    ``BIST_CYCLES``     R       core cycles of the last march, start to done
-0x010+i  ``PARITY_COUNT[i]`` RW      parity discards at port ``i``; a write clears
+0x010+i  ``PARITY_COUNT[i]`` RW      bits 15:0 parity discards at port ``i``, wrapping; a write clears
 0x018    ``PARITY_STICKY``   RW1C    bit ``i``: port ``i`` saw a parity error
 0x020+p  ``EGRESS_COUNT[p]`` RW      descriptors transferred at port ``p``; a write clears
 =======  ==================  ======  =================================================

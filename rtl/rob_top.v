@@ -114,18 +114,21 @@ module rob_top (
   wire [63:0]  march_check_data;
   wire [3:0]   march_fail;
 
+  // test mode keeps the top's clock gates open, so capture cycles clock every register
+  wire gate_test_enable;
+
+  assign gate_test_enable = scan_en | test_mode;
+
   // resets
   rob_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_n_pin (core_rst_n),
-    .test_mode   (test_mode),
     .reset_n     (core_reset_n)
   );
 
   rob_reset_sync u_reg_reset_sync (
     .clk         (reg_clk),
     .reset_n_pin (reg_rst_n),
-    .test_mode   (test_mode),
     .reset_n     (reg_reset_n)
   );
 
@@ -319,7 +322,7 @@ module rob_top (
     .clk                 (core_clk),
     .reset               (reset_east),
     .hold                (bist_hold),
-    .scan_en             (scan_en),
+    .scan_en             (gate_test_enable),
     .in_valid            (merge_valid[0]),
     .in_desc             (merge_desc[63:0]),
     .level               (fifo_level[9:0]),
@@ -341,7 +344,7 @@ module rob_top (
     .clk                 (core_clk),
     .reset               (reset_east),
     .hold                (bist_hold),
-    .scan_en             (scan_en),
+    .scan_en             (gate_test_enable),
     .in_valid            (merge_valid[1]),
     .in_desc             (merge_desc[127:64]),
     .level               (fifo_level[19:10]),
@@ -394,7 +397,7 @@ module rob_top (
     .core_clk         (core_clk),
     .core_reset       (reset_centre),
     .core_reset_pin_n (core_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (gate_test_enable),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),
@@ -412,7 +415,7 @@ module rob_top (
   rob_top_regs u_top_regs (
     .clk             (core_clk),
     .reset           (reset_centre),
-    .scan_en         (scan_en),
+    .scan_en         (gate_test_enable),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -440,7 +443,7 @@ module rob_top (
   rob_bist_ctrl u_bist_ctrl (
     .clk         (core_clk),
     .reset       (reset_centre),
-    .scan_en     (scan_en),
+    .scan_en     (gate_test_enable),
     .start       (bist_start),
     .busy        (bist_busy),
     .done        (bist_done),

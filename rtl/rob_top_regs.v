@@ -183,7 +183,7 @@ module rob_top_regs (
   generate
     for (index = 0; index < 8; index = index + 1) begin : parity_counter
       wire       counter_clk;
-      reg [31:0] count;
+      reg [15:0] count;
 
       rob_clock_gate u_gate (
         .clk         (clk),
@@ -195,12 +195,12 @@ module rob_top_regs (
 
       always @(posedge counter_clk) begin
         if (reset | parity_clear[index])
-          count <= 32'd0;
+          count <= 16'd0;
         else
           count <= count + 1'b1;
       end
 
-      assign parity_count[32*index +: 32] = count;
+      assign parity_count[32*index +: 32] = {16'd0, count};
     end
 
     for (index = 0; index < 2; index = index + 1) begin : egress_counter

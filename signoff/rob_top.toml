@@ -51,15 +51,8 @@ reason = "every flop becomes its scan twin after the floorplan, and the chains a
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode takes both resets straight from their pins, under the tester's control"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func", "bist"]
 reason = "asynchronous pins, each synchronised by two flops in its own clock domain"
 
 # register front end handshake
