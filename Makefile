@@ -309,3 +309,8 @@ clean-top:
 
 print-%:
 	@echo $($*)
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model

@@ -10,7 +10,7 @@ smallest size at which requests collide.
 ``make -C model`` builds and runs both. They use the explicit-state checker
 Rumur (Debian package ``rumur``), whose generated C is compiled with
 ``cc -O2 -mcx16 -pthread`` and run on two threads. Generated files and logs
-go to ``build/h_model`` (or ``$(BUILD)``). The runs are not part of CI.
+go to ``build/model`` (or ``$(BUILD)``). The runs are not part of CI.
 
 =========  =======================================================  ===================
 Target     Runs                                                     Passes when

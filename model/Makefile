@@ -1,4 +1,4 @@
-BUILD ?= ../build/h_model
+BUILD ?= ../build/model
 RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16 -pthread
