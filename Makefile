@@ -314,3 +314,29 @@ print-%:
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+# the project's own checks on the final netlists and layouts
+.PHONY: own-checks scan-shift clock-report
+scan-shift: $(S)/views/rob_slice.v $(T)/views/rob_top_ss.lib
+	tools/scanshift/run.sh rob_slice $(S)/views/rob_slice.v
+	tools/scanshift/run.sh rob_top $(T)/views/rob_top.v $(S)/views/rob_slice.v
+	tools/scanshift/bad_case.sh
+
+clock-report: $(T)/views/rob_top_ss.lib
+	CLOCK_CORNER=ss CLOCK_LIBS="$(SS_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
+	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+	CLOCK_CORNER=ff CLOCK_LIBS="$(FF_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
+	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+
+own-checks: scan-shift clock-report flat-timing check-slice check-top
+	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
+	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
+	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
+	tools/fourstate/run.sh rob_top $(T)/views/rob_top.v $(S)/views/rob_slice.v
+
+# every level from the sources to GDS, the sign-off of each, then the project's own checks
+.PHONY: signoff
+signoff: handoff
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) own-checks

@@ -189,45 +189,46 @@ ignores writes, and is still acknowledged.
 Top registers (``csr_addr[15:12]`` = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ==================  ======  =================================================
-Address  Name                Access  Bits
-=======  ==================  ======  =================================================
-0x000    ``ID``              R       0x524F_4201
-0x001    ``BIST_CTRL``       RW      W: bit 0 = 1 starts the march. R: bit 0 busy,
-                                     bit 1 done, bit 2 fail (any macro)
-0x002    ``BIST_FAIL_SLICE`` R       bit ``8*s + b``: bank ``b`` of slice ``s`` failed
-0x003    ``BIST_FAIL_FIFO``  R       bit ``2*p + k``: FIFO macro ``k`` of port ``p`` failed
-0x004    ``BIST_CYCLES``     R       core cycles of the last march, start to done
-0x010+i  ``PARITY_COUNT[i]`` RW      bits 15:0 parity discards at port ``i``, wrapping; a write clears
-0x018    ``PARITY_STICKY``   RW1C    bit ``i``: port ``i`` saw a parity error
-0x020+p  ``EGRESS_COUNT[p]`` RW      descriptors transferred at port ``p``; a write clears
-=======  ==================  ======  =================================================
+=======  ===================  ======  ==========================================================
+Address  Name                 Access  Bits
+=======  ===================  ======  ==========================================================
+0x000    ``ID``               R       0x524F_4201
+0x001    ``BIST_CTRL``        RW      W: bit 0 = 1 starts the march. R: bit 0 busy,
+                                      bit 1 done, bit 2 fail (any macro)
+0x002    ``BIST_FAIL_SLICE``  R       bit ``8*s + b``: bank ``b`` of slice ``s`` failed
+0x003    ``BIST_FAIL_FIFO``   R       bit ``2*p + k``: FIFO macro ``k`` of port ``p`` failed
+0x004    ``BIST_CYCLES``      R       core cycles of the last march, start to done
+0x010+i  ``PARITY_COUNT[i]``  RW      bits 15:0 parity discards at port ``i``, wrapping; a write
+                                      clears
+0x018    ``PARITY_STICKY``    RW1C    bit ``i``: port ``i`` saw a parity error
+0x020+p  ``EGRESS_COUNT[p]``  RW      descriptors transferred at port ``p``; a write clears
+=======  ===================  ======  ==========================================================
 
 Slice registers (``csr_addr[15:12]`` = s + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============  ==================  ======  ============================================
-Address        Name                Access  Bits
-=============  ==================  ======  ============================================
-0x000+l        ``DOMAIN_CTRL[l]``  RW      bit 0 ``ENABLE``; bits 13:8 ``EXPECTED`` (read:
-                                           current; write: loaded on a 0 to 1 change of
-                                           ``ENABLE``); bits 23:16 ``SLOT_VALID`` (read
-                                           only, bit ``k`` for sequence slot ``k``)
-0x080+w        ``DOMAIN_ENABLE[w]`` RW     bit ``i``: enable of domain ``32*w + i``
-0x100          ``STICKY``          RW1C    bit 0 ``DUPLICATE``, bit 1 ``STALE``, bit 2
-                                           ``UNIMPLEMENTED``, bit 3 ``WINDOW_WAIT``
-0x101          ``WAIT_STATUS``     R       bit 31 a completion waits now; bits 13:8 its
-                                           sequence and bits 6:0 its local index (of the
-                                           latest one that waited)
-0x102          ``WAIT_CYCLES``     RW      cycles with a completion waiting beyond the window
-0x103          ``ACCEPT_COUNT``    RW      completions that passed the window check
-0x104          ``RELEASE_COUNT``   RW      descriptors transferred to the top
-0x105          ``DUPLICATE_COUNT`` RW      duplicates discarded
-0x106          ``STALE_COUNT``     RW      stale completions discarded
-0x107          ``DISABLED_COUNT``  RW      completions discarded for a disabled domain
-0x108          ``UNIMPL_COUNT``    RW      completions for domains not implemented
-0x109          ``CONFLICT_COUNT``  RW      cycles in which a write waited for a read
-=============  ==================  ======  ============================================
+=============  =====================  ======  ====================================================
+Address        Name                   Access  Bits
+=============  =====================  ======  ====================================================
+0x000+l        ``DOMAIN_CTRL[l]``     RW      bit 0 ``ENABLE``; bits 13:8 ``EXPECTED`` (read:
+                                              current; write: loaded on a 0 to 1 change of
+                                              ``ENABLE``); bits 23:16 ``SLOT_VALID`` (read
+                                              only, bit ``k`` for sequence slot ``k``)
+0x080+w        ``DOMAIN_ENABLE[w]``   RW      bit ``i``: enable of domain ``32*w + i``
+0x100          ``STICKY``             RW1C    bit 0 ``DUPLICATE``, bit 1 ``STALE``, bit 2
+                                              ``UNIMPLEMENTED``, bit 3 ``WINDOW_WAIT``
+0x101          ``WAIT_STATUS``        R       bit 31 a completion waits now; bits 13:8 its
+                                              sequence and bits 6:0 its local index (of the
+                                              latest one that waited)
+0x102          ``WAIT_CYCLES``        RW      cycles with a completion waiting beyond the window
+0x103          ``ACCEPT_COUNT``       RW      completions that passed the window check
+0x104          ``RELEASE_COUNT``      RW      descriptors transferred to the top
+0x105          ``DUPLICATE_COUNT``    RW      duplicates discarded
+0x106          ``STALE_COUNT``        RW      stale completions discarded
+0x107          ``DISABLED_COUNT``     RW      completions discarded for a disabled domain
+0x108          ``UNIMPL_COUNT``       RW      completions for domains not implemented
+0x109          ``CONFLICT_COUNT``     RW      cycles in which a write waited for a read
+=============  =====================  ======  ====================================================
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
 A completion that passes the window check and is then cancelled by a disable

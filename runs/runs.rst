@@ -28,10 +28,17 @@ layout-2   rob_top    placement  50.4      0         -4.4       n/a       n/a   
 layout-2   rob_top    clock      -0.8      -1.5      10.0       n/a       n/a    3,996        27,244
 layout-2   rob_top    routing    17.0      0         10.8       0         0      4,140        28,559
 layout-2   rob_top    ECO        21.9      0         12.5       n/a       0      4,219        29,625
+layout-3   rob_top    placement  36.4      0         -4.4       n/a       n/a    3,536        22,601
+layout-3   rob_top    clock      1.3       0         10.0       n/a       n/a    3,952        27,172
+layout-3   rob_top    routing    17.6      0         10.2       0         0      4,119        28,747
+layout-3   rob_top    ECO        21.2      0         15.1       n/a       0      4,169        29,435
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
-at synthesis leave out the four slice instances and the four FIFO macros. Run 1 has ``DOMAINS`` at 128 and run 2 at 104, with other RTL changes between them. The records
+at synthesis leave out the four slice instances and the four FIFO macros. Run 1 has ``DOMAINS`` at 128 and run 2 at 104, with other RTL changes between them.
+Layout-3 rebuilt the top after the reset bypass was removed and the parity counters were
+cut to 16 bits, which brought the longest top chain from 710 to 691 flops; the slice was
+not changed. The records
 are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
