@@ -12,7 +12,7 @@ failures=""
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
+  echo "== $name"
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))

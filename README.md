@@ -8,37 +8,43 @@ descriptors in sequence to two egress ports, each with a 512-entry release
 FIFO. Memory BIST and scan cover all 36 macros and every flip-flop. The design
 is built in ASAP7 for 900 MHz at the SS corner.
 
-![Placed top level](runs/rob_top_placed.png)
+![Routed top level](runs/rob_top_routed.png)
 
-The picture shows the placed top (run place-2): the four slices around the
-central spine, completions entering west and the FIFO macros at the east end.
+The picture shows the routed top (run layout-3): the four hardened slices
+around the central spine, completions entering west and the FIFO macros at the
+east end of the spine.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their floorplans, with scan flip-flops and clock gates. Clock
-trees, routing, GDS and the whole sign-off runs are open. The figures below
-come from commit `COMMIT` unless a row names another run.
+The slice is signed off: its whole sign-off run gave SIGNOFF PASS (run
+slice-5 in `runs/signoff.rst`). The top is **not signed off**: its items
+stand in `signoff/pending` until its whole run on layout-3 has passed. Both
+levels reach GDS, and `make handoff` writes GDS, LEF, Liberty (SS, TT, FF),
+netlist, SPEF and SDC of each. The RTL is frozen at commit `2279138`; later
+RTL changes need a reason from a report, a review or a failing test. The
+figures below come from the runs named in each row, on the RTL of that commit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Slice size | about 23,000 cells, 96 to 128 domains | 23,029 cells at 104 domains | synth-2 |
-| Top size | about 15,000 own cells | 19,058 own cells | synth-2 |
-| Core clock, slice | 1.111 ns at SS | placed WNS +90.9 ps, ideal clocks | place-2 |
-| Core clock, top | 1.111 ns at SS | placed WNS +51.0 ps, ideal clocks | place-2 |
+| Slice size | about 23,000 cells, 96 to 128 domains | 23,029 cells synthesized at 104 domains, 27,720 placed | synth-2, layout-2 |
+| Top size | about 15,000 own cells | 18,560 synthesized, 29,435 placed | layout-3 |
+| Whole engine | about 107,000 cells, 36 macros | 110,676 synthesized, 140,315 placed (hold and tree buffers), 36 macros | layout-3 |
+| Core clock, slice | 1.111 ns, setup and hold at SS and FF in every mode | setup +52.2 ps, hold +14.0 ps | slice-5 |
+| Core clock, flat | the same across both levels | func setup +5.2 ps (SS), hold +14.4 ps (FF) | flat timing, layout-3 |
 | Egress rate | 2 descriptors per cycle (goal 1,980 per 1,000 cycles) | 2,000 per 1,000 cycles | top bench, runs workload and aligned |
 | Idle latency | 14 cycles at most | 12 cycles | top bench, run latency |
 | March over 36 macros | 4,000 cycles at most | 2,572 cycles | top bench, run bist |
-| SLVT share | 28% of cells at most | 0.4% (slice), 1.1% (top) | place-2 |
-| Slice outline | 2:1, 54% starting utilization | 158.76 x 79.38 um, 53.5% | place-2 |
-| Top outline | 3:2, channels 12 um at most | 331.99 x 224.10 um, channels 10.37 um | place-2 |
-| Setup and hold at SS and FF, every mode | no violation | not run | |
-| Static IR drop | 0.5% slice, 2.5% top | not run | |
-| Scan | every flop, 700 per chain at most | flops swapped, chains not stitched | |
+| SLVT share | 28% of cells at most | 0.94% of the whole engine | layout-3 |
+| Slice outline | 2:1, 54% starting utilization | 158.76 x 79.38 um, 53.4% | layout-2 |
+| Top outline | 3:2, channels 12 um at most | 331.99 x 224.10 um (1.48:1), channels 10.15 um | layout-3 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.34% slice | slice-5 |
+| Clock-pin slew | 60 ps at typical | 26.6 ps slice | slice-5 |
+| Scan | every flop, 700 per chain at most | slice 6 chains of 666 to 667, top 7 of 691 and 1 of 97 | scan shift simulation, layout-3 |
 
-Open items stand in `signoff/pending`. The records of the runs are in
-`runs/`, and the design review with the test that covers each finding is in
-`doc/design_review.rst`.
+Open items and their figures stand in `signoff/pending`. The locked limits
+set the cell counts at twice the requirements' estimates, which is listed
+there too. Records of the runs are in `runs/`, and the design review with the
+test that covers each finding is in `doc/design_review.rst`.
 
 ## Documents
 
@@ -48,6 +54,7 @@ Open items stand in `signoff/pending`. The records of the runs are in
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/models.rst`: the protocol models.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/scan.rst` and `doc/bist.rst`: the scan pin map and the BIST map.
 
 ## Building and testing
 
@@ -61,8 +68,11 @@ equivalence proof, the early constraint check of both levels, and the
 project's own floorplan, outline, threshold and reset checks, each with a bad
 input that must fail. The last line counts the steps that passed and failed.
 
-`make slice` and `make top` build each level through placement, and
-`make model` runs the protocol models (outside CI). Build results go to
+`make handoff` builds both levels to GDS with their views, `make signoff`
+rebuilds everything and runs the sign-off of each level and the project's own
+checks (scan shift, flat timing, clock report, floorplan, outline, threshold
+share and the four-state reset check), and `make model` runs the protocol
+models. None of these runs in CI. Build results go to
 `build/`, which should be a link to a folder outside the checkout.
 
 The project needs the installed `signoff` command (the sign-off; only
