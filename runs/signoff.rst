@@ -15,6 +15,9 @@ slice-1 (layout-1)     13 min     FAIL       clocks, electrical, drc, record, an
                                              testbench, which was not in the checkout yet
 slice-2                18 min     FAIL       ir, record
 slice-3 (layout-2)     20 min     FAIL       gatesim, power, ir, mutants, record
+slice-4 (layout-2)     13 min     FAIL       gatesim, power, ir, mutants, record, each only because
+                                             its pending row no longer failed
+slice-5 (layout-2)     15 min     PASS
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -60,6 +63,29 @@ The testbench requires ``scan_out`` to stay low, as it was while the outputs wer
 Once the chains are stitched ``scan_out`` carries the last flop of each chain, so the gate
 runs, the power and the drop fail on that check alone. The mutant score and the missing
 record are not faults of the layout.
+
+Slice-4 ran on the same layout after the testbench stopped requiring ``scan_out`` low
+and the benches were strengthened against the surviving mutants. Every check passed, and
+each of the five that failed did so on its pending row alone:
+
+.. code-block:: text
+
+   fail pending/run: nothing fails under the pending row rob_slice:power:run: remove the row
+   fail pending/all: nothing fails under the pending row rob_slice:mutants:all: remove the row
+
+The rows were removed and slice-5, run with ``--record``, ended in
+``SIGNOFF PASS rob_slice: 27 passed``. Its figures are in runs/signoff.csv.
+
+=========================  ============  ============
+Figure (slice-5)           Value         Limit
+=========================  ============  ============
+setup slack                52.2 ps       0
+hold slack                 14.0 ps       0
+static drop                0.34 %        0.5 %
+power (typical)            26.5 mW
+clock-pin slew (typical)   26.6 ps       60 ps
+mutants caught             30 of 30      26
+=========================  ============  ============
 
 =========================  ============  ============
 Figure (slice-3)           Value         Limit
