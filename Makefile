@@ -339,4 +339,5 @@ own-checks: scan-shift clock-report flat-timing check-slice check-top
 signoff: handoff
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	python3 scripts/check_drop.py $(BUILD)/signoff/rob_top/ir u_slice0 u_slice1 u_slice2 u_slice3
 	$(MAKE) own-checks
