@@ -78,6 +78,22 @@ shift  FF      918.4       12.5
 Shift setup is far below the 10 ns period because the reset bounds of 1,111 ps hold there
 too.
 
+Layout-3 (the top rebuilt after the last RTL change, the slice of layout-2) was timed
+again with the same target, and passed in every mode and corner:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      5.2         37.0
+func   FF      170.8       14.4
+bist   SS      5.2         37.0
+bist   FF      171.0       14.4
+shift  SS      915.1       37.0
+shift  FF      1017.4      14.4
+=====  ======  ==========  =========
+
+The 5.2 ps of setup at SS is the smallest margin of the whole engine.
+
 A bad input
 -----------
 
