@@ -106,6 +106,9 @@ constraints before the last change to the resets (`Flat timing`_).
 Run                    Time       Verdict    Failed checks
 =====================  =========  =========  ==========================================================
 top-1 (layout-2)       59 min     FAIL       constrained, crossings, mutants, levels, record
+top-2 (layout-3)       29 min     FAIL       ir; crossings, constrained, levels and record only on
+                                             pending rows that no longer failed
+top-3 (layout-3)       TOP3_TIME  TOP3_VERDICT
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -145,6 +148,41 @@ wire length                249,890 um
 The top's own timing rests on the slices' Liberty views as given. These carry the slice's
 clock insertion only for the tree builder, so paths into and out of the slices are timed
 by flat timing alone.
+
+Top-2 ran on layout-3, which removed the test-mode reset bypass, let ``test_mode`` hold
+the top's clock gates open and cut the parity counters to 16 bits. The crossing check
+then found the reset scheme in every mode, and port hold, mutants (26 of 30), levels
+(the slice's run says PASS) and goals passed. Its one real miss was the static drop,
+which had passed in top-1 only because the slice's run then gave no power:
+
+.. code-block:: text
+
+   fail drop/VDD: 4.2661 % (at most 2.5), 29.9 mV at u_slice1 (250.446, 182.25)
+   fail drop/VSS: 4.3994 % (at most 2.5), 30.8 mV at u_slice2 (81.54, 41.85)
+
+The check loads each slice with its whole current at one terminal in its centre, so the
+drop is that of a 38 mA point load on the top's mesh. Every other node of its voltage
+table is within 8.8 mV:
+
+.. code-block:: text
+
+   ok   VDD 1.251 % (8.75 mV) at clock_buffer_u_fifo1_u_sram1_u_macro (248.9940, 82.8900), at most 2.5 %
+   ok   VSS 1.245 % (8.72 mV) at FILLER_489_5940 (323.1900, 134.4600), at most 2.5 %
+
+That is scripts/check_drop.py, which reads the run's tables and leaves out the slice
+terminals. It does not measure the top's grid over the slices, where the slices draw
+their current, so the drop there is not known. The item stands in signoff/pending as a
+fault of the check.
+
+=========================  ============  ============
+Figure (top-2)             Value         Limit
+=========================  ============  ============
+setup slack                22.7 ps       0
+hold slack                 13.9 ps       0
+power (typical)            125.4 mW
+cell area                  4,168.9 um2
+wire length                248,230 um
+=========================  ============  ============
 
 .. _Clock tree, routing and GDS of both levels: layout.rst
 .. _Flat timing: flat_timing.rst

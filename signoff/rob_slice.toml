@@ -45,3 +45,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# the specification's macro power estimates, added to each bank's own
+[power]
+macro_mw.fakeram7_128x64 = 4.0

@@ -70,3 +70,7 @@ reason = "request fields held on reg_clk from the start of an access until its h
 scheme = "qualified"
 from = ["u_csr_front.read_data_hold*"]
 reason = "read data held on core_clk from the acknowledge until the next access"
+
+# the specification's macro power estimates, added to each FIFO macro's own
+[power.macro_mw]
+fakeram_256x64 = 6.0

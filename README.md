@@ -16,9 +16,13 @@ east end of the spine.
 
 ## Status
 
-The slice is signed off: its whole sign-off run gave SIGNOFF PASS (run
-slice-5 in `runs/signoff.rst`). The top is **not signed off**: its items
-stand in `signoff/pending` until its whole run on layout-3 has passed. Both
+The design is **not signed off**. The slice's whole sign-off run gave
+SIGNOFF PASS (run slice-5 in `runs/signoff.rst`), but that run left out the
+specification's macro power estimates (4 mW per bank); with them the slice's
+static drop is 0.87% against 0.5%, which stands in `signoff/pending`. The
+top's run passes every check but the static drop, where the check loads each
+slice at a single point (a fault of the check, listed with its figures in
+`signoff/pending`). Both
 levels reach GDS, and `make handoff` writes GDS, LEF, Liberty (SS, TT, FF),
 netlist, SPEF and SDC of each. The RTL is frozen at commit `2279138`; later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -37,7 +41,7 @@ figures below come from the runs named in each row, on the RTL of that commit.
 | SLVT share | 28% of cells at most | 0.94% of the whole engine | layout-3 |
 | Slice outline | 2:1, 54% starting utilization | 158.76 x 79.38 um, 53.4% | layout-2 |
 | Top outline | 3:2, channels 12 um at most | 331.99 x 224.10 um (1.48:1), channels 10.15 um | layout-3 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.34% slice | slice-5 |
+| Static IR drop | 0.5% slice, 2.5% top, with 4 and 6 mW per macro | slice 0.87% with the macro estimates (0.34% without); top's own cells 1.25%, slices' point loads 4.27% | slice ir run, top-2 |
 | Clock-pin slew | 60 ps at typical | 26.6 ps slice | slice-5 |
 | Scan | every flop, 700 per chain at most | slice 6 chains of 666 to 667, top 7 of 691 and 1 of 97 | scan shift simulation, layout-3 |
 
