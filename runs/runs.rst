@@ -32,13 +32,17 @@ layout-3   rob_top    placement  36.4      0         -4.4       n/a       n/a   
 layout-3   rob_top    clock      1.3       0         10.0       n/a       n/a    3,952        27,172
 layout-3   rob_top    routing    17.6      0         10.2       0         0      4,119        28,747
 layout-3   rob_top    ECO        21.2      0         15.1       n/a       0      4,169        29,435
+layout-4   rob_slice  routing    6.2       0         11.4       0         0      3,700        27,533
+layout-4   rob_slice  ECO        29.1      0         16.0       n/a       0      3,720        27,784
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
 at synthesis leave out the four slice instances and the four FIFO macros. Run 1 has ``DOMAINS`` at 128 and run 2 at 104, with other RTL changes between them.
 Layout-3 rebuilt the top after the reset bypass was removed and the parity counters were
 cut to 16 bits, which brought the longest top chain from 710 to 691 flops; the slice was
-not changed. The records
+not changed. Layout-4 rebuilt the slice with M5 supply columns 1.35 um apart and 0.216 um
+wide, after the specification's 4 mW per bank raised its drop to 0.87 % (0.56 % with the
+columns at 1.35 um and 0.12 um); its drop is now 0.37 %. The records
 are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 

@@ -4,11 +4,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, M5 columns and the M6 straps that are the slice's supply pins. The columns are
-# 2.7 um apart, since at 5.4 um the drop reached 0.9 % in the bank channels.
+# 1.35 um apart and 0.216 um wide, since with 4 mW on each bank narrower or sparser
+# columns dropped 0.56 % to 0.87 % at the banks, against 0.5 %.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
