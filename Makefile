@@ -110,12 +110,13 @@ $(S)/2_place.odb: $(S)/stamps/place.sum
 	@grep -E "^(setup|hold|cells|utilization)" $(S)/reports/2_place.summary
 
 # clock tree, routing and repair on the routed slice, with hold at the fast corner too
-$(S)/3_clock.odb $(S)/4_route.odb $(S)/5_eco.odb: export FLOW_FAST_LIBS = $(FF_LIBS)
+# given on the command lines, since a target's own variables would also reach its prerequisites
+SLICE_FAST = FLOW_FAST_LIBS="$(FF_LIBS)"
 clock-slice: $(S)/3_clock.odb
 $(S)/stamps/clock.sum: $(S)/2_place.odb flow/common.tcl flow/rob_slice/clock.tcl FORCE
 	$(stamp)
 $(S)/3_clock.odb: $(S)/stamps/clock.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/3_clock.log
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(S)/reports/3_clock.summary
 
@@ -123,7 +124,7 @@ route-slice: $(S)/4_route.odb
 $(S)/stamps/route.sum: $(S)/3_clock.odb flow/common.tcl flow/rob_slice/route.tcl FORCE
 	$(stamp)
 $(S)/4_route.odb: $(S)/stamps/route.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/4_route.log flow/rob_slice/route.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/4_route.log flow/rob_slice/route.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/4_route.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/4_route.summary
 
@@ -131,7 +132,7 @@ eco-slice: $(S)/5_eco.odb
 $(S)/stamps/eco.sum: $(S)/4_route.odb flow/common.tcl flow/rob_slice/eco.tcl FORCE
 	$(stamp)
 $(S)/5_eco.odb: $(S)/stamps/eco.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/5_eco.summary
 
@@ -175,13 +176,13 @@ $(T)/2_place.odb: $(T)/stamps/place.sum
 	@$(MAKE) -s check-log LOG=$(T)/logs/2_place.log
 	@grep -E "^(setup|hold|cells|utilization)" $(T)/reports/2_place.summary
 
-$(T)/3_clock.odb $(T)/4_route.odb $(T)/5_eco.odb: export FLOW_FAST_LIBS = $(FF_LIBS) $(S)/views/rob_slice_ff.lib
+TOP_FAST = FLOW_FAST_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib"
 TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef"
 clock-top: $(T)/3_clock.odb
 $(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl FORCE
 	$(stamp)
 $(T)/3_clock.odb: $(T)/stamps/clock.sum
-	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/3_clock.log
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(T)/reports/3_clock.summary
 
@@ -189,7 +190,7 @@ route-top: $(T)/4_route.odb
 $(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl FORCE
 	$(stamp)
 $(T)/4_route.odb: $(T)/stamps/route.sum
-	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/4_route.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/4_route.summary
 
@@ -197,7 +198,7 @@ eco-top: $(T)/5_eco.odb
 $(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl FORCE
 	$(stamp)
 $(T)/5_eco.odb: $(T)/stamps/eco.sum
-	$(TOP_ENV) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/5_eco.summary
 
