@@ -34,6 +34,8 @@ layout-3   rob_top    routing    17.6      0         10.2       0         0     
 layout-3   rob_top    ECO        21.2      0         15.1       n/a       0      4,169        29,435
 layout-4   rob_slice  routing    6.2       0         11.4       0         0      3,700        27,533
 layout-4   rob_slice  ECO        29.1      0         16.0       n/a       0      3,720        27,784
+layout-4   rob_top    routing    24.6      0         11.2       0         0      4,114        29,308
+layout-4   rob_top    ECO        25.0      0         13.1       n/a       0      4,144        29,689
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -42,7 +44,10 @@ Layout-3 rebuilt the top after the reset bypass was removed and the parity count
 cut to 16 bits, which brought the longest top chain from 710 to 691 flops; the slice was
 not changed. Layout-4 rebuilt the slice with M5 supply columns 1.35 um apart and 0.216 um
 wide, after the specification's 4 mW per bank raised its drop to 0.87 % (0.56 % with the
-columns at 1.35 um and 0.12 um); its drop is now 0.37 %. The records
+columns at 1.35 um and 0.12 um); its drop is now 0.37 %. The top of layout-4 is the first
+built against timing views and a netlist of the current slice: before it, the slice's
+views had not been rewritten since layout-1, because the fast-corner libraries of the
+routing stages also reached the views' session, which then stopped on two corners. The records
 are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
