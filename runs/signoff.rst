@@ -17,7 +17,8 @@ slice-2                18 min     FAIL       ir, record
 slice-3 (layout-2)     20 min     FAIL       gatesim, power, ir, mutants, record
 slice-4 (layout-2)     13 min     FAIL       gatesim, power, ir, mutants, record, each only because
                                              its pending row no longer failed
-slice-5 (layout-2)     15 min     PASS
+slice-5 (layout-2)     15 min     PASS       but without the specification's macro power
+slice-6 (layout-4)     16 min     PASS
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -74,7 +75,22 @@ each of the five that failed did so on its pending row alone:
    fail pending/all: nothing fails under the pending row rob_slice:mutants:all: remove the row
 
 The rows were removed and slice-5, run with ``--record``, ended in
-``SIGNOFF PASS rob_slice: 27 passed``. Its figures are in runs/signoff.csv.
+``SIGNOFF PASS rob_slice: 27 passed``. That run left out the specification's estimate of
+4 mW for each bank. With ``macro_mw`` set to it, the drop rose to 0.87 % on VDD at
+``g_bank[3]``. The M5 supply columns were then set 1.35 um apart (0.56 %) and widened from
+0.12 to 0.216 um (0.37 %), which is layout-4. Slice-6 ran on layout-4 with the estimates
+and ended in ``SIGNOFF PASS rob_slice: 27 passed``.
+
+=========================  ============  ============
+Figure (slice-6)           Value         Limit
+=========================  ============  ============
+setup slack                43.1 ps       0
+hold slack                 15.9 ps       0
+static drop                0.37 %        0.5 %
+power (typical)            58.5 mW       with 32 mW of bank estimates
+clock-pin slew (typical)   28.3 ps       60 ps
+clock skew                 27.8 ps
+=========================  ============  ============
 
 =========================  ============  ============
 Figure (slice-5)           Value         Limit
