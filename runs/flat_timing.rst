@@ -92,7 +92,22 @@ shift  SS      915.1       37.0
 shift  FF      1017.4      14.4
 =====  ======  ==========  =========
 
-The 5.2 ps of setup at SS is the smallest margin of the whole engine.
+That run still read the slice's netlist, SPEF and views of layout-1, since the views had
+not been rewritten since then (runs/runs.rst). Layout-4 is the first timed flat with the
+current slice, and passed in every mode and corner:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      7.0         28.3
+func   FF      168.9       12.9
+bist   SS      7.8         28.3
+bist   FF      168.7       12.9
+shift  SS      924.0       36.1
+shift  FF      1020.5      15.6
+=====  ======  ==========  =========
+
+The 7.0 ps of setup at SS is the smallest margin of the whole engine.
 
 A bad input
 -----------

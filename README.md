@@ -10,19 +10,17 @@ is built in ASAP7 for 900 MHz at the SS corner.
 
 ![Routed top level](runs/rob_top_routed.png)
 
-The picture shows the routed top (run layout-3): the four hardened slices
+The picture shows the routed top (run layout-4): the four hardened slices
 around the central spine, completions entering west and the FIFO macros at the
 east end of the spine.
 
 ## Status
 
-The design is **not signed off**. The slice's whole sign-off run gave
-SIGNOFF PASS (run slice-5 in `runs/signoff.rst`), but that run left out the
-specification's macro power estimates (4 mW per bank); with them the slice's
-static drop is 0.87% against 0.5%, which stands in `signoff/pending`. The
-top's run passes every check but the static drop, where the check loads each
-slice at a single point (a fault of the check, listed with its figures in
-`signoff/pending`). Both
+The design is **not signed off** as a whole. The slice is signed off: its
+whole sign-off run with the specification's macro power estimates gave
+SIGNOFF PASS (run slice-6 in `runs/signoff.rst`). The top's run passes every
+check but the static drop, where the check loads each slice at a single point
+(a fault of the check, listed with its figures in `signoff/pending`). Both
 levels reach GDS, and `make handoff` writes GDS, LEF, Liberty (SS, TT, FF),
 netlist, SPEF and SDC of each. The RTL is frozen at commit `2279138`; later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -30,20 +28,20 @@ figures below come from the runs named in each row, on the RTL of that commit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Slice size | about 23,000 cells, 96 to 128 domains | 23,029 cells synthesized at 104 domains, 27,720 placed | synth-2, layout-2 |
-| Top size | about 15,000 own cells | 18,560 synthesized, 29,435 placed | layout-3 |
-| Whole engine | about 107,000 cells, 36 macros | 110,676 synthesized, 140,315 placed (hold and tree buffers), 36 macros | layout-3 |
-| Core clock, slice | 1.111 ns, setup and hold at SS and FF in every mode | setup +52.2 ps, hold +14.0 ps | slice-5 |
-| Core clock, flat | the same across both levels | func setup +5.2 ps (SS), hold +14.4 ps (FF) | flat timing, layout-3 |
+| Slice size | about 23,000 cells, 96 to 128 domains | 23,029 cells synthesized at 104 domains, 27,784 placed | synth-2, layout-4 |
+| Top size | about 15,000 own cells | 18,560 synthesized, 29,689 placed | layout-4 |
+| Whole engine | about 107,000 cells, 36 macros | 110,676 synthesized, 140,825 placed (hold and tree buffers), 36 macros | layout-4 |
+| Core clock, slice | 1.111 ns, setup and hold at SS and FF in every mode | setup +43.1 ps, hold +15.9 ps | slice-6 |
+| Core clock, flat | the same across both levels | func setup +7.0 ps (SS), hold +12.9 ps (FF) | flat timing, layout-4 |
 | Egress rate | 2 descriptors per cycle (goal 1,980 per 1,000 cycles) | 2,000 per 1,000 cycles | top bench, runs workload and aligned |
 | Idle latency | 14 cycles at most | 12 cycles | top bench, run latency |
 | March over 36 macros | 4,000 cycles at most | 2,572 cycles | top bench, run bist |
 | SLVT share | 28% of cells at most | 0.94% of the whole engine | layout-3 |
 | Slice outline | 2:1, 54% starting utilization | 158.76 x 79.38 um, 53.4% | layout-2 |
 | Top outline | 3:2, channels 12 um at most | 331.99 x 224.10 um (1.48:1), channels 10.15 um | layout-3 |
-| Static IR drop | 0.5% slice, 2.5% top, with 4 and 6 mW per macro | slice 0.87% with the macro estimates (0.34% without); top's own cells 1.25%, slices' point loads 4.27% | slice ir run, top-2 |
-| Clock-pin slew | 60 ps at typical | 26.6 ps slice | slice-5 |
-| Scan | every flop, 700 per chain at most | slice 6 chains of 666 to 667, top 7 of 691 and 1 of 97 | scan shift simulation, layout-3 |
+| Static IR drop | 0.5% slice, 2.5% top, with 4 and 6 mW per macro | slice 0.37%; top: see the pending list | slice-6, TOPRUN |
+| Clock-pin slew | 60 ps at typical | 28.3 ps slice | slice-6 |
+| Scan | every flop, 700 per chain at most | slice 6 chains of 666 to 667, top 7 of 691 and 1 of 97 | scan shift simulation, layout-4 |
 
 Open items and their figures stand in `signoff/pending`. The locked limits
 set the cell counts at twice the requirements' estimates, which is listed
