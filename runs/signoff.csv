@@ -16,16 +16,16 @@ rob_slice,wire_length_um,229815
 rob_top,bench_bist_cycles,2572
 rob_top,bench_egress_per_kcycle,2000
 rob_top,bench_latency_cycles,12
-rob_top,cell_area_um2,4168.92
+rob_top,cell_area_um2,4143.56
 rob_top,core_area_um2,72015.8
 rob_top,die_area_um2,74399.4
 rob_top,excepted_endpoints,522
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.013908
+rob_top,hold_slack_ns,0.013143
 rob_top,max_delays_ns,5.111
 rob_top,period_ns,1.111
-rob_top,power_mw,125.395
-rob_top,setup_slack_ns,0.022738
-rob_top,synth_cells,18552
+rob_top,power_mw,277.616
+rob_top,setup_slack_ns,0.027777
+rob_top,synth_cells,18584
 rob_top,timed_endpoints,32742
-rob_top,wire_length_um,248225
+rob_top,wire_length_um,246388

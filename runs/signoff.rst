@@ -115,8 +115,8 @@ wire length                222,250 um
 Top
 ---
 
-The top was run once on layout-2, with the slice's views and GDS from layout-2 and the
-constraints before the last change to the resets (`Flat timing`_).
+Top-1 ran on layout-2, with the slice's GDS from layout-2 and the constraints before the
+last change to the resets (`Flat timing`_).
 
 =====================  =========  =========  ==========================================================
 Run                    Time       Verdict    Failed checks
@@ -124,7 +124,8 @@ Run                    Time       Verdict    Failed checks
 top-1 (layout-2)       59 min     FAIL       constrained, crossings, mutants, levels, record
 top-2 (layout-3)       29 min     FAIL       ir; crossings, constrained, levels and record only on
                                              pending rows that no longer failed
-top-3 (layout-3)       TOP3_TIME  TOP3_VERDICT
+top-3 (layout-3)       stopped    none       stopped when the slice was rebuilt under it
+top-4 (layout-4)       29 min     FAIL       drc, electrical; ir open
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -199,6 +200,41 @@ power (typical)            125.4 mW
 cell area                  4,168.9 um2
 wire length                248,230 um
 =========================  ============  ============
+
+Top-4 ran on layout-4, the first top built against the current slice's views, with the
+specification's macro power estimates at both levels (4 mW a bank, 6 mW a FIFO macro).
+It ended ``SIGNOFF FAIL rob_top (not signed off): 26 passed; failed: drc, electrical;
+open: ir``. The DRC misses:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 2299 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (4.80, 180.23) in rob_top, ...
+   fail rule/M5.AUX.3: 27091 of 'M5 may not bend' at (34.99, 131.51) in rob_top, ...
+
+Every M4.W.3 marker lies inside a slice outline and every M5.AUX.3 marker outside. The
+first came with layout-4 of the slice (M5 supply columns of 0.216 um); the slice's own
+run, which checks 36 of its 128 windows, found none. The cause of the second is not found
+yet: top-2 on layout-3 had none in the same windows. The other misses:
+
+.. code-block:: text
+
+   fail slew/func/SS: 35 pins over; worst _29830_/A2 0.4121 ns (at most 0.32), _29828_/A2 0.4121 ns (at most 0.32)
+   fail drop/VDD: 9.4344 % (at most 2.5), 66 mV at u_slice1 (250.452, 182.25)
+   fail drop/VSS: 9.7287 % (at most 2.5), 68.1 mV at u_slice2 (81.54, 41.85)
+
+The 35 pins are the loads of one ``INVx1`` (``_29688_``) on net ``_16036_``, which the
+ECO of layout-4 left unbuffered; the next ECO round must repair it. The drop at the
+slices is again the point load of the check, now with 58.5 mW a slice. The project's own
+check over the top's cells and macros reads the run's voltage tables:
+
+.. code-block:: text
+
+   MISS VDD 2.521 % (17.65 mV) at u_fifo0.u_sram0.u_macro (286.5680, 120.6240), at most 2.5 %
+   MISS VSS 2.883 % (20.18 mV) at u_fifo0.u_sram1.u_macro (313.3320, 120.2400), at most 2.5 %
+
+With 6 mW on each FIFO macro the eg0 pair on the north side of the spine now misses by
+a little. Closer bump feeds or wider M8 and M9 straps over that pair are the next step,
+and were not tried in this pass.
 
 .. _Clock tree, routing and GDS of both levels: layout.rst
 .. _Flat timing: flat_timing.rst

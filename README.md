@@ -16,11 +16,17 @@ east end of the spine.
 
 ## Status
 
-The design is **not signed off** as a whole. The slice is signed off: its
-whole sign-off run with the specification's macro power estimates gave
-SIGNOFF PASS (run slice-6 in `runs/signoff.rst`). The top's run passes every
-check but the static drop, where the check loads each slice at a single point
-(a fault of the check, listed with its figures in `signoff/pending`). Both
+The design is **not signed off**. The slice's whole run with the
+specification's macro power estimates gave SIGNOFF PASS (run slice-6 in
+`runs/signoff.rst`), but that run's DRC sampled 36 of its 128 windows, and the
+top's run (top-4) finds M4.W.3 markers inside every slice outline, which came
+with the slice's wider M5 supply columns of layout-4. The top's run also
+misses on 35 pins of one unbuffered net over the slew limit, on M5.AUX.3
+markers in the spine, and on the static drop: the sign-off drop check loads
+each slice at a single point (a fault of the check), and the project's own
+check over the top's cells and macros reads 2.52% and 2.88% against 2.5% at
+the eg0 FIFO macros. Each miss stands in `signoff/pending` with its figure.
+Both
 levels reach GDS, and `make handoff` writes GDS, LEF, Liberty (SS, TT, FF),
 netlist, SPEF and SDC of each. The RTL is frozen at commit `2279138`; later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -39,7 +45,7 @@ figures below come from the runs named in each row, on the RTL of that commit.
 | SLVT share | 28% of cells at most | 0.94% of the whole engine | layout-3 |
 | Slice outline | 2:1, 54% starting utilization | 158.76 x 79.38 um, 53.4% | layout-2 |
 | Top outline | 3:2, channels 12 um at most | 331.99 x 224.10 um (1.48:1), channels 10.15 um | layout-3 |
-| Static IR drop | 0.5% slice, 2.5% top, with 4 and 6 mW per macro | slice 0.37%; top: see the pending list | slice-6, TOPRUN |
+| Static IR drop | 0.5% slice, 2.5% top, with 4 and 6 mW per macro | slice 0.37%; top's own cells and macros 2.52% VDD, 2.88% VSS (miss) | slice-6, top-4 |
 | Clock-pin slew | 60 ps at typical | 28.3 ps slice | slice-6 |
 | Scan | every flop, 700 per chain at most | slice 6 chains of 666 to 667, top 7 of 691 and 1 of 97 | scan shift simulation, layout-4 |
 
