@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at 54% starting utilization of the frozen netlist, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 12610
