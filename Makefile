@@ -48,7 +48,7 @@ endef
   clock-slice route-slice eco-slice gds-slice clock-top route-top eco-top gds-top \
   views-slice views-top handoff flat-timing signoff-slice signoff-top \
   equiv-slice ci-flow ci-early ci-check check-slice check-top \
-  check-cases images bumps clean-slice clean-top
+  check-cases check-merge-case images bumps clean-slice clean-top
 
 all: handoff
 slice: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib
@@ -274,12 +274,25 @@ check-cases: $(S)/2_place.odb
 	@echo "tests/cases/bad_floorplan.tcl: failed as it must"
 	CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def $(CHECK_RUN) scripts/check_floorplan.tcl
 
+# the GDS merge must stop on a cell that two of its inputs draw differently
+MERGE_LEFS = $(LEFS)
+MERGE_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+check-merge-case: $(S)/2_place.odb
+	klayout -zz -r tests/cases/merge_bad_cell.py -rd source=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  -rd output=$(S)/merge_bad_cell.gds
+	@if klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=rob_slice \
+	  -rd def_path=$(S)/2_place.def -rd lefs="$(MERGE_LEFS)" -rd cells="$(MERGE_CELLS) $(S)/merge_bad_cell.gds" \
+	  -rd allow_empty="fakeram.*" -rd output=$(S)/merge_bad.gds > $(S)/logs/merge_case.log 2>&1; then \
+	  echo "the merge passed tests/cases/merge_bad_cell.py"; exit 1; fi
+	@grep "differs from the cell" $(S)/logs/merge_case.log
+	@echo "tests/cases/merge_bad_cell.py: failed as it must"
+
 # continuous integration
 ci-flow: $(S)/2_1_global_place.odb $(S)/equiv/passed
 ci-early: $(S)/2_place.odb $(T)/synth/rob_top.v
 	signoff run signoff/rob_slice.toml --early $(S)/2_place.def --out $(BUILD)/signoff/rob_slice.early -j $(THREADS)
 	signoff run signoff/rob_top.toml --early $(T)/synth/rob_top.v --out $(BUILD)/signoff/rob_top.early -j $(THREADS)
-ci-check: check-cases
+ci-check: check-cases check-merge-case
 
 # the supply bumps of the top floorplan, as the sign-off configuration's power sources
 bumps: $(T)/1_floorplan.odb
