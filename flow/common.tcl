@@ -48,6 +48,7 @@ proc extract_for_timing {} {
 }
 
 proc load_stage {design stage sdc} {
+  set ::stage_sdc $sdc
   read_db $::build/$stage.odb
   read_sdc $sdc
   set_wire_estimate
@@ -58,6 +59,59 @@ proc load_stage {design stage sdc} {
 # constraints hold scan_en at 0 in func and bist, which the sign-off modes keep.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+  set ::scan_enable_free 1
+}
+
+# Slew, capacitance and fanout limits hold in every mode, so their repair and check see no
+# case analysis at all: a net that one mode holds constant (the march select in func, whose
+# nets are then untimed) switches in another. In run top-4 such a net, one INVx1 with 34
+# loads on the FIFO march select, was left at 0.43 ns against 0.32 ns.
+proc free_case_analysis {} {
+  foreach port {scan_en test_mode} {
+    set ports [get_ports -quiet $port]
+    if {[llength $ports]} {
+      unset_case_analysis $ports
+    }
+  }
+  foreach pattern {u_march.active_q*/QN u_fifo_march.active_q*/QN} {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins]} {
+      unset_case_analysis $pins
+    }
+  }
+}
+
+# the stage's constraints again, with scan_en free where the stage freed it
+proc restore_constraints {} {
+  read_sdc $::stage_sdc
+  if {[info exists ::scan_enable_free]} {
+    free_scan_enable
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# electrical repair, the last repair of every stage that repairs
+proc repair_electrical {args} {
+  free_case_analysis
+  repair_design {*}$args
+  restore_constraints
+}
+
+# A stage that ends with a slew, capacitance or fanout violation stops the flow before its
+# database is saved. The parasitics must be those of the stage's end.
+proc check_electrical {stage} {
+  free_case_analysis
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  if {$slew + $cap + $fanout > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/$stage.electrical
+    fail "$stage ends with $slew slew, $cap capacitance and $fanout fanout violations (reports/$stage.electrical)"
+  }
+  restore_constraints
+  note_stage $stage "electrical 0"
 }
 
 # The tree builder would put the macros on a tree of their own, clocked well before the
@@ -141,6 +195,25 @@ proc attach_macro_clocks {detached} {
     puts "[[$iterm getInst] getName] clock from [$feed getName] through [$buffer getName]"
   }
   detailed_placement
+}
+
+# The specification allows only wire between a macro's read-data pins and their capture flops,
+# so no repair may buffer, resize into or reroute through logic those nets. The flag is kept
+# in the database from the floorplan on.
+proc hold_read_data {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rob_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "read data nets held: $count"
 }
 
 proc save_stage {stage} {

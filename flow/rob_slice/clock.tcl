@@ -9,6 +9,8 @@ set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 {*}$cts_options
 attach_macro_clocks $macro_clocks
+# the 40 ps aim serves the tree builder alone, and the stage's checks judge the libraries' limits
+set_max_transition 1000 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean arrival of the built tree
@@ -20,10 +22,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+repair_electrical
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_clock_skew > $build/reports/3_clock.skew
 report_stage 3_clock
+check_electrical 3_clock
 save_stage 3_clock

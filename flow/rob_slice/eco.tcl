@@ -10,9 +10,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 extract_for_timing
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 
 # only new and resized cells move
 foreach inst [[ord::get_db_block] getInsts] {
@@ -33,5 +33,6 @@ global_connect
 
 extract_for_timing
 report_stage 5_eco
+check_electrical 5_eco
 note_stage 5_eco "drc [count_violations $build/reports/eco_drc.rpt]"
 save_stage 5_eco

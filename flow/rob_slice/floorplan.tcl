@@ -108,4 +108,5 @@ source flow/rob_slice/pdn.tcl
 
 check_macros
 check_supplies
+hold_read_data
 save_stage 1_floorplan

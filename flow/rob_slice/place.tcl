@@ -8,10 +8,11 @@ source scripts/scan_stitch.tcl
 # a buffer at every port, then electrical repair and setup repair on the legal placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement
@@ -19,4 +20,5 @@ check_placement
 estimate_parasitics -placement
 check_constrained
 report_stage 2_place
+check_electrical 2_place
 save_stage 2_place

@@ -13,6 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+repair_electrical
 detailed_placement
 global_route -end_incremental
 
@@ -31,6 +32,7 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage 4_route
+check_electrical 4_route
 note_stage 4_route "overflow 0"
 note_stage 4_route "drc [count_violations $build/reports/drc.rpt]"
 save_stage 4_route

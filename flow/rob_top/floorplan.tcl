@@ -137,4 +137,5 @@ source flow/rob_top/bumps.tcl
 
 check_macros
 check_supplies
+hold_read_data
 save_stage 1_floorplan

@@ -11,10 +11,11 @@ source scripts/scan_stitch.tcl
 # a buffer at every port, then electrical repair and setup repair on the legal placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement
@@ -23,4 +24,5 @@ estimate_parasitics -placement
 # The reset pins have no input delay, only the bound of set_max_delay, which check_setup does not count.
 check_constrained {core_rst_n reg_rst_n *_sync.first_stage*/D *_sync.u_sync.first_stage*/D}
 report_stage 2_place
+check_electrical 2_place
 save_stage 2_place
