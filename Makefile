@@ -48,7 +48,7 @@ endef
   clock-slice route-slice eco-slice gds-slice clock-top route-top eco-top gds-top \
   views-slice views-top handoff flat-timing signoff-slice signoff-top \
   equiv-slice ci-flow ci-early ci-check check-slice check-top \
-  check-cases check-merge-case images bumps clean-slice clean-top
+  check-cases check-read-path check-merge-case images bumps clean-slice clean-top
 
 all: handoff
 slice: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib
@@ -272,7 +272,20 @@ check-cases: $(S)/2_place.odb
 	  echo "the check passed tests/cases/bad_floorplan.tcl"; exit 1; fi
 	@grep MISS $(S)/logs/check_case.log
 	@echo "tests/cases/bad_floorplan.tcl: failed as it must"
+	@for rules in all read_path; do \
+	  if CHECK_RULES=$$rules CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def CHECK_CASE=tests/cases/bad_read_path.tcl \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl > $(S)/logs/check_read_path_$$rules.log 2>&1; then \
+	    echo "the check passed tests/cases/bad_read_path.tcl ($$rules)"; exit 1; fi; \
+	  grep "^MISS read path .*rd_out" $(S)/logs/check_read_path_$$rules.log || exit 1; \
+	done
+	@echo "tests/cases/bad_read_path.tcl: failed as it must"
 	CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/2_place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# the read path rule alone on both final layouts
+check-read-path: $(S)/5_eco.odb $(T)/5_eco.odb
+	CHECK_RULES=read_path CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/5_eco.def $(CHECK_RUN) scripts/check_floorplan.tcl
+	CHECK_RULES=read_path CHECK_LEVEL=rob_top CHECK_DEF=$(T)/5_eco.def FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 # the GDS merge must stop on a cell that two of its inputs draw differently
 MERGE_LEFS = $(LEFS)
@@ -342,7 +355,7 @@ clock-report: $(T)/views/rob_top_ss.lib
 	CLOCK_CORNER=ff CLOCK_LIBS="$(FF_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
 	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
-own-checks: scan-shift clock-report flat-timing check-slice check-top
+own-checks: scan-shift clock-report flat-timing check-slice check-top check-read-path
 	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef

@@ -21,6 +21,77 @@ proc pass {text} {
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
+proc finish {} {
+  if {$::failures} {
+    puts "CHECK FAIL $::level: $::failures"
+    exit 1
+  }
+  puts "CHECK PASS $::level"
+  exit 0
+}
+
+# read data wired straight to the capture flops
+# the wrappers capture all 64 bits of every macro, so a read pin without a net means
+# that its capture flop was lost, and it counts as a miss
+set read_macros {rob_slice {fakeram7_128x64 8} rob_top {fakeram_256x64 4}}
+lassign [dict get $read_macros $level] read_master read_count
+set read_pins 0
+set read_insts 0
+set read_start $failures
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $read_master} {
+    continue
+  }
+  incr read_insts
+  set macro [string map {\\ ""} [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match rd_out* $pin]} {
+      continue
+    }
+    incr read_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      miss "read path $macro/$pin has no net"
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      miss "read path $macro/$pin reaches port [[lindex [$net getBTerms] 0] getName]"
+      continue
+    }
+    if {[llength $loads] != 1} {
+      miss "read path $macro/$pin drives [llength $loads] loads, not one flop"
+      continue
+    }
+    set load [lindex $loads 0]
+    set cell [[[$load getInst] getMaster] getName]
+    set load_pin [[$load getMTerm] getName]
+    if {!([string match SDFH* $cell] || [string match DFFH* $cell]) || $load_pin ne "D"} {
+      set name [string map {\\ ""} [[$load getInst] getName]]
+      miss "read path $macro/$pin drives $cell $name/$load_pin, not a flop's D pin"
+    }
+  }
+}
+set read_missed [expr {$failures - $read_start}]
+set read_expected [expr {$read_count * 64}]
+if {$read_insts != $read_count || $read_pins != $read_expected} {
+  miss "read path found $read_pins pins on $read_insts $read_master macros, not $read_expected on $read_count"
+} elseif {$read_missed} {
+  puts "     read path of $read_pins pins on $read_insts macros, $read_missed missed"
+} else {
+  pass "read path of $read_pins pins on $read_insts macros, each straight to a flop's D pin"
+}
+
+# a final layout takes this rule alone, since fill and repair cells break the floorplan targets
+if {[info exists ::env(CHECK_RULES)] && $::env(CHECK_RULES) eq "read_path"} {
+  finish
+}
 
 # outline
 set die [$block getDieArea]
@@ -271,8 +342,4 @@ if {![regexp {set_routing_layers -signal M(\d+)-M(\d+)} $text -> low high] || $h
   pass "router settings M$low to M$high"
 }
 
-if {$failures} {
-  puts "CHECK FAIL $level: $failures"
-  exit 1
-}
-puts "CHECK PASS $level"
+finish
