@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/engine.mk
 
 THREADS := 3
 BUILD := build
@@ -355,11 +356,10 @@ clock-report: $(T)/views/rob_top_ss.lib
 	CLOCK_CORNER=ff CLOCK_LIBS="$(FF_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
 	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
-own-checks: scan-shift clock-report flat-timing check-slice check-top check-read-path
+own-checks: scan-shift clock-report flat-timing check-slice check-top check-read-path engine
 	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
-	tools/fourstate/run.sh rob_top $(T)/views/rob_top.v $(S)/views/rob_slice.v
 
 # every level from the sources to GDS, the sign-off of each, then the project's own checks
 .PHONY: signoff
