@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tools/engine.mk
 
 THREADS := 3
 BUILD := build
@@ -368,3 +367,6 @@ signoff: handoff
 	$(MAKE) signoff-top
 	python3 scripts/check_drop.py $(BUILD)/signoff/rob_top/ir u_slice0 u_slice1 u_slice2 u_slice3
 	$(MAKE) own-checks
+
+# whole-engine netlist runs
+include tools/engine.mk

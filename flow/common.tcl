@@ -81,14 +81,22 @@ proc free_case_analysis {} {
   }
 }
 
-# the stage's constraints again, with scan_en free where the stage freed it
-proc restore_constraints {} {
-  read_sdc $::stage_sdc
-  if {[info exists ::scan_enable_free]} {
-    free_scan_enable
+# the functional mode's case analysis again, as the constraints set it, with scan_en free
+# where the stage freed it. Reading the constraints a second time would move the port budgets,
+# which follow the tree's mean arrival at that point.
+proc restore_case_analysis {} {
+  set ports [get_ports -quiet test_mode]
+  if {![info exists ::scan_enable_free]} {
+    lappend ports {*}[get_ports -quiet scan_en]
   }
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+  if {[llength $ports]} {
+    set_case_analysis 0 $ports
+  }
+  foreach pattern {u_march.active_q*/QN u_fifo_march.active_q*/QN} {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins]} {
+      set_case_analysis 1 $pins
+    }
   }
 }
 
@@ -96,7 +104,7 @@ proc restore_constraints {} {
 proc repair_electrical {args} {
   free_case_analysis
   repair_design {*}$args
-  restore_constraints
+  restore_case_analysis
 }
 
 # A stage that ends with a slew, capacitance or fanout violation stops the flow before its
@@ -110,7 +118,7 @@ proc check_electrical {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/$stage.electrical
     fail "$stage ends with $slew slew, $cap capacitance and $fanout fanout violations (reports/$stage.electrical)"
   }
-  restore_constraints
+  restore_case_analysis
   note_stage $stage "electrical 0"
 }
 

@@ -13,7 +13,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
-repair_electrical
 detailed_placement
 global_route -end_incremental
 
