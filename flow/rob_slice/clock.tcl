@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-repair_electrical
+repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 

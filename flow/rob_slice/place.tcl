@@ -5,14 +5,15 @@ load_stage rob_slice 2_1_global_place constraints/rob_slice.sdc
 set scan_plan {core_clk {0 1 2 3 4 5}}
 source scripts/scan_stitch.tcl
 
-# a buffer at every port, then electrical repair and setup repair on the legal placement
+# a buffer at every port, then electrical repair and setup repair on the legal placement. The
+# margins leave room for the routed wires, since the routing stage does not repair.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_electrical
+repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_electrical
+repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement

@@ -13,6 +13,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+# the march select's nets came out of routing up to 8 % over the limit that placement met with 20 % in hand
+repair_electrical -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
