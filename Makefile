@@ -48,7 +48,7 @@ endef
   clock-slice route-slice eco-slice gds-slice clock-top route-top eco-top gds-top \
   views-slice views-top handoff flat-timing signoff-slice signoff-top \
   equiv-slice ci-flow ci-early ci-check check-slice check-top \
-  check-cases check-read-path check-merge-case images bumps clean-slice clean-top
+  check-cases check-read-path check-merge-case flat-ir flat-ir-case images bumps clean-slice clean-top
 
 all: handoff
 slice: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib
@@ -300,6 +300,30 @@ check-merge-case: $(S)/2_place.odb
 	@grep "differs from the cell" $(S)/logs/merge_case.log
 	@echo "tests/cases/merge_bad_cell.py: failed as it must"
 
+# static drop across both levels, with the slices' cells and grids placed into the top
+FLAT_IR_TOP_DEF ?= $(T)/5_eco.def
+FLAT_IR_SLICE_DEF ?= $(S)/5_eco.def
+FLAT_IR_SLICE_POWER ?= $(BUILD)/signoff/rob_slice/power/instances.tsv
+FLAT_IR_TOP_POWER ?= $(BUILD)/signoff/rob_top/power/instances.tsv
+FLAT_IR_BUMPS ?= signoff/rob_top.bumps.toml
+FLAT_IR_OUT ?= $(BUILD)/flat_ir
+FLAT_IR_RUN = python3 scripts/flat_ir.py --top-def $(FLAT_IR_TOP_DEF) --slice-def $(FLAT_IR_SLICE_DEF) \
+  --slice-power $(FLAT_IR_SLICE_POWER) --top-power $(FLAT_IR_TOP_POWER) \
+  --slice-signoff signoff/rob_slice.toml --top-signoff signoff/rob_top.toml --lefs "$(LEFS)" \
+  --units-lib $(LIB_DIR)/fakeram7_128x64.lib --platform $(PLATFORM_DIR) --threads $(THREADS)
+flat-ir:
+	$(FLAT_IR_RUN) --bumps $(FLAT_IR_BUMPS) --out $(FLAT_IR_OUT)
+
+# the same layouts fed without the VDD bumps over u_slice0: the check must find the drop, not an error (exit 1)
+flat-ir-case:
+	@mkdir -p $(FLAT_IR_OUT)_case
+	python3 tests/cases/flat_ir_cut_feed.py $(FLAT_IR_BUMPS) $(FLAT_IR_OUT)_case/bumps.toml
+	@$(FLAT_IR_RUN) --bumps $(FLAT_IR_OUT)_case/bumps.toml --out $(FLAT_IR_OUT)_case \
+	  > $(FLAT_IR_OUT)_case/run.log 2>&1; status=$$?; cat $(FLAT_IR_OUT)_case/run.log; \
+	  if [ $$status -ne 1 ]; then echo "tests/cases/flat_ir_cut_feed.py: exit $$status, not the drop failure"; exit 1; fi
+	@grep -q "^flat IR drop: FAIL" $(FLAT_IR_OUT)_case/run.log
+	@echo "tests/cases/flat_ir_cut_feed.py: failed as it must"
+
 # continuous integration
 ci-flow: $(S)/2_1_global_place.odb $(S)/equiv/passed
 ci-early: $(S)/2_place.odb $(T)/synth/rob_top.v
@@ -355,7 +379,7 @@ clock-report: $(T)/views/rob_top_ss.lib
 	CLOCK_CORNER=ff CLOCK_LIBS="$(FF_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
 	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
-own-checks: scan-shift clock-report flat-timing check-slice check-top check-read-path engine
+own-checks: scan-shift clock-report flat-timing flat-ir flat-ir-case check-slice check-top check-read-path engine
 	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
