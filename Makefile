@@ -228,12 +228,21 @@ handoff: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib $(T)/6_final.gds $(T)/view
 	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/rob_top
 	cp $(S)/6_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
 	cp $(S)/views/rob_slice.lef $(S)/views/rob_slice_ss.lib $(S)/views/rob_slice_tt.lib $(S)/views/rob_slice_ff.lib \
-	  $(S)/views/rob_slice.v $(S)/views/rob_slice.spef $(HANDOFF)/rob_slice/
-	cp constraints/rob_slice.sdc $(HANDOFF)/rob_slice/
+	  $(S)/views/rob_slice.v $(HANDOFF)/rob_slice/
 	cp $(T)/6_final.gds $(HANDOFF)/rob_top/rob_top.gds
 	cp $(T)/views/rob_top.lef $(T)/views/rob_top_ss.lib $(T)/views/rob_top_tt.lib $(T)/views/rob_top_ff.lib \
-	  $(T)/views/rob_top.v $(T)/views/rob_top.spef $(HANDOFF)/rob_top/
-	cp constraints/rob_top.sdc $(HANDOFF)/rob_top/
+	  $(T)/views/rob_top.v $(HANDOFF)/rob_top/
+	for corner in ss tt ff; do \
+	  cp $(S)/views/rob_slice.spef $(HANDOFF)/rob_slice/rob_slice_$$corner.spef; \
+	  cp $(T)/views/rob_top.spef $(HANDOFF)/rob_top/rob_top_$$corner.spef; done
+	for mode in func bist shift; do \
+	  SDC_LIBS="$(SS_LIBS)" SDC_NETLIST=$(S)/views/rob_slice.v SDC_SPEF=$(S)/views/rob_slice.spef SDC_DESIGN=rob_slice \
+	    SDC_MODE=$$mode SDC_FILE=constraints/rob_slice.sdc SDC_OUT=$(HANDOFF)/rob_slice/rob_slice_$$mode.sdc \
+	    sta -no_splash -exit scripts/write_sdc.tcl > $(S)/logs/write_sdc_$$mode.log 2>&1 || { tail -5 $(S)/logs/write_sdc_$$mode.log; exit 1; }; \
+	  SDC_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" SDC_NETLIST=$(T)/views/rob_top.v SDC_SPEF=$(T)/views/rob_top.spef \
+	    SDC_DESIGN=rob_top SDC_MODE=$$mode SDC_FILE=constraints/rob_top.sdc SDC_OUT=$(HANDOFF)/rob_top/rob_top_$$mode.sdc \
+	    sta -no_splash -exit scripts/write_sdc.tcl > $(T)/logs/write_sdc_$$mode.log 2>&1 || { tail -5 $(T)/logs/write_sdc_$$mode.log; exit 1; }; \
+	done
 	@ls $(HANDOFF)/*
 
 # timing of the flat design from both levels' final netlists and parasitics, every mode at SS and FF
@@ -374,12 +383,49 @@ scan-shift: $(S)/views/rob_slice.v $(T)/views/rob_top_ss.lib
 	tools/scanshift/bad_case.sh
 
 clock-report: $(T)/views/rob_top_ss.lib
-	CLOCK_CORNER=ss CLOCK_LIBS="$(SS_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
-	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
-	CLOCK_CORNER=ff CLOCK_LIBS="$(FF_LIBS)" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
-	  sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+	@for corner in ss tt ff; do \
+	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; elif [ $$corner = tt ]; then libs="$(TT_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
+	    sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl || exit 1; \
+	done
 
-own-checks: scan-shift clock-report flat-timing flat-ir flat-ir-case check-slice check-top check-read-path engine
+# slack at the slice port groups in the flat design, then the table of doc/budgets.rst
+BUDGET_RUN ?= layout-N
+.PHONY: flat-budgets budget-cases scan-map bist-map
+flat-budgets: $(T)/views/rob_top_ss.lib
+	@mkdir -p $(T)/budgets; rm -f $(T)/budgets/*.txt
+	@for mode in func bist shift; do for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/rob_top.sdc FLAT_TOP=$(T)/views \
+	    FLAT_SLICE=$(S)/views BUDGET_REPORT=$(T)/budgets/$${mode}_$$corner.txt \
+	    sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl > $(T)/logs/budget_$${mode}_$$corner.log 2>&1 \
+	    || { grep -h "budget error\|BUDGET" $(T)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/flat_budgets.py --run $(BUDGET_RUN) --doc doc/budgets.rst $(T)/budgets/*.txt
+
+BUDGET_CASE = FLAT_MODE=func FLAT_CORNER=ss FLAT_LIBS="$(SS_LIBS)" FLAT_SDC=constraints/rob_top.sdc FLAT_SLICE=$(S)/views \
+  BUDGET_REPORT=$(T)/budgets/case.txt sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl
+budget-cases: $(T)/views/rob_top_ss.lib
+	@mkdir -p $(T)/budgets
+	@for case in budget_no_pin budget_no_path; do \
+	  if FLAT_TOP=$(T)/views BUDGET_GROUPS=tests/cases/$$case.tcl $(BUDGET_CASE) > $(T)/logs/$$case.log 2>&1; then \
+	    echo "flat budgets passed tests/cases/$$case.tcl"; exit 1; fi; \
+	  grep "^BUDGET FAIL" $(T)/logs/$$case.log; done
+	@if FLAT_TOP=$(T)/no_views $(BUDGET_CASE) > $(T)/logs/budget_missing.log 2>&1; then \
+	  echo "flat budgets passed a missing netlist"; exit 1; fi
+	@grep "missing input" $(T)/logs/budget_missing.log
+	@echo "flat budget cases: failed as they must"
+
+# pin maps from the final layouts
+scan-map: $(S)/5_eco.odb $(T)/5_eco.odb
+	python3 scripts/scan_map.py $(S)/views/rob_slice.v $(T)/views/rob_top.v \
+	  --def rob_slice=$(S)/5_eco.def --def rob_top=$(T)/5_eco.def -o $(BUILD)/scan_tables.rst
+bist-map: $(S)/5_eco.odb $(T)/5_eco.odb
+	python3 scripts/bist_map.py --run $(BUDGET_RUN) --doc doc/bist.rst --top $(T)/views/rob_top.v $(T)/5_eco.def \
+	  --slice $(S)/views/rob_slice.v $(S)/5_eco.def $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(S)/views/rob_slice.lef
+
+own-checks: scan-shift clock-report flat-timing flat-budgets budget-cases flat-ir flat-ir-case check-slice check-top check-read-path engine
 	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef

@@ -1,34 +1,119 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``rob_top``, which contains four
-hardened copies of ``rob_slice``. Chip integration places ``rob_top`` beside
-the core clusters on its west edge and routes the egress ports from its east
-edge to the Interlaken transmitters at the far die edge.
+The engine is delivered as one hard block, ``rob_top``, of 331.992 x 224.100
+um, which contains four hardened copies of ``rob_slice``. Chip integration
+places ``rob_top`` beside the core clusters on its west edge and routes the
+egress ports from its east edge to the Interlaken transmitters at the far die
+edge. The views and their files are listed in the hand-off manifest (Hand-off),
+and the slice budgets in Partition budgets.
+
+Pins and layers
+---------------
+
+=======================================  ======  ==========  ============================
+Pins                                     Edge    Layers      Location
+=======================================  ======  ==========  ============================
+``cpl<i>_*``                             west    M4, M6      along the spine, y = 82.5 to 141.6 um
+``eg0_*``                                east    M4, M6      upper half of the spine
+``eg1_*``                                east    M4, M6      lower half of the spine
+``csr_*``, ``scan_*``, ``test_mode``,    south   M5, M7      within 40 um of x = 165.996 um
+clocks, resets
+=======================================  ======  ==========  ============================
+
+Signals inside the top are routed on M2 to M7 and clocks on M4 to M7. The
+slices use M2 to M6 for signals and M4 to M6 for clocks. The supply grid
+takes M1, M2 and M5 to M9. The abstract blocks every layer that the block
+uses over its whole outline, so chip wiring must not cross the block. Inside
+the block, the strips between each slice and the die edge hold no cells.
 
 Clocks
 ------
 
-``core_clk`` enters on the south edge and drives one tree in the top, which
-balances to the insertion delay of each slice's own tree. ``reg_clk`` is
-asynchronous to it. In shift mode both clocks run at 100 MHz at most.
+``core_clk`` (900 MHz) and ``reg_clk`` (250 MHz) enter on the south edge and
+are asynchronous to each other. Each drives one tree in the top, and the
+``core_clk`` tree balances to the insertion delay of each slice's own tree.
+In shift mode both clocks run at 100 MHz at most.
 
 Port budgets are counted from the mean clock arrival at the block's port
-registers, not from the ``core_clk`` pin. The 722 ps outside the block on the
-egress ports, and the 500 ps on the completion ports, are therefore valid only
-if the chip clocks the transmitters and the cluster port registers with the
-same insertion delay as the block's port registers. The block reports that
-insertion for each corner with its timing views. The chip's clock tree must
-match it within the port skew that sign-off allows (5% of the period or
-30 ps); otherwise the difference comes out of the outside budget.
+registers, not from the clock pin. The 722 ps outside the block on the
+egress ports, and the 500 ps on the completion ports, are therefore valid
+only if the chip clocks the transmitters and the cluster port registers with
+the same insertion delay as the block's port registers. The chip's clock tree
+must match it within the port skew that sign-off allows (5% of the period or
+30 ps), or the difference comes out of the outside budget.
+
+The insertion delays below are the mean arrivals at the port registers,
+measured in func mode on the flat design of run layout-4 without derates.
+
+======  ========================  ========================  =======================
+Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
+======  ========================  ========================  =======================
+SS      491.9 (487.7 to 494.4)    503.3 (499.3 to 508.5)    169.0 (162.9 to 174.1)
+TT      348.5 (346.0 to 350.5)    357.0 (354.4 to 360.0)    118.4 (114.2 to 121.9)
+FF      265.2 (262.9 to 267.1)    271.9 (269.8 to 274.6)    89.1 (85.9 to 91.8)
+======  ========================  ========================  =======================
+
+The completion and egress ports are on ``core_clk``, the register port on
+``reg_clk``. ``make clock-report`` prints the same figures for every corner.
 
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous and may be driven from any
-source. Each must stay low for at least 40 ns with its clock running. The
-reset behaviour, including a register access that meets a reset, is specified
-in doc/interface.rst.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low, and may be
+driven from any source. Each is synchronised by two flip-flops in its own
+clock domain.
+
+==============  =============================================  ========================
+Reset           Internal reset                                 Minimum low time
+==============  =============================================  ========================
+``core_rst_n``  from the 4th ``core_clk`` edge after the fall  40 ns (36 ``core_clk``
+                until the 4th edge after the rise              cycles)
+``reg_rst_n``   from the 3rd ``reg_clk`` edge after the fall   40 ns (10 ``reg_clk``
+                until the 3rd edge after the rise              cycles)
+==============  =============================================  ========================
+
+Both clocks must run while a reset is low. Every ``cpl<i>_ready`` and
+``eg<p>_valid`` is low from the 4th ``core_clk`` edge of the core reset, and
+``csr_ack`` is low while either reset lasts. The behaviour of a register
+access that meets a reset is specified in the interface specification
+(Resets).
+
+Supply
+------
+
+VDD and VSS enter on M9 from bumps on two 40 um grids of their own, offset by
+20 um in both directions. Each bump feeds its M9 strap at three points along
+its 16 um pad.
+
+=====  =====  ==================================  ==========================
+Net    Bumps  Columns x (um)                      Rows y (um)
+=====  =====  ==================================  ==========================
+VDD    40     40.16 to 320.16, 40 um apart        20 to 180, 40 um apart
+VSS    40     20.16 to 300.16, 40 um apart        40 to 200, 40 um apart
+=====  =====  ==================================  ==========================
+
+The grid below the bumps is an M9 and M8 mesh over M7, M6 and M5 straps and
+the M1 and M2 rails. The slices are fed through their M6 straps from the
+M7 straps that cross them, and the FIFO macros through their M4 rails.
+
+The static IR-drop limit of 3% of the SS supply is split into 2.5% in the
+top's grid (15.8 mV) and 0.5% in each slice (3.2 mV), because the two drops
+add along a path from a bump to a slice cell. The flat drop of run layout-N
+is FLAT_DROP mV at the worst slice cell.
+
+The power at TT from the workload of the top testbench is POWER_TT mW
+(run layout-N).
+
+Memory models
+-------------
+
+The 32 slice banks (``fakeram7_128x64``) and the 4 FIFO macros
+(``fakeram_256x64``) are abstract views from the platform, with a timing
+model at the typical corner only. Their SS and FF timing is the typical
+model with a 10% derate, and their power is the specification's estimate per
+macro. Every timing, power and IR-drop figure that rests on a macro is
+therefore an estimate until characterised views replace them.
 
 Test
 ----
@@ -36,13 +121,12 @@ Test
 ``test_mode`` and ``scan_en`` are 1 during scan shift and 0 otherwise.
 ``test_mode`` also holds the top's clock gates open, so that capture cycles
 clock every register of the top. The reset synchronisers are on the scan
-chains, so the tester controls the internal resets through them. The memory BIST is
-started and read through the register port and needs no test pins.
+chains, so the tester controls the internal resets through them. The chain
+map and pin locations are in Scan (Pin map). The memory BIST is started and
+read through the register port and needs no test pins. Its fail bits and
+macro locations are in Memory BIST (Fail bit map).
 
-Power
------
+Open items
+----------
 
-VDD and VSS enter on M9 from bumps on two 40 um grids of their own. The two
-release-FIFO macro pairs draw most of the local current and lie under
-separate bumps. The static IR-drop budget is 0.5% inside each slice and 2.5%
-in the top.
+OPEN_ITEMS

@@ -305,6 +305,75 @@ def trace_all(paths, levels):
     return results
 
 
+def read_pins(path):
+    """Layer, location in microns and die edge of every scan pin of a DEF."""
+    pins = {}
+    units = None
+    die = None
+    current = None
+    layer = None
+    with open(path) as stream:
+        section = False
+        for line in stream:
+            words = line.split()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(words[3])
+            elif line.startswith("DIEAREA"):
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif words[:1] == ["PINS"]:
+                section = True
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif section and words[:1] == ["-"]:
+                name = words[1].replace("\\", "")
+                current = name if re.fullmatch(r"scan_(in|out)\[\d+\]", name) else None
+                layer = None
+            elif section and current and "LAYER" in words:
+                layer = words[words.index("LAYER") + 1]
+            elif section and current and ("PLACED" in words or "FIXED" in words):
+                numbers = re.findall(r"-?\d+", line)
+                pins[current] = (layer, int(numbers[0]), int(numbers[1]))
+    if units is None or die is None:
+        raise SystemExit(f"scan_map: {path} has no units or die area")
+    x0, y0, x1, y1 = die
+    placed = {}
+    for name, (layer, x, y) in pins.items():
+        gaps = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        edge = min(gaps, key=gaps.get)
+        placed[name] = (layer or "none", x / units, y / units, edge)
+    return placed
+
+
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def pin_table(results, layouts):
+    """Edge, layer and location of both pins of every chain, or the faults of missing pins."""
+    rows = []
+    faults = []
+    for name, (chains, total) in results.items():
+        pins = layouts[name]
+        for bit, chain in chains.items():
+            route = ", ".join(chain["via"]) or ("broken" if chain["fault"] else "own")
+            for side in ("scan_in", "scan_out"):
+                pin = bit_name(side, bit)
+                if pin not in pins:
+                    faults.append(f"{name} {pin} is not placed in its layout")
+                    continue
+                layer, x, y, edge = pins[pin]
+                rows.append([pin, name, edge, layer, f"{x:.3f}", f"{y:.3f}", route, f"{chain['flops']}",
+                             " ".join(chain["clocks"]) or "none"])
+    header = ["Pin", "Level", "Edge", "Layer", "X (um)", "Y (um)", "Chain", "Flops", "Clock"]
+    return rst_table(header, rows), faults
+
+
 def table(results):
     rows = []
     for name, (chains, total) in results.items():
@@ -319,13 +388,7 @@ def table(results):
             rows.append([f"{bit}", name, route, f"{chain['flops']}", " ".join(chain["clocks"]) or "none",
                          output, chain["first"] or "none", chain["last"] or "none"])
     header = ["Pin", "Level", "Chain", "Flops", "Clock", "Output", "First flip-flop", "Last flip-flop"]
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines) + "\n"
+    return rst_table(header, rows)
 
 
 def main():
@@ -335,6 +398,8 @@ def main():
                         help="module to trace, blocks before the modules that hold them")
     parser.add_argument("--json", help="write the chains of the last level to this file")
     parser.add_argument("-o", "--output", help="write the table to this file instead of the output")
+    parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=DEF",
+                        help="final layout of a level, for the pin table; every level needs one")
     options = parser.parse_args()
 
     levels = options.level or ["rob_slice", "rob_top"]
@@ -346,6 +411,20 @@ def main():
             print(f"scan_map: {name} {fault}", file=sys.stderr)
             failed = True
 
+    pins = ""
+    if options.layouts:
+        layouts = {}
+        for entry in options.layouts:
+            level, _, path = entry.partition("=")
+            layouts[level] = read_pins(path)
+        for name in levels:
+            if name not in layouts:
+                raise SystemExit(f"scan_map: no layout for {name}")
+        pins, faults = pin_table(results, layouts)
+        for fault in faults:
+            print(f"scan_map: {fault}", file=sys.stderr)
+            failed = True
+
     if options.json:
         chains, total = results[levels[-1]]
         with open(options.json, "w") as stream:
@@ -355,6 +434,8 @@ def main():
                       stream, indent=1)
     else:
         text = table(results)
+        if pins:
+            text += "\n" + pins
         if options.output:
             with open(options.output, "w") as stream:
                 stream.write(text)

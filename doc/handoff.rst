@@ -1,0 +1,73 @@
+Hand-off
+========
+
+The engine is handed to chip integration as two levels, ``rob_slice`` and
+``rob_top``. The top's GDS contains the slice's GDS as a cell, placed four
+times, so the slice views are needed only for analysis of a slice on its own.
+``make handoff`` copies every view into ``build/handoff/rob_slice/`` and
+``build/handoff/rob_top/``. The run column names the layout run whose final
+database the view comes from.
+
+Slice
+-----
+
+==================  =======================  ===============  ========
+View                File                     Make target      Run
+==================  =======================  ===============  ========
+layout              ``rob_slice.gds``        ``gds-slice``    layout-N
+abstract            ``rob_slice.lef``        ``views-slice``  layout-N
+timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-N
+timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-N
+timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-N
+final netlist       ``rob_slice.v``          ``views-slice``  layout-N
+parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-N
+parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-N
+parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-N
+constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-N
+constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-N
+constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-N
+==================  =======================  ===============  ========
+
+Top
+---
+
+==================  =====================  =============  ========
+View                File                   Make target    Run
+==================  =====================  =============  ========
+layout              ``rob_top.gds``        ``gds-top``    layout-N
+abstract            ``rob_top.lef``        ``views-top``  layout-N
+timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-N
+timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-N
+timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-N
+final netlist       ``rob_top.v``          ``views-top``  layout-N
+parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-N
+parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-N
+parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-N
+constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-N
+constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-N
+constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-N
+==================  =====================  =============  ========
+
+Notes on the views
+------------------
+
+The timing views are abstracts written at each corner from the routed
+layout, with their arcs counted from the clock pin and no driving cell on
+the clock port. The SRAM macros in both levels have a typical-only Liberty
+view, so every SS and FF figure that passes through a macro rests on the
+typical model with a 10% derate.
+
+The ASAP7 extraction rules hold one RC corner, so the three SPEF files of a
+level contain the same parasitics. They are extracted once, from the final
+database, and given a name per corner so that corner scripts find them.
+
+Each constraint file of a mode is written by ``scripts/write_sdc.tcl`` from
+the level's constraints, in a timer session on the final netlist and
+parasitics at SS with the mode selected. The port budgets, which the
+constraints count from the built tree's mean clock arrival, are resolved
+there to numbers against a register clock pin (``-reference_pin``), so the
+files read in any SDC tool without the sign-off command's helper.
+
+The SPEF and the netlist of each level are written in the SS views session
+only. The TT and FF timing views come from the same database and the same
+parasitics.
