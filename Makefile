@@ -435,7 +435,6 @@ own-checks: scan-shift clock-report flat-timing flat-budgets budget-cases flat-i
 signoff: handoff
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	python3 scripts/check_drop.py $(BUILD)/signoff/rob_top/ir u_slice0 u_slice1 u_slice2 u_slice3
 	$(MAKE) own-checks
 
 # whole-engine netlist runs

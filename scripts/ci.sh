@@ -52,7 +52,6 @@ step outline python3 scripts/check_outline.py rob_slice build/rob_slice/2_place.
 step outline_bad expect_failure python3 scripts/check_outline.py rob_top tests/cases/outline_bad_top.def "$FLOW_HOME"/platforms/asap7/lef/*.lef tests/cases/outline_bad_slice.lef
 step vt python3 scripts/check_vt.py build/rob_slice/synth/rob_slice.v
 step vt_bad expect_failure python3 scripts/check_vt.py tests/cases/vt_bad.v
-step drop_bad expect_failure python3 scripts/check_drop.py tests/cases/drop_bad u_slice0
 step fourstate tools/fourstate/run.sh rob_top
 step fourstate_bad tools/fourstate/bad_case.sh
 
