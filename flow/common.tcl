@@ -125,7 +125,7 @@ proc check_electrical {stage} {
 # The tree builder would put the macros on a tree of their own, clocked well before the
 # flops. Their clock pins are taken off before the tree is built. Afterwards each macro gets
 # a buffer of its own, fed from the net that feeds the leaf buffer of the nearest flop on the
-# same clock, so that it is clocked level with that flop. A macro's clock pin loads as much
+# same clock, so that it starts level with that flop. A macro's clock pin loads as much
 # as forty flops, and on the leaf net itself it broke the clock slew limit.
 proc detach_macro_clocks {} {
   set detached {}
@@ -198,11 +198,111 @@ proc attach_macro_clocks {detached} {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [$box xMin] [$box yMin]
+    # beside the clock pin, since the macro's corner left up to 47 ps of wire before the pin
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$buffer getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set buffer_x [expr {[$box xMin] - $width}]
+    } else {
+      set buffer_x [$box xMax]
+    }
+    $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
     puts "[[$iterm getInst] getName] clock from [$feed getName] through [$buffer getName]"
   }
   detailed_placement
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_parent {net} {
+  set driver [clock_driver $net]
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    return [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# worst slack of a macro's signal pins of one direction, over all corners
+proc macro_slack {inst direction check} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {($direction eq "input") != [$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin]} {
+      set slack [get_property $pin slack_$check]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A macro's inputs need 50 ps of hold, more than the clock-to-output and wire of their flops
+# give at FF, so each macro's clock buffer moves up the tree one level at a time until its
+# inputs meet hold by the lead. The read data then launch earlier, which their setup gains.
+# They can take no hold buffer, so a step is taken back if it leaves them less than twice the
+# lead, or if it costs the inputs' setup. The buffer stands by the driver of its new feed, so
+# that the long wire is its own and does not slow the flops below that driver.
+proc lead_macro_clocks {lead} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rob_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set buffer ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set hold [macro_slack $inst input min]
+      set steps 0
+      while {$hold < $lead} {
+        set parent [clock_parent $feed]
+        if {$parent eq ""} {
+          break
+        }
+        set place [$buffer getLocation]
+        $input disconnect
+        $input connect $parent
+        $buffer setLocation {*}[[clock_driver $parent] getLocation]
+        estimate_parasitics -placement
+        set next_hold [macro_slack $inst input min]
+        if {[macro_slack $inst input max] < $lead || [macro_slack $inst output min] < 2 * $lead || $next_hold <= $hold} {
+          $input disconnect
+          $input connect $feed
+          $buffer setLocation {*}$place
+          estimate_parasitics -placement
+          break
+        }
+        set feed $parent
+        set hold $next_hold
+        incr steps
+      }
+      puts [format "%s clock from %s, %d levels up, input hold %.1f ps" [$inst getName] [$feed getName] $steps $hold]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # The specification allows only wire between a macro's read-data pins and their capture flops,
@@ -222,6 +322,25 @@ proc hold_read_data {} {
     }
   }
   puts "read data nets held: $count"
+}
+
+# Sign-off wants a buffer between every port and its logic. Setup repair removed the one on
+# core_rst_n in a trial, so the nets between the ports and their buffers are held from
+# placement on: the buffers can be resized but not removed. Clock ports stay free for the tree.
+proc hold_port_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [get_clocks -quiet [$bterm getName]]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr count
+  }
+  puts "port nets held: $count"
 }
 
 proc save_stage {stage} {

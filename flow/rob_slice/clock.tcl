@@ -20,6 +20,8 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+# macro clocks ahead of their input flops, so that the macros' hold is met by the tree
+lead_macro_clocks 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 repair_electrical -slew_margin 20 -cap_margin 20

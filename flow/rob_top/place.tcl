@@ -11,6 +11,7 @@ source scripts/scan_stitch.tcl
 # a buffer at every port, then electrical repair and setup repair on the legal placement. The
 # margins leave room for the routed wires, since the routing stage does not repair.
 buffer_ports -inputs -outputs
+hold_port_buffers
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
