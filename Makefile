@@ -129,7 +129,7 @@ $(S)/4_route.odb: $(S)/stamps/route.sum
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/4_route.summary
 
 eco-slice: $(S)/5_eco.odb
-$(S)/stamps/eco.sum: $(S)/4_route.odb flow/common.tcl flow/rob_slice/eco.tcl FORCE
+$(S)/stamps/eco.sum: $(S)/4_route.odb flow/common.tcl flow/rob_slice/eco.tcl flow/rob_slice/read_hold.tcl FORCE
 	$(stamp)
 $(S)/5_eco.odb: $(S)/stamps/eco.sum
 	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
@@ -261,10 +261,11 @@ flat-timing: $(T)/views/rob_top_ss.lib
 	if [ $$failed = 1 ]; then echo "flat timing failed: see $(T)/logs/flat_*.log"; exit 1; fi
 
 # whole sign-off of each level, one at a time
+SIGNOFF_FLAGS ?=
 signoff-slice: $(S)/6_final.gds
-	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j 4
+	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: $(T)/6_final.gds
-	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j 4
+	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # floorplan and scan targets on a placed design, with the open tools
 CHECK_RUN = FLOW_LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
@@ -432,10 +433,9 @@ own-checks: scan-shift clock-report flat-timing flat-budgets budget-cases flat-i
 
 # every level from the sources to GDS, the sign-off of each, then the project's own checks
 .PHONY: signoff
+# a failing level does not stop the rest, but the target fails at the end
 signoff: handoff
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	$(MAKE) -k signoff-slice signoff-top own-checks
 
 # whole-engine netlist runs
 include tools/engine.mk

@@ -34,5 +34,8 @@ global_connect
 extract_for_timing
 report_stage 5_eco
 check_electrical 5_eco
+
+set read_hold_limit 20
+source flow/rob_slice/read_hold.tcl
 note_stage 5_eco "drc [count_violations $build/reports/eco_drc.rpt]"
 save_stage 5_eco

@@ -12,6 +12,10 @@ source scripts/scan_stitch.tcl
 # margins leave room for the routed wires, since the routing stage does not repair.
 buffer_ports -inputs -outputs
 hold_port_buffers
+# The FIFO march select, which the functional mode holds constant, fanned out to 177 pins from
+# one inverter that placement's estimate passed and routing took to 0.50 ns. A fanout bound for
+# the layout alone gives such nets a tree here, since the routing stage does not repair.
+set_max_fanout 40 [current_design]
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
