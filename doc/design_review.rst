@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Each fault
 that could be shown with a failing case is listed below with its fix and the
 test or run that covers it. Cases C1 to C5 were found later, while the
-specification, the protocol models and the floorplan were written.
+specification, the protocol models and the floorplan were written. Cases K1
+to K5 come from a review of the changed clock plan (the banks clocked ahead of
+their input flops), given with the requirements to a reviewer who had no part
+in the change.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +185,50 @@ specification, the protocol models and the floorplan were written.
        has no reset, and its load enable is low during core reset.
      - Top bench resets (core reset asserted in each cycle of a register
        transfer).
+   * - K1
+     - The lead moves a bank's clock buffer one tree level at a time (about
+       22 ps at FF). A bank that misses hold by 40 ps needs 60 ps to meet the
+       20 ps aim, but a third level is refused by its limits, so bank 7 ends
+       at 16.7 ps on the estimate and the plan's "met by 20 ps" is false.
+     - medium
+     - The plan states the aim as a target that a level may fall short of,
+       with the rest left to hold repair. Each bank's levels and hold are in
+       the layout record.
+     - Clock stage log of each layout (``lead_macro_clocks`` lines),
+       ``runs/closure.rst``.
+   * - K2
+     - The lead is sized on placement estimates, later stages time on routed
+       and extracted parasitics, and the read-data nets take no hold buffer,
+       so a routed read-hold miss would only show at sign-off.
+     - medium
+     - The slice's ECO stage checks every read path's hold on the extracted
+       layout at SS and FF and stops under 20 ps
+       (``flow/rob_slice/read_hold.tcl``). The plan now names the clock
+       routing layers that the flow uses.
+     - ECO stage of each slice layout (72.0 ps on layout-6); a limit of
+       200 ps fails it. Sign-off slack at both corners.
+   * - K3
+     - The read-hold budget left out the capture registers' clock gate,
+       which clocks them about 30 ps (FF) to 60 ps (SS) after the banks'
+       input flops.
+     - low
+     - The plan derives the read hold with the gate.
+     - As K2.
+   * - K4
+     - The plan gave about 60 ps of clock-to-output and wire at FF for the
+       banks' input flops, which would leave no hold miss at all; SDFHx1
+       gives 37.7 ps, and the misses come from that and the skew to the
+       flop chosen as the bank's clock reference.
+     - low
+     - Figures corrected in the plan.
+     - Clock stage hold report before repair (``runs/closure.rst``).
+   * - K5
+     - The plan said the top's tree reaches the slice pins early by the
+       slice's own depth, so that both levels' registers are level. Flat
+       timing of layout-4 puts the slices' registers about 55 ps after the
+       top's at SS, which takes hold margin from top-to-slice paths at FF.
+     - medium
+     - The plan states the measured offset. The top-to-slice paths are
+       judged by flat timing at both corners, whose boundary slack is in
+       ``doc/budgets.rst``.
+     - ``make flat-timing`` and ``make flat-budgets``.

@@ -44,6 +44,70 @@ In ``shift`` ``scan_en`` and ``test_mode`` are 1 by case analysis, in
 BIST selects at 1. Setup uncertainty is 33 ps and hold uncertainty 8 ps for
 every clock in every mode.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds one tree for ``core_clk`` from its clock pin, and the top
+builds one more for ``reg_clk``. The trees are buffered with BUFx4, BUFx8 and
+BUFx12, routed on M4 to M6 in the slice and M4 to M7 at the top, and aim at
+40 ps of slew at SS. The top's tree takes each slice's clock pin as a sink
+with the insertion delay of the slice's timing view, so that a slice pin is
+reached earlier than the top's own registers by about the depth of the
+slice's own tree. The balance is not exact: flat timing of layout-4 puts the
+slices' registers about 55 ps after the top's at SS. Paths between the levels
+are therefore judged by flat timing at SS and FF, and their boundary slack is
+given in doc/budgets.rst.
+
+The macros are taken off the tree before it is built, because the tree builder
+would otherwise give them a tree of their own. Each macro then gets its own
+BUFx12, placed beside its clock pin. Both SRAM views hold every input for a
+fixed 50 ps, while the SDFHx1 flops that drive those inputs give 37.7 ps of
+clock-to-output at FF. A macro clocked level with the flop chosen as its clock
+reference therefore misses hold at FF, by up to 40 ps at a slice bank with the
+skew to its own input flops.
+
+In the slice each bank is clocked ahead of its input flops. Its buffer is
+first fed from the net that feeds the leaf buffer of the nearest flop. It is
+then moved up the tree one level at a time (about 22 ps at FF and 45 ps at SS)
+while an input of the bank misses hold by 20 ps on the placement estimate,
+and it is placed beside the driver of its new net, so that the added wire
+loads the bank's buffer and not the flops below that driver. The banks take
+two levels. A level is a coarse step, so a bank may stop short of the 20 ps
+aim when the next level breaks a limit (bank 7 stops at 16.7 ps in
+layout-6), and hold repair covers the rest. The lead is limited by the paths
+that it takes slack from.
+
+=============================  ==========  ==================================================
+Bank path                      Lead        Limit
+=============================  ==========  ==================================================
+input flop to bank, hold       gains       met by 20 ps before repair, the aim of the lead
+input flop to bank, setup      loses       a step that leaves less than 20 ps is taken back
+bank to capture flop, setup    gains       none
+bank to capture flop, hold     loses       a step that leaves less than 40 ps is taken back
+=============================  ==========  ==================================================
+
+The read data go by wire alone to their capture flops and can take no hold
+buffer. The capture registers are clocked through their own clock gate, which
+puts them about 30 ps (FF) to 60 ps (SS) after the banks' input flops, so the
+read hold at SS is the bank's early clock-to-output (218 ps less 10 % for
+the typical-only view) less the lead, the gate and the derates on the
+unshared tree. Because the lead is sized on estimates, the slice's ECO stage
+checks every read path's hold on the extracted layout at both corners and
+stops under 20 ps; layout-6 keeps 72.0 ps.
+
+The FIFO macros of the top keep the buffer beside the clock pin but are
+clocked level with their nearest flop. Their read data allow a lead of two
+levels at most, and in the trial a lead there took setup slack from the
+completion inputs, so the remaining FIFO hold is left to hold repair.
+
+Hold repair stays on for what the trees leave. In the slice that is about
+150 port and scan paths. At the top it is the completion inputs, whose
+minimum input delay of 0 counts from the mean clock arrival. The cluster skid
+registers that capture them are clocked about 20 ps after the reference
+register, and the 5 % derates on the tree that the two do not share (about
+300 ps at FF and 570 ps at SS) add 30 to 60 ps. About 1,400 of these inputs
+take hold buffers, and their setup paths have little slack left.
+
 Slice
 -----
 
