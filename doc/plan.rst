@@ -19,8 +19,13 @@ Levels
 Level          Module       Instances                       Cells (estimate)  Macros
 =============  ===========  ==============================  ================  ============================
 ``rob_slice``  rob_slice    ``u_slice0`` to ``u_slice3``    23,000 each       8 x ``fakeram7_128x64``
-``rob_top``    rob_top      top                             15,000 own        4 x ``fakeram_256x64``
+``rob_top``    rob_top      top                             18,600 own        4 x ``fakeram_256x64``
 =============  ===========  ==============================  ================  ============================
+
+The top was first planned at 15,000 own cells. It synthesizes to 18,578 with
+the function complete, the difference being the release FIFOs' head queues
+(the registers that hold the next descriptors ahead of each FIFO macro's read
+latency), so the plan takes 18,600. The engine is then about 110,600 cells.
 
 ``DOMAINS``, a parameter of ``rob_slice``, is the number of domains that a
 slice holds. It is set by its default in the RTL (never at the instance),
