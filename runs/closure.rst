@@ -215,7 +215,7 @@ top grid at slice pins         5.28 %            1.75 %            make flat-ir
 inside the slices              1.72 %            0.40 %            make flat-ir
 eg0 FIFO pair, VDD / VSS       2.42 / 2.74 %     1.78 / 1.14 %     make flat-ir
 slice setup / hold             43.1 / 15.9 ps    35.0 / 16.1 ps    slice-6, slice-8
-top setup / hold (sign-off)    n/a (failed run)  49.9 / 12.3 ps    top-4, top-6
+top setup / hold (sign-off)    27.8 / 13.1 ps    49.9 / 12.3 ps    top-4, top-6
 placed cells, whole engine     140,825           130,415           stage DEFs
 =============================  ================  ================  ==================
 
