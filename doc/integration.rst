@@ -83,27 +83,36 @@ Supply
 ------
 
 VDD and VSS enter on M9 from bumps on two 40 um grids of their own, offset by
-20 um in both directions. Each bump feeds its M9 strap at three points along
-its 16 um pad.
+20 um in both directions. The grids are placed so that the banks in the die's
+corners have a bump of each rail within about 20 um. Each bump feeds its M9
+strap at three points along its 16 um pad. signoff/rob_top.bumps.toml lists
+every feed point.
 
 =====  =====  ==================================  ==========================
 Net    Bumps  Columns x (um)                      Rows y (um)
 =====  =====  ==================================  ==========================
-VDD    40     40.16 to 320.16, 40 um apart        20 to 180, 40 um apart
-VSS    40     20.16 to 300.16, 40 um apart        40 to 200, 40 um apart
+VDD    45     8.16 to 328.16, 40 um apart         32 to 192, 40 um apart
+VSS    48     28.16 to 308.16, 40 um apart        12 to 212, 40 um apart
 =====  =====  ==================================  ==========================
 
-The grid below the bumps is an M9 and M8 mesh over M7, M6 and M5 straps and
-the M1 and M2 rails. The slices are fed through their M6 straps from the
-M7 straps that cross them, and the FIFO macros through their M4 rails.
+Below the bumps, M9 columns 1.92 um wide run every 8 um per rail to the die
+edges, and M8 straps 1.92 um wide lie over each of the slices' M6 supply
+straps. Over the slices, M7 straps every 5.4 um per rail join the M8 straps to
+the slices' M6 straps along their whole length. In the spine the grid comes
+down through M7, M6 and M5 straps to the M1 and M2 rails, and the FIFO macros'
+M4 rails meet M5 columns 0.81 um apart.
 
-The static IR-drop limit of 3% of the SS supply is split into 2.5% in the
-top's grid (15.8 mV) and 0.5% in each slice (3.2 mV), because the two drops
-add along a path from a bump to a slice cell. The flat drop of run layout-N
-is FLAT_DROP mV at the worst slice cell.
+The static IR-drop limit of 3% is split into 2.5% in the top's grid and 0.5%
+in each slice, because the two drops add along a path from a bump to a slice
+cell. The sign-off command's own check loads each slice at one point and
+cannot judge the split, so ``make flat-ir`` solves both levels' grids
+together at each instance's power. On layout-6 it reads 1.81% on VDD and 2.07%
+on VSS at the worst instance, 1.75% at most in the top's grid at the slices'
+pins, and 0.40% at most inside a slice.
 
-The power at TT from the workload of the top testbench is POWER_TT mW
-(run layout-N).
+The power at TT from the workload of the top testbench is 277.9 mW, of which
+268.2 mW is in the macros with the specification's estimates of 4 mW a bank and
+6 mW a FIFO macro (run top-6).
 
 Memory models
 -------------

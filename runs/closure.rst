@@ -185,7 +185,7 @@ top, 6          ECO         18592  912   4733   520     3858    28615
 ==============  ==========  =====  ====  =====  ======  ======  ======
 
 Hold buffers fell from 2,675 to 648 a slice and from 5,299 to 4,733 at the top, and the
-engine's placed cells from 140,825 to 130,415 (4 x 25,450 + 28,615). The top's clock
+engine's placed standard cells from 140,825 to 130,375 (4 x 25,442 + 28,607; the totals in the table also count the macros). The top's clock
 cells rose from 331 to 520 with its rebuilt tree. The top synthesizes to 18,578 own
 cells against the first plan's 15,000 because of the release FIFOs' head queues; the
 plan now gives 18,600.
@@ -216,7 +216,7 @@ inside the slices              1.72 %            0.40 %            make flat-ir
 eg0 FIFO pair, VDD / VSS       2.42 / 2.74 %     1.78 / 1.14 %     make flat-ir
 slice setup / hold             43.1 / 15.9 ps    35.0 / 16.1 ps    slice-6, slice-8
 top setup / hold (sign-off)    27.8 / 13.1 ps    49.9 / 12.3 ps    top-4, top-6
-placed cells, whole engine     140,825           130,415           stage DEFs
+placed cells, whole engine     140,825           130,375           stage summaries
 =============================  ================  ================  ==================
 
 The flat drop of layout-4 was taken by the same script on that layout's files. What was not

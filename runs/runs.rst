@@ -36,6 +36,16 @@ layout-4   rob_slice  routing    6.2       0         11.4       0         0     
 layout-4   rob_slice  ECO        29.1      0         16.0       n/a       0      3,720        27,784
 layout-4   rob_top    routing    24.6      0         11.2       0         0      4,114        29,308
 layout-4   rob_top    ECO        25.0      0         13.1       n/a       0      4,144        29,689
+layout-5   rob_slice  ECO        31.3      0         16.2       n/a       0      3,734        27,784
+layout-5   rob_top    ECO        33.1      0         13.8       n/a       0      4,226        30,054
+layout-6   rob_slice  placement  64.5      0         26.5       n/a       n/a    3,432        24,555
+layout-6   rob_slice  clock      19.4      0         10.0       n/a       n/a    3,498        25,014
+layout-6   rob_slice  routing    19.9      0         10.8       0         0      3,522        25,207
+layout-6   rob_slice  ECO        18.2      0         16.4       n/a       0      3,540        25,442
+layout-6   rob_top    placement  45.6      0         27.4       n/a       n/a    3,726        24,606
+layout-6   rob_top    clock      14.5      0         10.0       n/a       n/a    3,888        26,551
+layout-6   rob_top    routing    35.8      0         11.1       0         0      4,060        27,752
+layout-6   rob_top    ECO        47.8      0         12.5       n/a       0      4,126        28,607
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -47,10 +57,16 @@ wide, after the specification's 4 mW per bank raised its drop to 0.87 % (0.56 % 
 columns at 1.35 um and 0.12 um); its drop is now 0.37 %. The top of layout-4 is the first
 built against timing views and a netlist of the current slice: before it, the slice's
 views had not been rewritten since layout-1, because the fast-corner libraries of the
-routing stages also reached the views' session, which then stopped on two corners. The records
+routing stages also reached the views' session, which then stopped on two corners. Layout-5 changed the slice's M5 columns to 0.12 um at 0.81 um
+(M4.W.3), named each design's via cells in the GDS merge (M5.AUX.3), and made electrical
+repair the last repair of each stage with no case analysis. Layout-6 gave the top a supply
+grid that feeds the slices along their straps and moved its bump grids, held the port
+buffers, led the banks' clocks up the slice's tree and bounded the top's fanout at
+placement (`closure`_). The records
 are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
+.. _closure: closure.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
