@@ -14,18 +14,18 @@ Slice
 ==================  =======================  ===============  ========
 View                File                     Make target      Run
 ==================  =======================  ===============  ========
-layout              ``rob_slice.gds``        ``gds-slice``    layout-N
-abstract            ``rob_slice.lef``        ``views-slice``  layout-N
-timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-N
-timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-N
-timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-N
-final netlist       ``rob_slice.v``          ``views-slice``  layout-N
-parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-N
-parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-N
-parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-N
-constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-N
-constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-N
-constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-N
+layout              ``rob_slice.gds``        ``gds-slice``    layout-6
+abstract            ``rob_slice.lef``        ``views-slice``  layout-6
+timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-6
+timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-6
+timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-6
+final netlist       ``rob_slice.v``          ``views-slice``  layout-6
+parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-6
+parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-6
+parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-6
+constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-6
+constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-6
+constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-6
 ==================  =======================  ===============  ========
 
 Top
@@ -34,18 +34,18 @@ Top
 ==================  =====================  =============  ========
 View                File                   Make target    Run
 ==================  =====================  =============  ========
-layout              ``rob_top.gds``        ``gds-top``    layout-N
-abstract            ``rob_top.lef``        ``views-top``  layout-N
-timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-N
-timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-N
-timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-N
-final netlist       ``rob_top.v``          ``views-top``  layout-N
-parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-N
-parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-N
-parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-N
-constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-N
-constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-N
-constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-N
+layout              ``rob_top.gds``        ``gds-top``    layout-6
+abstract            ``rob_top.lef``        ``views-top``  layout-6
+timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-6
+timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-6
+timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-6
+final netlist       ``rob_top.v``          ``views-top``  layout-6
+parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-6
+parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-6
+parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-6
+constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-6
+constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-6
+constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-6
 ==================  =====================  =============  ========
 
 Notes on the views

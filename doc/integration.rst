@@ -44,14 +44,15 @@ must match it within the port skew that sign-off allows (5% of the period or
 30 ps), or the difference comes out of the outside budget.
 
 The insertion delays below are the mean arrivals at the port registers,
-measured in func mode on the flat design of run layout-4 without derates.
+measured in func mode on the flat design of run release-1 (layout-6) without
+derates, with the range in parentheses.
 
 ======  ========================  ========================  =======================
 Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
 ======  ========================  ========================  =======================
-SS      491.9 (487.7 to 494.4)    503.3 (499.3 to 508.5)    169.0 (162.9 to 174.1)
-TT      348.5 (346.0 to 350.5)    357.0 (354.4 to 360.0)    118.4 (114.2 to 121.9)
-FF      265.2 (262.9 to 267.1)    271.9 (269.8 to 274.6)    89.1 (85.9 to 91.8)
+SS      522.6 (516.8 to 526.4)    517.3 (511.4 to 533.0)    211.7 (210.5 to 212.1)
+TT      369.4 (365.7 to 371.8)    366.7 (361.6 to 375.7)    148.9 (148.3 to 149.5)
+FF      280.3 (277.6 to 282.0)    278.9 (274.0 to 284.3)    112.5 (111.8 to 113.1)
 ======  ========================  ========================  =======================
 
 The completion and egress ports are on ``core_clk``, the register port on
@@ -138,4 +139,21 @@ macro locations are in Memory BIST (Fail bit map).
 Open items
 ----------
 
-OPEN_ITEMS
+The items below are open at release 1.0. signoff/pending holds the first with
+its figures.
+
+- The sign-off command's static drop check at the top loads each slice at one
+  point at its centre and reads 4.18% on VSS at ``u_slice1``, against 2.5%.
+  ``make flat-ir`` solves both levels together and passes (1.81% VDD, 2.07%
+  VSS). The top is therefore not signed off by the command.
+- The SRAM views are typical-only, so every timing, power and drop figure
+  that rests on a macro is an estimate.
+- The chip's clock tree must deliver the transmitter and cluster clocks with
+  the insertion delays given under Clocks, within the port skew. This block
+  cannot close that agreement.
+- The slice constraints derive their input budgets from a top register beside
+  each slice pin. In the layout some groups are driven through repeaters or a
+  gate instead (Partition budgets). Flat timing shows every group with
+  positive slack at SS and FF, but the derivation's premise does not hold.
+- The DRC deck runs on sampled windows: four draws a level cover 66 of the
+  slice's 128 windows and 268 of the top's 782, each with no judged marker.

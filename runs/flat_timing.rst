@@ -109,6 +109,38 @@ shift  FF      1020.5      15.6
 
 The 7.0 ps of setup at SS is the smallest margin of the whole engine.
 
+Layout-6 (run release-1)
+------------------------
+
+``make flat-timing`` in run release-1 (``make signoff`` from a clean checkout)
+passed every mode at both corners:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      19.4        36.2
+func   FF      175.0       12.4
+bist   SS      19.4        36.2
+bist   FF      174.9       14.9
+shift  SS      932.0       36.2
+shift  FF      1021.4      14.9
+=====  ======  ==========  =========
+
+The worst setup path no longer crosses the boundary. It lies inside a slice,
+from a window register to an input register, and meets its own run's 35.0 ps
+in the slice alone but 19.4 ps flat, since the flat constraints clock the
+slice's launch register at 579.9 ps and its capture register at 512.6 ps:
+
+.. code-block:: text
+
+   Startpoint: u_slice3/u_window.expected[457]$_SDFFE_PP0P_
+   Endpoint: u_slice3/u_input.main_data[73]$_DFFE_PP_
+    579.9  579.9   clock network delay (propagated)
+             19.4   slack (MET)
+
+The boundary groups' slack is given per slice instance in doc/budgets.rst
+(``make flat-budgets``).
+
 A bad input
 -----------
 
