@@ -1,9 +1,10 @@
 Sign-off of both levels
 =======================
 
-Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME -j 4``,
-every mode at the slow, typical and fast corners, on the final DEF and GDS. Runs with
-``--only`` between layouts are not listed. No level is signed off.
+Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
+every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
+cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
+(`DRC window draws`_). Run release-1 is ``make signoff`` from a clean checkout.
 
 Slice
 -----
@@ -19,6 +20,8 @@ slice-4 (layout-2)     13 min     FAIL       gatesim, power, ir, mutants, record
                                              its pending row no longer failed
 slice-5 (layout-2)     15 min     PASS       but without the specification's macro power
 slice-6 (layout-4)     16 min     PASS
+slice-7 (layout-5)     10 min     PASS
+slice-8 (layout-6)     11 min     PASS
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -126,6 +129,9 @@ top-2 (layout-3)       29 min     FAIL       ir; crossings, constrained, levels 
                                              pending rows that no longer failed
 top-3 (layout-3)       stopped    none       stopped when the slice was rebuilt under it
 top-4 (layout-4)       29 min     FAIL       drc, electrical; ir open
+top-5 (layout-5)       30 min     FAIL       electrical (port_buffers); drc only on pending rows that
+                                             no longer failed; ir open
+top-6 (layout-6)       26 min     OPEN       ir open, on its ``tool:`` row alone
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -236,5 +242,83 @@ With 6 mW on each FIFO macro the eg0 pair on the north side of the spine now mis
 a little. Closer bump feeds or wider M8 and M9 straps over that pair are the next step,
 and were not tried in this pass.
 
-.. _Clock tree, routing and GDS of both levels: layout.rst
+
 .. _Flat timing: flat_timing.rst
+
+Slice-7, slice-8, top-5 and top-6
+---------------------------------
+
+The closure of top-4's misses is recorded in `closure`_. Slice-7 ran on layout-5, whose M5
+columns are 0.12 um at 0.81 um, and passed with 0.40 % of drop. Top-5 on layout-5 had no
+M5.AUX.3, M4.W.3 or slew miss left, so those rows were removed, and it found one new
+miss:
+
+.. code-block:: text
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+Slice-8 and top-6 ran on layout-6. Slice-8 ended ``SIGNOFF PASS rob_slice: 28 passed`` and
+top-6 ``SIGNOFF OPEN rob_top (not signed off): 28 passed; open: ir``. The one open item is
+the ir check's point load of each slice, now smaller with the new grid:
+
+.. code-block:: text
+
+   fail drop/VSS: 4.1789 % (at most 2.5), 29.3 mV at u_slice1 (250.452, 182.25) [open: tool: ...]
+
+=========================  ============  ============  ============
+Figure                     slice-8       top-6         Limit
+=========================  ============  ============  ============
+setup slack (SS)           35.0 ps       49.9 ps       0
+hold slack (FF)            16.1 ps       12.3 ps       0
+static drop (command)      0.40 %        4.18 % VSS    0.5 %, 2.5 %
+power (typical)            58.5 mW       277.9 mW      with the macro estimates
+clock-pin slew (typical)   26.8 ps       22.7 ps       60 ps
+clock skew                 30.2 ps       47.6 ps
+placed cells               25,442        28,607
+DRC markers judged         0             0             0
+=========================  ============  ============  ============
+
+.. _closure: closure.rst
+.. _DRC window draws: drc_draws.rst
+.. _Clock tree, routing and GDS of both levels: layout.rst
+
+Release-1
+---------
+
+Run release-1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1``
+from a clean checkout of commit ``5cad25b`` in a folder beside the project's own, so that
+the lock check applies. It rebuilt both levels from the RTL to GDS and gave the same
+stage figures as layout-6 (slice ECO 18.2 ps setup, 16.4 ps hold, 25,442 cells; top 47.8 ps,
+12.5 ps, 28,607 cells), then ran both sign-offs and every project check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rob_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SCANSHIFT PASS (slice and top), scanshift_bad: failed as it must
+   flat func ss: setup 19.4 ps (tns 0.0), hold 36.2 ps (tns 0.0)
+   flat func ff: setup 175.0 ps (tns 0.0), hold 12.4 ps (tns 0.0)
+   flat budget cases: failed as they must
+   flat IR drop: PASS, tests/cases/flat_ir_cut_feed.py: failed as it must
+   CHECK PASS rob_slice, CHECK PASS rob_top (read path 512 and 256 pins)
+   ENGINE MARCH PASS, ENGINE SHIFT PASS, ENGINE RESET PASS, and their four bad cases
+   SLVT share 0.79%, VT PASS; OUTLINE PASS rob_slice, OUTLINE PASS rob_top
+
+The figures match slice-8 and top-6 to the last digit. The engine runs simulated
+``build/rob_top/views/rob_top.v`` with ``build/rob_slice/views/rob_slice.v`` in all four
+slices: the march took 2,572 cycles, clean and with a stuck bit in ``u_slice2.g_bank[5]``
+and in ``u_fifo1.u_sram0``, each setting exactly its fail bit; 32 chains shifted (15,992
+slice and 4,934 top flip-flops, longest 691); the reset run saw no unknown control output.
+
+The release bars were then applied on the same build, with the pending list of commit
+``157f637``:
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice.toml --release -j 4 --out build/signoff/release_rob_slice
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/rob_top.toml --release -j 4 --out build/signoff/release_rob_top
+   SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars on its one open item, the ir check's point load, as it must
+while that item is open.
