@@ -16,20 +16,20 @@ end of the spine.
 
 ## Status
 
-Release 1.0 is declared at the commit tagged `release-1.0`, whose layout is
-layout-6. It is **not signed off**: the slice gives SIGNOFF PASS, and the top
-gives SIGNOFF OPEN with every check passed but one. That one is the sign-off
-command's static drop check, which feeds each hardened slice's whole current
-into a single point at its centre (4.18 % on VSS at `u_slice1` against 2.5 %).
-It stands in `signoff/pending` as a fault of the command, and the project's
-own `make flat-ir`, which solves both levels' grids together, stands in and
-passes. The release run of the command (`--release`) gives SIGNOFF PASS at the
-slice and SIGNOFF FAIL at the top, on that open item alone. Every figure below
-comes from run release-1, one `make signoff` from a clean checkout of commit
-`5cad25b`, unless the row names another run; later commits of the release
-change only documents, records and the pending list. The RTL is frozen at
-commit `2279138`; later RTL changes need a reason from a report, a review or a
-failing test.
+Release 1.0 is declared at the commit that carries this text (tagged
+`release-1.0`), whose layout is layout-6. It is **not signed off**: the slice
+gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but
+one. That one is the sign-off command's static drop check, which feeds each
+hardened slice's whole current into a single point at its centre (4.18 % on
+VSS at `u_slice1` against 2.5 %). It stands in `signoff/pending` as a fault of
+the command, and the project's own `make flat-ir`, which solves both levels'
+grids together, stands in and passes. The release run of the command
+(`--release`) gives SIGNOFF PASS at the slice and SIGNOFF FAIL at the top, on
+that open item alone. Every figure below comes from run release-1, one `make
+signoff` from a clean checkout of commit `5cad25b`, unless the row names
+another run; later commits of the release change only documents, records and
+the pending list. The RTL is frozen at commit `2279138`; later RTL changes
+need a reason from a report, a review or a failing test.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -60,8 +60,10 @@ takes 4,733 hold buffers, most on the completion inputs, from the port
 budget's reference and the derates on the unshared tree (`runs/closure.rst`); the
 DRC deck checks sampled windows only (66 of the slice's 128 and 268 of the
 top's 782 over four draws); the slice's control mutants leave one
-survivor of 20 (the top's one uncaught control mutant was proved
-equivalent); and the slice constraints' budget derivation
+survivor of 20, the march clock gate held open (power only; the benches also
+run on the final netlists, where that gated clock has no stable name to
+observe, so it has no test yet), while the top's one uncaught control mutant
+was proved equivalent; and the slice constraints' budget derivation
 assumes a top register beside each slice pin, which the layout does not keep
 (`doc/budgets.rst`), though flat timing passes every group.
 
