@@ -74,3 +74,9 @@ reason = "read data held on core_clk from the acknowledge until the next access"
 # the specification's macro power estimates, added to each FIFO macro's own
 [power.macro_mw]
 fakeram_256x64 = 6.0
+
+# two marches in a row and a core reset after them, clean and with a stuck macro
+[[extra_bench]]
+top = "rob_top_march_twice_tb"
+files = ["tb/rob_top_march_twice_tb.sv"]
+plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_stuck=u_fifo0.u_sram1"]
