@@ -3,3 +3,6 @@ set cts_options {-max_skew 25}
 
 # extraction reaches the timer only when asked; otherwise timing stays on the estimates
 set extract_options {-for_timing}
+
+# hold repair pads only the ends that miss its margin; by default it also pads ends that meet it
+set hold_repair_options {-hold_missed_only}
