@@ -179,7 +179,7 @@ $(T)/2_place.odb: $(T)/stamps/place.sum
 TOP_FAST = FLOW_FAST_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib"
 TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef"
 clock-top: $(T)/3_clock.odb
-$(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl FORCE
+$(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/3_clock.odb: $(T)/stamps/clock.sum
 	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
@@ -187,7 +187,7 @@ $(T)/3_clock.odb: $(T)/stamps/clock.sum
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(T)/reports/3_clock.summary
 
 route-top: $(T)/4_route.odb
-$(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl FORCE
+$(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/4_route.odb: $(T)/stamps/route.sum
 	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
@@ -195,7 +195,7 @@ $(T)/4_route.odb: $(T)/stamps/route.sum
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/4_route.summary
 
 eco-top: $(T)/5_eco.odb
-$(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl FORCE
+$(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/5_eco.odb: $(T)/stamps/eco.sum
 	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
@@ -402,7 +402,8 @@ flat-budgets: $(T)/views/rob_top_ss.lib
 	    sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl > $(T)/logs/budget_$${mode}_$$corner.log 2>&1 \
 	    || { grep -h "budget error\|BUDGET" $(T)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/flat_budgets.py --run $(BUDGET_RUN) --doc doc/budgets.rst $(T)/budgets/*.txt
+	python3 scripts/flat_budgets.py --run $(BUDGET_RUN) --doc doc/budgets.rst --out $(BUILD)/docs/budgets.rst \
+	  $(T)/budgets/*.txt
 
 BUDGET_CASE = FLAT_MODE=func FLAT_CORNER=ss FLAT_LIBS="$(SS_LIBS)" FLAT_SDC=constraints/rob_top.sdc FLAT_SLICE=$(S)/views \
   BUDGET_REPORT=$(T)/budgets/case.txt sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl
@@ -417,12 +418,28 @@ budget-cases: $(T)/views/rob_top_ss.lib
 	@grep "missing input" $(T)/logs/budget_missing.log
 	@echo "flat budget cases: failed as they must"
 
+# The generated sections of doc/budgets.rst and doc/bist.rst are written under build/docs, so that
+# a run leaves the checkout as it was. This target takes them into the documents.
+.PHONY: docs
+docs:
+	@for name in budgets bist; do \
+	  if [ -f $(BUILD)/docs/$$name.rst ]; then cp $(BUILD)/docs/$$name.rst doc/$$name.rst; echo "doc/$$name.rst updated"; fi; done
+
+# repair and placement buffers of the top's stages, counted by the nets that they sit on
+.PHONY: buffer-groups
+buffer-groups: $(T)/5_eco.odb
+	@mkdir -p $(T)/buffer_groups
+	@for stage in 2_1_global_place 2_place 3_clock 5_eco; do \
+	  BUFFER_STAGE=$(T)/$$stage.def FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" BUFFER_DUMP=$(T)/buffer_groups/$$stage.dump \
+	    openroad -exit -no_splash scripts/buffer_groups.tcl > $(T)/buffer_groups/$$stage.txt || exit 1; \
+	  echo "$(T)/buffer_groups/$$stage.txt"; done
+
 # pin maps from the final layouts
 scan-map: $(S)/5_eco.odb $(T)/5_eco.odb
 	python3 scripts/scan_map.py $(S)/views/rob_slice.v $(T)/views/rob_top.v \
 	  --def rob_slice=$(S)/5_eco.def --def rob_top=$(T)/5_eco.def -o $(BUILD)/scan_tables.rst
 bist-map: $(S)/5_eco.odb $(T)/5_eco.odb
-	python3 scripts/bist_map.py --run $(BUDGET_RUN) --doc doc/bist.rst --top $(T)/views/rob_top.v $(T)/5_eco.def \
+	python3 scripts/bist_map.py --run $(BUDGET_RUN) --doc doc/bist.rst --out $(BUILD)/docs/bist.rst --top $(T)/views/rob_top.v $(T)/5_eco.def \
 	  --slice $(S)/views/rob_slice.v $(S)/5_eco.def $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(S)/views/rob_slice.lef
 

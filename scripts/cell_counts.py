@@ -13,7 +13,7 @@ def classify(name, master):
         return None
     if re.match(r"(input|output)\d+$", name):
         return "port"
-    if re.match(r"hold\d+$", name):
+    if re.match(r"(capture_)?hold\d+$", name):
         return "hold"
     if re.match(r"(clkbuf|clkload|clock_buffer|cts)", name) or master.startswith("ICG"):
         return "clock"

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/rob_top/hold.tcl
 load_stage rob_top 2_place constraints/rob_top.sdc
 
 # one tree from the clock pin, buffered on M5 and above, with the macros on the register tree.
@@ -13,6 +14,9 @@ attach_macro_clocks $macro_clocks
 set_max_transition 1000 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 
+# cluster port registers ahead of the mean arrival
+lead_port_registers
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc constraints/rob_top.sdc
@@ -20,8 +24,10 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+# FIFO macro clocks ahead of their input flops
+lead_fifo_clocks 20
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+hold_repair
 repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement

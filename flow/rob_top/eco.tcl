@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/rob_top/hold.tcl
 load_stage rob_top 4_route constraints/rob_top.sdc
 set ::clock_tree_built 1
 read_sdc constraints/rob_top.sdc
@@ -11,7 +12,7 @@ extract_for_timing
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+hold_repair
 repair_electrical -slew_margin 10 -cap_margin 10
 
 # only new and resized cells move

@@ -1,7 +1,71 @@
 source flow/common.tcl
 load_stage rob_top 1_floorplan constraints/rob_top.sdc
 
+# The cluster ports' registers and their input logic are placed in a fence at the west end of
+# the spine, beside their pins, so that the tree builder gives them branches of their own. The
+# clock stage leads those branches (flow/rob_top/clock.tcl). The fence serves global placement
+# only and is removed before the port, repair and hold buffers come in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_cells {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[regexp {^cluster\[\d+\]\.u_port\.} [string map {\\ ""} [$inst getName]]]} {
+    dict set port_cells [$inst getName] $inst
+    lappend pending $inst
+  }
+}
+# the input cones of those registers, back to the ports and to other registers
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      set driver [$source getInst]
+      if {![$source isOutputSignal] || [[$driver getMaster] isSequential] || [dict exists $port_cells [$driver getName]]} {
+        continue
+      }
+      dict set port_cells [$driver getName] $driver
+      lappend pending $driver
+    }
+  }
+}
+set port_area 0
+dict for {name inst} $port_cells {
+  set port_area [expr {$port_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set core [$block getCoreArea]
+set spine_low 1e12
+set spine_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rob_slice"} {
+    set box [$inst getBBox]
+    if {[$box yMax] < [$core yMax] / 2} {
+      set spine_low [expr {min($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {max($spine_high, [$box yMin])}]
+    }
+  }
+}
+set fence_width [expr {round($port_area / 0.5 / ($spine_high - $spine_low))}]
+set fence [odb::dbRegion_create $block cluster_ports]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [$core xMin] $spine_low [expr {[$core xMin] + $fence_width}] $spine_high
+set group [odb::dbGroup_create $fence cluster_ports]
+dict for {name inst} $port_cells {
+  $group addInst $inst
+}
+puts [format "cluster port fence: %d cells, %.1f um wide" [dict size $port_cells] [expr {double($fence_width) / $dbu}]]
+
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $fence
 save_stage 2_1_global_place
 
 # the top's own chains, after those of the slices on bits 23 to 0
@@ -12,6 +76,50 @@ source scripts/scan_stitch.tcl
 # margins leave room for the routed wires, since the routing stage does not repair.
 buffer_ports -inputs -outputs
 hold_port_buffers
+
+# Each completion data bit feeds the parity tree and the two capture entries. The entries need
+# about 30 ps of hold at the fast corner, from the input budget's reference and the derates on
+# the tree, which one delay cell of their own gives for both, away from the parity tree's setup
+# path. It is held, so that setup repair does not take it out.
+set capture_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^cpl\d+_data} [$bterm getName]]} {
+    continue
+  }
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set loads {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output ""
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    foreach sink [$output getITerms] {
+      if {[[$sink getMTerm] getName] eq "D"
+          && [regexp {u_skid\.(main|spare)_data\[(\d+)\]} [string map {\\ ""} [[$sink getInst] getName]] -> entry bit]
+          && $bit != 79} {
+        lappend loads [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        break
+      }
+    }
+  }
+  if {[llength $loads]} {
+    set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads -buffer_name capture_hold -net_name capture_hold]
+    set_dont_touch $buffer
+    incr capture_buffers
+  }
+}
+if {$capture_buffers != 8 * 79} {
+  fail "delay cells for $capture_buffers completion data bits, not 632"
+}
+
 # The FIFO march select, which the functional mode holds constant, fanned out to 177 pins from
 # one inverter that placement's estimate passed and routing took to 0.50 ns. A fanout bound for
 # the layout alone gives such nets a tree here, since the routing stage does not repair.

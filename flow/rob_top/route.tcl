@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/rob_top/hold.tcl
 load_stage rob_top 3_clock constraints/rob_top.sdc
 set ::clock_tree_built 1
 read_sdc constraints/rob_top.sdc
@@ -12,7 +13,7 @@ estimate_parasitics -global_routing
 # repair on global routes, with only the touched nets routed again
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+hold_repair
 detailed_placement
 global_route -end_incremental
 

@@ -1,0 +1,250 @@
+# The completion inputs' minimum input delay of 0 counts from the register nearest the mean
+# clock arrival, and the 5 % derates act on the whole tree between that register and a capture
+# register, since the reference gets no common-path credit (about 28 ps at the fast corner).
+# Each input bit's delay cell (flow/rob_top/place.tcl) gives about 35 ps, and where the tree
+# builder puts the capture registers behind the mean, their branches are led as well, one
+# level of buffers at a time, until they stand 20 ps ahead of the mean at the fast corner or
+# a limit of doc/plan.rst (clock trees) is reached. Until the constraints are read again,
+# input delays count from the ideal edge, so port paths are judged against the mean arrival:
+# late for setup and early for hold.
+
+proc port_register {inst} {
+  expr {[[$inst getMaster] isSequential]
+        && [regexp {^cluster\[\d+\]\.u_port\.} [string map {\\ ""} [$inst getName]]]}
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_buffer {iterm} {
+  set inst [$iterm getInst]
+  expr {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
+# port registers and all sinks below a clock net
+proc clock_sinks {net} {
+  set port 0
+  set all 0
+  foreach iterm [clock_loads $net] {
+    if {[clock_buffer $iterm]} {
+      lassign [clock_sinks [[[$iterm getInst] findITerm Y] getNet]] below_port below_all
+      incr port $below_port
+      incr all $below_all
+    } else {
+      incr all
+      if {[port_register [$iterm getInst]]} {
+        incr port
+      }
+    }
+  }
+  return [list $port $all]
+}
+
+# The highest buffers whose branches clock port registers alone (nine in ten sinks at least).
+# Each is led by one level: where its feed has no other load, the buffer above is taken out,
+# else the branch is fed from the net above that buffer and stays where it is.
+proc lead_steps {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [clock_sinks [$output getNet]] port all
+    if {$port >= 0.9 * $all && $port > 0} {
+      dict set roots [$inst getName] $inst
+    }
+  }
+  set steps {}
+  dict for {name inst} $roots {
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set above [clock_driver $feed]
+    if {$above eq "" || [dict exists $roots [$above getName]] || ![regexp {^BUF} [[$above getMaster] getName]]} {
+      continue
+    }
+    set next [[$above findITerm A] getNet]
+    if {[llength [clock_loads $feed]] == 1} {
+      lappend steps [list bypass $above $input $next $feed {}]
+    } else {
+      lappend steps [list climb $inst $input $next $feed [[clock_driver $next] getMaster]]
+    }
+  }
+  return $steps
+}
+
+# A branch that climbs loads the net above with its input, so that net's driver becomes a
+# BUFx12, lest the branches that stay below it fall behind.
+proc apply_step {step} {
+  lassign $step kind buffer input next feed master
+  $input disconnect
+  $input connect $next
+  if {$kind eq "bypass"} {
+    [$buffer findITerm A] disconnect
+  } else {
+    [clock_driver $next] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  }
+}
+
+proc undo_step {step} {
+  lassign $step kind buffer input next feed master
+  if {$kind eq "bypass"} {
+    [$buffer findITerm A] connect $next
+  } else {
+    [clock_driver $next] swapMaster $master
+  }
+  $input disconnect
+  $input connect $feed
+}
+
+proc keep_step {step} {
+  lassign $step kind buffer input next feed master
+  if {$kind eq "bypass"} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+  }
+}
+
+# completion-input setup at the slow corner against the mean's late arrival, the capture
+# registers' mean gap to the mean arrival at the fast corner, and the widest gap of a core
+# clock port register from the mean at either corner, each arrival taken back to the nominal
+# tree by its derate
+proc lead_figures {inputs captures port_registers} {
+  set slow [mean_clock_arrival core_clk slow]
+  set fast [mean_clock_arrival core_clk fast]
+  set setup 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -from $inputs -group_path_count 1] {
+    set setup [expr {[get_property $path slack] - 1.05 * $slow}]
+  }
+  set sum 0
+  foreach pin $captures {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise] / 0.95 - $fast}]
+  }
+  set capture [expr {$sum / [llength $captures]}]
+  set gap 0
+  foreach pin $port_registers {
+    set late [expr {[get_property $pin arrival_max_rise] / 1.05 - $slow}]
+    set early [expr {[get_property $pin arrival_min_rise] / 0.95 - $fast}]
+    set gap [expr {max($gap, abs($late), abs($early))}]
+  }
+  return [list $setup $capture $gap]
+}
+
+proc lead_port_registers {} {
+  # the mean arrival is measured once the tree stands
+  set ::clock_tree_built 1
+  set inputs [get_ports {cpl*_valid cpl*_data*}]
+  set captures {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^cluster\[\d+\]\.u_port\.u_skid\.} [get_full_name $cell]]} {
+      lappend captures [get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  # core clock registers on port paths
+  set port_registers {}
+  foreach pin [concat [get_fanout -from [get_ports {cpl* eg*}] -flat -endpoints_only] \
+                 [get_fanin -to [get_ports {cpl* eg*}] -flat -startpoints_only]] {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] && [get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+      lappend port_registers {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  set port_registers [lsort -unique $port_registers]
+
+  estimate_parasitics -placement
+  lassign [lead_figures $inputs $captures $port_registers] setup capture gap
+  puts [format "port lead 0: input setup %.1f ps, capture registers %.1f ps from the mean, port register gap %.1f ps" \
+    $setup $capture $gap]
+  set levels 0
+  while {$capture > -20} {
+    set steps [lead_steps]
+    if {![llength $steps]} {
+      break
+    }
+    foreach step $steps {
+      apply_step $step
+    }
+    estimate_parasitics -placement
+    lassign [lead_figures $inputs $captures $port_registers] next_setup next_capture next_gap
+    puts [format "port lead %d: %d branches, input setup %.1f ps, capture registers %.1f ps from the mean, port register gap %.1f ps" \
+      [expr {$levels + 1}] [llength $steps] $next_setup $next_capture $next_gap]
+    if {$next_setup < -30 || $next_gap > 45 || $next_capture >= $capture} {
+      foreach step [lreverse $steps] {
+        undo_step $step
+      }
+      estimate_parasitics -placement
+      break
+    }
+    foreach step $steps {
+      keep_step $step
+    }
+    set capture $next_capture
+    incr levels
+  }
+  puts [format "port registers led by %d levels, %.1f ps from the mean at the fast corner" $levels $capture]
+}
+
+# The FIFO macros' clocks are led as the slice leads its banks (lead_macro_clocks), but each
+# buffer stays beside its macro's clock pin: the FIFO channels lie far from most tree nodes,
+# and a buffer moved beside its new driver put up to 40 ps of wire before the pin.
+proc lead_fifo_clocks {lead} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rob_slice"} {
+      continue
+    }
+    set clock [$inst findITerm clk]
+    set buffer [clock_driver [$clock getNet]]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set hold [macro_slack $inst input min]
+    set steps 0
+    while {$hold < $lead} {
+      set parent [clock_parent $feed]
+      if {$parent eq ""} {
+        break
+      }
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+      set next_hold [macro_slack $inst input min]
+      if {[macro_slack $inst input max] < $lead || [macro_slack $inst output min] < 2 * $lead || $next_hold <= $hold} {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      set feed $parent
+      set hold $next_hold
+      incr steps
+    }
+    puts [format "%s clock from %s, %d levels up, input hold %.1f ps" [$inst getName] [$feed getName] $steps $hold]
+  }
+}
+
+# Hold repair may use the delay cells, which the platform otherwise bars: a cell of about 35 ps
+# at the fast corner does the work of three buffers. It keeps 45 ps of setup on the paths it
+# pads, since a delay cell on the egress ready's fanout took the top's setup to 22.8 ps. The
+# margin of 15 ps leaves room for sign-off's extraction, which read a FIFO input 3.8 ps below the
+# stage's own.
+# Hold holds in every mode, so the repair sees no case analysis: the functional constraints
+# hold the FIFO march select constant, and a scan hop from its flop missed hold in shift mode.
+if {![info exists ::hold_repair_options]} {
+  set ::hold_repair_options {}
+}
+
+proc hold_repair {} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  free_case_analysis
+  repair_timing -hold -hold_margin 15 -setup_margin 45 {*}$::hold_repair_options
+  restore_case_analysis
+  set_dont_use $delay_cells
+}
