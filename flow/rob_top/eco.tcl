@@ -34,6 +34,8 @@ global_connect
 
 extract_for_timing
 report_stage 5_eco
+set port_window_limit 50
+check_port_window $port_window_limit
 check_electrical 5_eco
 note_stage 5_eco "drc [count_violations $build/reports/eco_drc.rpt]"
 save_stage 5_eco

@@ -248,3 +248,86 @@ proc hold_repair {} {
   restore_case_analysis
   set_dont_use $delay_cells
 }
+
+# Each register's clock arrival is taken back to the nominal tree by its derate: the late one at
+# the slow corner, the early one at the fast corner. The means are taken the same way over every
+# core clock register, so that a register level with the mean reads 0.
+proc nominal_arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    lappend found [list [expr {[get_property $pin arrival_max_rise] / 1.05}] \
+      [expr {[get_property $pin arrival_min_rise] / 0.95}]]
+  }
+  return $found
+}
+
+proc core_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# core clock registers on the paths of the completion and egress ports
+proc port_registers {} {
+  set pins {}
+  foreach pin [concat [get_fanout -from [get_ports {cpl* eg*}] -flat -endpoints_only] \
+                 [get_fanin -to [get_ports {cpl* eg*}] -flat -startpoints_only]] {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] && [get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the mean offset of a group at each corner and the widest gap of another group, from the mean
+proc window_figures {all group watched} {
+  set slow 0
+  set fast 0
+  foreach entry [nominal_arrivals $all] {
+    lassign $entry late early
+    set slow [expr {$slow + $late}]
+    set fast [expr {$fast + $early}]
+  }
+  set slow [expr {$slow / [llength $all]}]
+  set fast [expr {$fast / [llength $all]}]
+  set group_slow 0
+  set group_fast 0
+  foreach entry [nominal_arrivals $group] {
+    lassign $entry late early
+    set group_slow [expr {$group_slow + $late - $slow}]
+    set group_fast [expr {$group_fast + $early - $fast}]
+  }
+  set gap 0
+  foreach entry [nominal_arrivals $watched] {
+    lassign $entry late early
+    set gap [expr {max($gap, abs($late - $slow), abs($early - $fast))}]
+  }
+  list [expr {$group_slow / [llength $group]}] [expr {$group_fast / [llength $group]}] $gap $slow
+}
+
+proc capture_registers {} {
+  set pins {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^cluster\[\d+\]\.u_port\.u_skid\.} [get_full_name $cell]]} {
+      lappend pins [get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  return $pins
+}
+
+# The lead is sized on placement estimates, and the FIFO lead, repair and routing come after
+# it, so the port registers' window is checked again on the extracted layout. Sign-off allows
+# 55.5 ps at every corner; this checks the slow and the fast corner.
+proc check_port_window {limit} {
+  lassign [window_figures [core_registers] [capture_registers] [port_registers]] capture_slow capture_fast gap
+  note_stage 5_eco [format "capture registers %.1f ps (SS) and %.1f ps (FF) from the mean, port register gap %.1f ps" \
+    $capture_slow $capture_fast $gap]
+  if {$gap > $limit} {
+    fail [format "a port register is %.1f ps from the mean arrival, over %.1f ps" $gap $limit]
+  }
+}
