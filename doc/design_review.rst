@@ -8,7 +8,10 @@ test or run that covers it. Cases C1 to C5 were found later, while the
 specification, the protocol models and the floorplan were written. Cases K1
 to K5 come from a review of the changed clock plan (the banks clocked ahead of
 their input flops), given with the requirements to a reviewer who had no part
-in the change.
+in the change. Cases L1 to L9 come in the same way from a review of the top's
+changed plan for hold (a delay cell per completion data bit, the cluster port
+registers and the FIFO macros clocked ahead, and hold repair with delay
+cells).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +235,93 @@ in the change.
        judged by flat timing at both corners, whose boundary slack is in
        ``doc/budgets.rst``.
      - ``make flat-timing`` and ``make flat-budgets``.
+   * - L1
+     - The delay cells are placed on cells one step after the port buffer
+       that drive an entry register. Synthesis builds 21 main entries with
+       two cells of logic, so those entries have no delay cell, and hold
+       repair pads them after the multiplexer, on the valid input's path.
+       The placement stage's check counts cells, not entries, and passes.
+     - medium
+     - Open in release 1.1, and stated in the plan. A trial that followed the
+       loads through up to three cells and checked all 1,264 entries placed
+       the cells as intended, but moved the placement, and that candidate's
+       register port inputs then kept 9.7 ps of hold at sign-off, under the
+       release's 10 ps (``runs/cells.rst``). The 21 entries' hold cells keep
+       the valid inputs above the 45 ps of setup that repair keeps.
+     - Sign-off setup of the top (54.3 ps on the layout-7 candidate);
+       ``runs/cells.rst``.
+   * - L2
+     - The valid input had no budget. Hold repair put delay cells on its
+       shared fanout (an HB2 of 53 ps at SS in a trial), which made it the
+       completion inputs' worst setup path (43.6 ps on that candidate).
+     - medium
+     - The plan states the valid input's setup before and after hold repair,
+       and hold repair keeps 45 ps of setup on every path that it pads. On
+       layout-7 the valid inputs are not the top's worst setup path.
+     - Sign-off setup of the top (``runs/cells.rst``, layout-7).
+   * - L3
+     - The port-register lead is sized on placement estimates and never
+       checked again, while the FIFO lead, repair and routing come after it.
+       On one candidate the earliest port register stood 44.0 ps from the
+       mean at SS after routing, 1 ps inside the lead's own limit.
+     - medium
+     - The ECO stage measures the capture registers' offset and the port
+       register window on the extracted layout at SS and FF and stops over
+       50 ps (``check_port_window``). Sign-off checks the window at TT too.
+     - ECO stage of layout-7; a limit of 30 ps stops it.
+   * - L4
+     - The lead compares each register's derated arrival, taken back to the
+       nominal tree, with the mean as the constraints measure it, which is
+       taken differently. A register level with the mean reads 4 ps ahead at
+       FF and 7 to 9 ps off at SS.
+     - low
+     - The ECO stage's window check takes the mean in the same way as the
+       registers' arrivals. The lead keeps the constraints' mean, and the plan
+       states the bias; a trial with the lead on the same footing moved the
+       placement as L1 did.
+     - ECO stage of layout-7 (``capture registers`` line of its summary).
+   * - L5
+     - The plan gave a 13 ps hold margin where the flow used 15 ps, did not
+       say that hold repair runs without case analysis, and did not say
+       which wins when the margin and the setup kept disagree.
+     - medium
+     - Plan corrected: 15 ps, 45 ps of setup kept, no case analysis (a
+       shift-mode scan hop from the FIFO march select missed hold by 8 to
+       12 ps at sign-off when the repair ran in the functional mode), and
+       the setup kept wins.
+     - Sign-off slack in shift mode at SS, TT and FF; ``make flat-timing``.
+   * - L6
+     - The integration notes still gave release 1.0's insertion and budget
+       reference, while the cluster registers now stand about 30 ps (SS) and
+       10 ps (FF) ahead of the mean.
+     - medium
+     - The integration notes and budgets are regenerated from the release
+       run, with the offset stated.
+     - ``make clock-report`` and ``make flat-budgets`` of the release run.
+   * - L7
+     - The fence's input cones reach the crossbar's grant logic through the
+       skids' ready, so it holds more than the port logic (4,705 cells), and
+       one arbiter register rides in the led branches under the nine-in-ten
+       rule.
+     - low
+     - The plan states what the fence holds and the nine-in-ten rule. A
+       fence of the ports' own logic alone (2,495 cells) left global routing
+       congested at its north end and was not kept.
+     - Placement log of layout-7 (fence size); crossbar paths in sign-off.
+   * - L8
+     - The FIFO lead's aim of 20 ps is not met at every macro, and a buffer
+       left at the macro's pin loads the net one level up, which clocks other
+       branches.
+     - low
+     - The plan says both. Each macro's levels and input hold are in the run
+       record, and hold repair covers the rest.
+     - Clock stage log (``levels up`` lines), ``runs/cells.rst``.
+   * - L9
+     - Some claims had no run behind them: the parity tree's gain in repair,
+       a window check "at any corner" that the flow makes at SS and FF only,
+       and a run table without layout-7.
+     - low
+     - The plan cites the trial for the repair gain and says which corners
+       the flow checks. The run table has layout-7, and ``runs/cells.rst``
+       records each attempt.
+     - ``runs/runs.rst``, ``runs/cells.rst``.

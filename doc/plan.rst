@@ -100,18 +100,94 @@ unshared tree. Because the lead is sized on estimates, the slice's ECO stage
 checks every read path's hold on the extracted layout at both corners and
 stops under 20 ps; layout-6 keeps 72.0 ps.
 
-The FIFO macros of the top keep the buffer beside the clock pin but are
-clocked level with their nearest flop. Their read data allow a lead of two
-levels at most, and in the trial a lead there took setup slack from the
-completion inputs, so the remaining FIFO hold is left to hold repair.
+The FIFO macros of the top are led in the same way and with the same aim and
+limits, except that each macro's buffer stays beside its clock pin while its
+input moves up the tree. The FIFO channels lie far from most nodes of the
+top's tree, and a buffer moved beside its new driver put up to 40 ps of wire
+ahead of the pin. The wire to the buffer then loads the net one level up,
+which clocks other branches too. Each FIFO macro takes two levels, after which
+its inputs keep 10 to 30 ps of hold before repair, and a third level would
+take its read hold under 40 ps. Hold repair covers what the trees leave, which
+in the slice is about 150 port and scan paths.
 
-Hold repair stays on for what the trees leave. In the slice that is about
-150 port and scan paths. At the top it is the completion inputs, whose
-minimum input delay of 0 counts from the mean clock arrival. The cluster skid
-registers that capture them are clocked about 20 ps after the reference
-register, and the 5 % derates on the tree that the two do not share (about
-300 ps at FF and 570 ps at SS) add 30 to 60 ps. About 1,400 of these inputs
-take hold buffers, and their setup paths have little slack left.
+Completion inputs
+~~~~~~~~~~~~~~~~~
+
+The completion inputs' minimum input delay of 0 counts from the clock
+arrival at the register nearest the mean arrival of the top's registers. The
+hold check takes that register's clock with the early derate and the capture
+register's with the late one, and gives no credit for the tree that the two
+share. With a mean arrival of about 290 ps at FF that costs 29 ps, and about
+54 ps at SS. Hold uncertainty (8 ps), the flop's hold time (about 6 ps) and
+the repair margin come on top, while a data bit reaches its capture register
+through its port buffer and one or two cells of logic in about 35 ps at FF.
+Without further measures about 1,300 capture registers miss hold by up to
+25 ps at both corners before repair, and each takes two to four hold buffers.
+
+The setup of these inputs is set by two paths. Each port's 80 data bits pass
+their port buffers into a tree of seven XOR levels that ends at bit 79 of both
+skid entries, which before repair keeps 20 to 70 ps at SS, depending on where
+the tree builder places the capture registers. The valid input reaches the
+enables of 160 registers through a buffered fanout and keeps about 100 to
+150 ps before hold repair. The data bits keep over 400 ps. Hold cells placed
+after an entry's multiplexer or on the valid input's fanout sit on the valid
+path, and in layout-6 they took up to 158 ps from it.
+
+Each data bit therefore drives its two capture entries through one delay cell
+of its own (HB4xp67, about 35 ps at FF and 70 ps at SS), placed after the port
+buffer and apart from the parity tree. The placement stage puts it before the
+port buffer's loads that drive an entry register directly, and stops unless it
+has placed 632 cells. Synthesis builds 21 of the 632 main entries with two
+cells of logic between the pin and the register, so those entries have no
+delay cell and take hold cells after their multiplexer. The cells are held
+against removal by setup repair. In addition the capture registers' branches
+of the tree are led, as the banks are, while they stand less than 20 ps ahead
+of the mean arrival at FF. A level there is a buffer taken out of a chain
+above a branch whose sinks are nine in ten port registers at least, or such a
+branch fed from the net one level up, whose driver then becomes a BUFx12. So
+that the tree builder gives the port registers branches of their own, the
+cluster ports' registers and their input cones are placed in a fence beside
+their pins during global placement. The cones reach the crossbar's grant
+logic through the skids' ready, which the fence takes in too (4,705 cells). A
+fence of the ports' own logic alone left global routing congested at its
+north end.
+
+=============================  ==========  ==================================================
+Port register path             Lead        Limit
+=============================  ==========  ==================================================
+completion input, hold         gains       the aim: capture registers 20 ps ahead of the mean at FF
+completion input, setup        loses       a step that leaves less than -30 ps before repair is taken back
+capture register to crossbar   loses hold  none, hold repair covers it
+port register window           moves       a step that puts a port register over 45 ps from the mean
+                                           at SS or FF is taken back (sign-off allows 55.5 ps)
+=============================  ==========  ==================================================
+
+The lead compares each register's late arrival at SS and early arrival at FF,
+taken back to the nominal tree by their derates, with the mean arrival that
+the constraints measure, which reads a register level with the mean about
+4 ps ahead at FF and 7 to 9 ps off at SS. The setup limit is below zero
+because the parity tree is the path near it, and the clock stage's setup
+repair gained 53 ps on it in a trial (-25.8 ps before, 27.1 ps after). A
+level moves the capture registers about twice as far at SS as at FF, so the
+window stops the lead long before the derates at FF are paid, and the delay
+cells carry the rest. In layout-7 the capture registers take one level, and
+the next would have put a port register 56.6 ps from the mean. Because the
+lead is sized on estimates and the FIFO lead, repair and routing come after
+it, the ECO stage measures the window again on the extracted layout at SS and
+FF, with the mean taken over every core clock register in the same way as the
+registers' arrivals, and stops over 50 ps. Sign-off checks it at TT as well.
+
+Hold repair at the top may use the delay cells HB1xp67 to HB4xp67, which the
+platform otherwise bars, since one of them does the work of up to three
+buffers. It pads only the ends that miss its margin of 15 ps, and it keeps
+45 ps of setup on the paths that it pads, which wins over the margin: an end
+that cannot be padded without taking a path under 45 ps keeps less. The margin
+leaves room for sign-off's extraction, which read a FIFO input 3.8 ps under
+the stage's own figure. The setup kept protects the valid inputs and the
+egress ready inputs, whose setup and hold run through the same gates. Hold
+holds in every mode, so the repair runs with no case analysis: the functional
+constraints hold the FIFO march select constant, and a scan hop from its flop
+missed hold in shift mode when the repair ran in the functional mode.
 
 Slice
 -----
