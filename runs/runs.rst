@@ -46,6 +46,10 @@ layout-6   rob_top    placement  45.6      0         27.4       n/a       n/a   
 layout-6   rob_top    clock      14.5      0         10.0       n/a       n/a    3,888        26,551
 layout-6   rob_top    routing    35.8      0         11.1       0         0      4,060        27,752
 layout-6   rob_top    ECO        47.8      0         12.5       n/a       0      4,126        28,607
+layout-7   rob_top    placement  67.4      0         38.5       n/a       n/a    3,825        25,344
+layout-7   rob_top    clock      51.1      0         7.8        n/a       n/a    3,750        24,531
+layout-7   rob_top    routing    45.3      0         15.0       0         0      3,755        24,621
+layout-7   rob_top    ECO        52.4      0         15.1       n/a       0      3,761        24,714
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -62,11 +66,15 @@ routing stages also reached the views' session, which then stopped on two corner
 repair the last repair of each stage with no case analysis. Layout-6 gave the top a supply
 grid that feeds the slices along their straps and moved its bump grids, held the port
 buffers, led the banks' clocks up the slice's tree and bounded the top's fanout at
-placement (`closure`_). The records
+placement (`closure`_). Layout-7 rebuilt the top only, with a delay cell for each completion
+data bit, the cluster port registers and the FIFO macros clocked ahead, and hold repair with
+delay cells (`cells`_); its clock stage ends at 7.8 ps of hold on the estimate where hold
+repair keeps setup, and routing's repair closes it. The records
 are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
 .. _closure: closure.rst
+.. _cells: cells.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
