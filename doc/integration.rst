@@ -44,16 +44,24 @@ must match it within the port skew that sign-off allows (5% of the period or
 30 ps), or the difference comes out of the outside budget.
 
 The insertion delays below are the mean arrivals at the port registers,
-measured in func mode on the flat design of run release-1 (layout-6) without
-derates, with the range in parentheses.
+measured in func mode on the flat design of run release-1.1 (layout-7) without
+derates, with the range in parentheses. The completion ports' capture
+registers are clocked ahead of the block's other registers by design, so that
+their inputs meet hold (Plan, Completion inputs): most of them by about 30 ps
+at SS and 14 ps at FF, a few at the block's mean.
 
 ======  ========================  ========================  =======================
 Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
 ======  ========================  ========================  =======================
-SS      522.6 (516.8 to 526.4)    517.3 (511.4 to 533.0)    211.7 (210.5 to 212.1)
-TT      369.4 (365.7 to 371.8)    366.7 (361.6 to 375.7)    148.9 (148.3 to 149.5)
-FF      280.3 (277.6 to 282.0)    278.9 (274.0 to 284.3)    112.5 (111.8 to 113.1)
+SS      501.5 (497.0 to 545.4)    535.2 (531.3 to 554.5)    169.1 (161.9 to 174.7)
+TT      356.0 (352.8 to 387.0)    378.6 (375.7 to 390.4)    119.0 (113.9 to 122.9)
+FF      271.2 (268.7 to 294.9)    287.4 (284.8 to 295.3)    89.9 (85.9 to 92.9)
 ======  ========================  ========================  =======================
+
+The port budgets count from the mean arrival of all of the block's core clock
+registers (540.8 ps at SS, 383.2 ps at TT and 291.5 ps at FF with the
+constraints' derates), not from the mean of one port group, so the chip's
+clock tree should deliver the cluster and transmitter clocks at those means.
 
 The completion and egress ports are on ``core_clk``, the register port on
 ``reg_clk``. ``make clock-report`` prints the same figures for every corner.
@@ -107,13 +115,14 @@ The static IR-drop limit of 3% is split into 2.5% in the top's grid and 0.5%
 in each slice, because the two drops add along a path from a bump to a slice
 cell. The sign-off command's own check loads each slice at one point and
 cannot judge the split, so ``make flat-ir`` solves both levels' grids
-together at each instance's power. On layout-6 it reads 1.81% on VDD and 2.07%
+together at each instance's power. On layout-7 it reads 1.78% on VDD and 2.07%
 on VSS at the worst instance, 1.75% at most in the top's grid at the slices'
 pins, and 0.40% at most inside a slice.
 
-The power at TT from the workload of the top testbench is 277.9 mW, of which
+The power at TT from the workload of the top testbench is 277.3 mW, of which
 268.2 mW is in the macros with the specification's estimates of 4 mW a bank and
-6 mW a FIFO macro (run top-6).
+6 mW a FIFO macro, and 9.1 mW in the top's own cells (run release-1.1; 277.9
+and 9.7 mW in release 1.0, before the top's hold buffers were cut).
 
 Memory models
 -------------
@@ -139,12 +148,12 @@ macro locations are in Memory BIST (Fail bit map).
 Open items
 ----------
 
-The items below are open at release 1.0. signoff/pending holds the first with
+The items below are open at release 1.1. signoff/pending holds the first with
 its figures.
 
 - The sign-off command's static drop check at the top loads each slice at one
   point at its centre and reads 4.18% on VSS at ``u_slice1``, against 2.5%.
-  ``make flat-ir`` solves both levels together and passes (1.81% VDD, 2.07%
+  ``make flat-ir`` solves both levels together and passes (1.78% VDD, 2.07%
   VSS). The top is therefore not signed off by the command.
 - The SRAM views are typical-only, so every timing, power and drop figure
   that rests on a macro is an estimate.

@@ -16,16 +16,16 @@ rob_slice,wire_length_um,224955
 rob_top,bench_bist_cycles,2572
 rob_top,bench_egress_per_kcycle,2000
 rob_top,bench_latency_cycles,12
-rob_top,cell_area_um2,4126.08
+rob_top,cell_area_um2,3761.44
 rob_top,core_area_um2,72015.8
 rob_top,die_area_um2,74399.4
 rob_top,excepted_endpoints,522
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.012312
+rob_top,hold_slack_ns,0.013162
 rob_top,max_delays_ns,5.111
 rob_top,period_ns,1.111
-rob_top,power_mw,277.942
-rob_top,setup_slack_ns,0.049924
+rob_top,power_mw,277.315
+rob_top,setup_slack_ns,0.054327
 rob_top,synth_cells,18562
 rob_top,timed_endpoints,32742
-rob_top,wire_length_um,246919
+rob_top,wire_length_um,239203
