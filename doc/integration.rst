@@ -164,5 +164,6 @@ its figures.
   each slice pin. In the layout some groups are driven through repeaters or a
   gate instead (Partition budgets). Flat timing shows every group with
   positive slack at SS and FF, but the derivation's premise does not hold.
-- The DRC deck runs on sampled windows: four draws a level cover 66 of the
-  slice's 128 windows and 268 of the top's 782, each with no judged marker.
+- The DRC deck runs on sampled windows: four draws of the slice cover 66 of its
+  128 windows and three draws of the layout-7 top 233 of its 782, each with no
+  judged marker.

@@ -4,7 +4,8 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Run release-1 is ``make signoff`` from a clean checkout.
+(`DRC window draws`_). Runs release-1 and release-1.1 are ``make signoff`` from a clean
+checkout.
 
 Slice
 -----
@@ -22,6 +23,7 @@ slice-5 (layout-2)     15 min     PASS       but without the specification's mac
 slice-6 (layout-4)     16 min     PASS
 slice-7 (layout-5)     10 min     PASS
 slice-8 (layout-6)     11 min     PASS
+slice-9 (layout-6)     9 min      PASS       release-1.1, rebuilt from unchanged inputs
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -132,6 +134,7 @@ top-4 (layout-4)       29 min     FAIL       drc, electrical; ir open
 top-5 (layout-5)       30 min     FAIL       electrical (port_buffers); drc only on pending rows that
                                              no longer failed; ir open
 top-6 (layout-6)       26 min     OPEN       ir open, on its ``tool:`` row alone
+top-7 (layout-7)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.1)
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -316,6 +319,53 @@ The release bars were then applied on the same build, with the pending list of c
 .. code-block:: text
 
    signoff run signoff/rob_slice.toml --release -j 4 --out build/signoff/release_rob_slice
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/rob_top.toml --release -j 4 --out build/signoff/release_rob_top
+   SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars on its one open item, the ir check's point load, as it must
+while that item is open.
+
+Release-1.1
+-----------
+
+Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.1``
+from a clean checkout of commit ``d0e3ff6`` into an empty build folder, beside the
+project's own so that the lock check applies. It rebuilt both levels from the RTL to GDS.
+The slice's databases equal layout-6's to the byte (ECO 18.2 ps setup, 16.4 ps hold,
+25,442 cells), and the top gave layout-7 (ECO 52.4 ps, 15.1 ps, 24,714 cells), as in the
+runs before it. It then ran both sign-offs, as slice-9 and top-7, and every project check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rob_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   fail drop/VSS: 4.1793 % (at most 2.5), 29.3 mV at u_slice1 (250.452, 182.25) [open: tool: ...]
+   SCANSHIFT PASS (slice and top), scanshift_bad: failed as it must
+   flat func ss: setup 19.4 ps (tns 0.0), hold 33.2 ps (tns 0.0)
+   flat func ff: setup 180.4 ps (tns 0.0), hold 15.1 ps (tns 0.0)
+   flat shift ff: setup 1011.7 ps (tns 0.0), hold 15.1 ps (tns 0.0)
+   flat budget cases: failed as they must
+   flat IR drop: PASS (1.78 % VDD, 2.07 % VSS), tests/cases/flat_ir_cut_feed.py: failed as it must
+   CHECK PASS rob_slice, CHECK PASS rob_top (read path 512 and 256 pins)
+   ENGINE MARCH PASS, ENGINE SHIFT PASS, ENGINE RESET PASS, and their bad cases
+   SLVT share 1.01%, VT PASS; OUTLINE PASS rob_slice, OUTLINE PASS rob_top
+
+The top's sign-off figures: setup 54.3 ps (func, SS), hold 13.2 ps (FF), clock-pin slew
+24.3 ps at TT, port register skew 36.7 ps (at most 55.5 ps), power 277.3 mW at TT of which
+268.2 mW in the macros, 24,714 placed cells. Its DRC draw covered 157 of the 782 windows
+with no judged marker. The mutant draws left the same survivors as release-1 (slice 97;
+top 2 and 106), with top 96 proved equivalent. The engine runs simulated the final
+netlists of both levels: the march took 2,572 cycles, clean and with a stuck bit in
+``u_slice2.g_bank[5]`` and in ``u_fifo1.u_sram0``, each setting exactly its fail bit; 32
+chains shifted (longest 691); the reset run saw no unknown control output.
+
+The release bars were then applied on the same build, with the pending list of commit
+``d0e3ff6``:
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice.toml --release -j 3 --out build/signoff/release_rob_slice
    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/rob_top.toml --release -j 4 --out build/signoff/release_rob_top
    SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
