@@ -73,11 +73,12 @@ typical-only, so every figure through a macro is an estimate; 21 of the 632
 main capture entries are reached through two cells of logic and have no delay
 cell, so hold repair pads them after their multiplexer (review finding L1);
 the port-register lead measures against a mean that is taken differently from
-its registers' arrivals (L4), which the ECO stage's window check corrects; the
+its registers' arrivals (L4), while the ECO stage's window check takes both
+alike; the
 flow's figures move with small changes of its inputs, by up to about 1,100
 repair buffers at the top (`runs/cells.rst`); the DRC deck checks sampled
-windows only (66 of the slice's 128 and 233 of the top's 782); the slice's control mutants leave one survivor of 20 (the march
-clock gate held open) and the top's draws two (slice 1's done flag raised a
+windows only (66 of the slice's 128 and 233 of the top's 782); the slice's
+control mutants leave one survivor of 20 (the march clock gate held open) and the top's draws two (slice 1's done flag raised a
 cycle early, and a bank's capture gate held open), none of which changes what
 the ports show (`runs/mutants.rst`), while the top's mutant 96 is proved
 equivalent; and the slice constraints' budget derivation assumes a top
