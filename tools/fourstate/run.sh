@@ -27,7 +27,9 @@ mkdir -p "$work" || fail "cannot make $work"
 # design files
 files=()
 if [ $# -eq 0 ]; then
-  files=("$root"/rtl/*.v "$root"/tb/cells/ICGx1_ASAP7_75t_R.v)
+  # the ID's revision bits are kept tie cells, whose models are in the kit's SIMPLE file
+  cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+  files=("$root"/rtl/*.v "$root"/tb/cells/ICGx1_ASAP7_75t_R.v "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 else
   for file in "$@"; do
     files+=("$(realpath "$file")")
