@@ -23,6 +23,7 @@
     "rtl/rob_sram_128x64.v",
     "rtl/rob_sram_256x64.v",
     "rtl/rob_sync.v",
+    "rtl/rob_tie_bit.v",
     "rtl/rob_top.v",
     "rtl/rob_top_regs.v"
   ],

@@ -25,7 +25,8 @@ module rob_top_regs (
   input  [31:0]  bist_cycles
 );
 
-  localparam [31:0] ID_VALUE = 32'h524F_4201;
+  localparam [23:0] ID_PART = 24'h524F_42;
+  localparam [7:0]  ID_REVISION = 8'h01;
 
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] DECODE = 2'd1;
@@ -58,6 +59,20 @@ module rob_top_regs (
   wire [7:0]  parity_select;
   wire [255:0] parity_count;
   wire [63:0]  egress_count;
+  wire [7:0]   revision;
+
+  // revision byte of the ID
+  genvar index;
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : g_revision
+      rob_tie_bit #(
+        .VALUE (ID_REVISION[index])
+      ) u_bit (
+        .value (revision[index])
+      );
+    end
+  endgenerate
 
   // request fields, taken from the front end once per access
   rob_clock_gate u_request_gate (
@@ -154,7 +169,6 @@ module rob_top_regs (
 
   // write strobes, registered so that they reach the counter clock gates
   // from a flop, and the write acts one edge after the decode
-  genvar index;
 
   generate
     for (index = 0; index < 8; index = index + 1) begin : parity_strobe
@@ -238,7 +252,7 @@ module rob_top_regs (
   always @(*) begin
     read_value = 32'd0;
     case (request_addr[11:0])
-      12'h000: read_value = ID_VALUE;
+      12'h000: read_value = {ID_PART, revision};
       12'h001: read_value = {29'd0, bist_fail, bist_done, bist_busy};
       12'h002: read_value = bist_fail_slice;
       12'h003: read_value = {28'd0, bist_fail_fifo};
