@@ -102,7 +102,7 @@ $(S)/2_1_global_place.odb: $(S)/stamps/global_place.sum
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_1_global_place.log
 
 place-slice: $(S)/2_place.odb
-$(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl scripts/scan_stitch.tcl FORCE
+$(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl scripts/scan_stitch.tcl scripts/spares.tcl FORCE
 	$(stamp)
 $(S)/2_place.odb: $(S)/stamps/place.sum
 	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_place.log flow/rob_slice/place.tcl > /dev/null
@@ -168,7 +168,7 @@ $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	@$(MAKE) -s check-log LOG=$(T)/logs/1_floorplan.log
 
 place-top: $(T)/2_place.odb
-$(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.tcl scripts/scan_stitch.tcl FORCE
+$(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.tcl scripts/scan_stitch.tcl scripts/spares.tcl FORCE
 	$(stamp)
 $(T)/2_place.odb: $(T)/stamps/place.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
@@ -422,7 +422,7 @@ budget-cases: $(T)/views/rob_top_ss.lib
 # a run leaves the checkout as it was. This target takes them into the documents.
 .PHONY: docs
 docs:
-	@for name in budgets bist; do \
+	@for name in budgets bist spares; do \
 	  if [ -f $(BUILD)/docs/$$name.rst ]; then cp $(BUILD)/docs/$$name.rst doc/$$name.rst; echo "doc/$$name.rst updated"; fi; done
 
 # repair and placement buffers of the top's stages, counted by the nets that they sit on
@@ -434,6 +434,17 @@ buffer-groups: $(T)/5_eco.odb
 	    openroad -exit -no_splash scripts/buffer_groups.tcl > $(T)/buffer_groups/$$stage.txt || exit 1; \
 	  echo "$(T)/buffer_groups/$$stage.txt"; done
 
+# the flat timing table of a build for the run record, and a cut log that the table must refuse
+.PHONY: flat-table flat-table-case
+flat-table:
+	@python3 scripts/flat_table.py $(BUILD)
+flat-table-case:
+	@rm -rf $(BUILD)/flat_table_case; mkdir -p $(BUILD)/flat_table_case/rob_top/logs
+	@cp $(T)/logs/flat_*.log $(BUILD)/flat_table_case/rob_top/logs/
+	@head -200 $(T)/logs/flat_func_ss.log > $(BUILD)/flat_table_case/rob_top/logs/flat_func_ss.log
+	@if python3 scripts/flat_table.py $(BUILD)/flat_table_case > /dev/null; then echo "flat_table.py passed a cut log"; exit 1; fi
+	@echo "flat table case: failed as it must"
+
 # pin maps from the final layouts
 scan-map: $(S)/5_eco.odb $(T)/5_eco.odb
 	python3 scripts/scan_map.py $(S)/views/rob_slice.v $(T)/views/rob_top.v \
@@ -443,7 +454,7 @@ bist-map: $(S)/5_eco.odb $(T)/5_eco.odb
 	  --slice $(S)/views/rob_slice.v $(S)/5_eco.def $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(S)/views/rob_slice.lef
 
-own-checks: scan-shift clock-report flat-timing flat-budgets budget-cases flat-ir flat-ir-case check-slice check-top check-read-path engine
+own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets budget-cases flat-ir flat-ir-case check-slice check-top check-read-path check-spares spare-cases spare-map engine
 	python3 scripts/check_vt.py $(T)/views/rob_top.v $(S)/views/rob_slice.v
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
@@ -456,3 +467,6 @@ signoff: handoff
 
 # whole-engine netlist runs
 include tools/engine.mk
+
+# spare cells
+include scripts/spares.mk

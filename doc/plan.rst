@@ -344,6 +344,88 @@ Every flip-flop is scanned, at most 700 per chain, with separate chains for
 and the top has 7 ``core_clk`` chains and one ``reg_clk`` chain, 32 chains in
 all, each on its own pin pair. Scan shift runs at 100 MHz.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change of function after the masks
+are made (a counter that saturates, a status bit more, the ID's revision) can
+be made in the metal layers alone. The spares serve changes of a few dozen
+gates and a few registers per level. They are placed in clusters, and every
+cluster holds every kind:
+
+=====================  =======  ==================================================
+Cell                   Count    Use
+=====================  =======  ==================================================
+``INVx2``              2        inversion, local buffering
+``NAND2x1``            2        AND and OR terms with either polarity
+``NOR2x1``             2
+``AO21x1``             1        AND-OR term, two-way multiplexer with an inverter
+``OA21x2``             1        OR-AND term, set and hold of a flag
+``XOR2x1``             1        parity, compare
+``BUFx2``              1        a local net's buffer
+``SDFHx1``             1        register, the design's scan flop
+``ICGx1``              1        clock gate with its test enable
+``TIEHIx1``            1        a new constant 1
+``TIELOx1``            1        a new constant 0
+=====================  =======  ==================================================
+
+A cluster's 14 spares take 1.66 um2. Each cluster has one more ``TIELOx1``
+of its own, which ties every input of its gates, the clock gate's three
+inputs and the flop's data input. The outputs stay open. The flop is a
+working scan flop: it is clocked by ``core_clk`` through the tree, its scan
+enable comes from the nearest flop's leaf of the enable tree, and it sits on
+a scan chain, so that every flop stays scanned and a change that uses it
+needs no new scan connection. The flop captures 0 in functional mode.
+
+The clusters are spread so that every standard-cell row position of a level
+lies within 25 um (Manhattan) of a cluster, measured to the farthest cell of
+that cluster, in the slice's logic area and in the top's spine and channels
+alike. A change then reaches all kinds within a short wire of any gate. The
+cluster places lie on a staggered grid with a pitch of 20 um (the radius
+less 5 um for the cluster's own size after legalisation), each moved to the
+nearest row position. A place whose row positions all lie near another
+cluster is dropped, and a row position still uncovered gets the nearby place
+that covers the most of the rest. On the release-1.1 placements that gives
+28 clusters in the slice (8,129 um2 of rows) and 54 at the top (17,302 um2 of
+rows, the spine and the channels between and around the slices).
+
+===============================  =============  ===========
+Figure                           ``rob_slice``  ``rob_top``
+===============================  =============  ===========
+clusters                         28             54
+spare cells, ties included       420            810
+spare flops                      28             54
+share of placed cells (about)    1.6 %          3.2 %
+===============================  =============  ===========
+
+The target is at least 1 % of each level's placed standard cells and at
+least 16 spare flops a level. The top's share is larger because its rows
+form long, narrow channels.
+
+The spares are created right after global placement, before the scan chains
+are stitched, so that the chains take the spare flops in by location. The
+top's seven ``core_clk`` chains share its 54 spare flops, which brings them
+from 691 to at most 699 flops. The short chain is the ``reg_clk`` chain and a
+chain holds one clock, so the spares cannot go there. Once the placement
+stage has legalised the spares, they are fixed where they stand, and their
+places are written to the level's spare plan (``reports/spares.plan``). The
+gates and ties are set dont_touch, and so is each cluster's tie net, so that
+no repair sizes, buffers or removes them. The flops are not, because the
+tree builder refuses dont_touch sinks. Their master is a scan flop that the
+flow does not use for repair, and their outputs drive the chain, so repair
+cannot remove or resize them.
+
+The ID register's low byte is its revision. Each of its bits comes from a
+kept tie cell of its own (``rob_tie_bit``), so that a bit is changed in
+metal by moving its loads to a spare tie cell of the other value. This is a
+change of the RTL after the freeze, made for this purpose.
+
+``make check-spares`` reads each level's final layout and its spare plan and
+fails unless every planned spare is present, unmoved, tied and unloaded, the
+amount is met and the spread rule holds. doc/spares.rst is the spare map,
+generated from the final layouts. doc/eco.rst describes the metal-only ECO
+stage that uses the spares.
+
 Sizes and margins
 -----------------
 

@@ -1,16 +1,19 @@
 # Counts the standard cells of each stage's DEF by the way they came in: logic from synthesis,
-# port buffers, timing and electrical buffers, hold buffers and clock tree cells, so that the
-# cells each stage adds can be read as differences. Fill, tap and decap are left out.
+# port buffers, timing and electrical buffers, hold buffers, clock tree cells and spares, so that
+# the cells each stage adds can be read as differences. Fill, tap and decap are left out, and the
+# last column is the total without the spares and their ties.
 # usage: cell_counts.py LEVEL STAGE.def...
 import re
 import sys
 
-CLASSES = ["logic", "port", "hold", "clock", "repair", "total"]
+CLASSES = ["logic", "port", "hold", "clock", "repair", "spare", "total", "base"]
 
 
 def classify(name, master):
     if re.match(r"(FILLER|DECAP|TAPCELL)", master):
         return None
+    if re.match(r"spare_c\d+_", name):
+        return "spare"
     if re.match(r"(input|output)\d+$", name):
         return "port"
     if re.match(r"(capture_)?hold\d+$", name):
@@ -39,6 +42,8 @@ def count(path):
             if kind:
                 counts[kind] += 1
                 counts["total"] += 1
+                if kind != "spare":
+                    counts["base"] += 1
     raise SystemExit(f"{path}: no COMPONENTS section")
 
 

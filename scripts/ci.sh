@@ -44,6 +44,10 @@ step slice_flow make ci-flow THREADS="$threads"
 # constraints and taps of both levels
 step early make ci-early THREADS="$threads"
 
+# spare cells of the placed slice, and the bad inputs of the spare check
+step spares make check-spares-slice SPARE_STAGE=2_place THREADS="$threads"
+step spares_bad make spare-cases SPARE_STAGE=2_place THREADS="$threads"
+
 # floorplan and scan targets, with the bad floorplan
 step floorplan make ci-check THREADS="$threads"
 

@@ -1,7 +1,11 @@
 source flow/common.tcl
 load_stage rob_slice 2_1_global_place constraints/rob_slice.sdc
 
-# six chains on core_clk
+# spares for metal-only changes, then six chains on core_clk
+set spare_radius 25
+set spare_flops 1
+source scripts/spares.tcl
+
 set scan_plan {core_clk {0 1 2 3 4 5}}
 source scripts/scan_stitch.tcl
 
@@ -18,6 +22,7 @@ repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spares
 
 estimate_parasitics -placement
 check_constrained

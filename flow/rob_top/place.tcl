@@ -68,6 +68,12 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy $fence
 save_stage 2_1_global_place
 
+# Spares for metal-only changes. Each cluster holds one flop, and the seven core clock chains
+# share them, since chain 31 is the reg_clk chain.
+set spare_radius 25
+set spare_flops 1
+source scripts/spares.tcl
+
 # the top's own chains, after those of the slices on bits 23 to 0
 set scan_plan {core_clk {24 25 26 27 28 29 30} reg_clk {31}}
 source scripts/scan_stitch.tcl
@@ -133,6 +139,7 @@ repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spares
 
 estimate_parasitics -placement
 # The reset pins have no input delay, only the bound of set_max_delay, which check_setup does not count.
