@@ -113,28 +113,17 @@ proc keep_step {step} {
   }
 }
 
-# completion-input setup at the slow corner against the mean's late arrival, the capture
-# registers' mean gap to the mean arrival at the fast corner, and the widest gap of a core
-# clock port register from the mean at either corner, each arrival taken back to the nominal
-# tree by its derate
+# Completion-input setup at the slow corner against the mean's late arrival, as the constraints
+# will count it. The capture registers' mean gap to the mean arrival at the fast corner and the
+# widest gap of a core clock port register at either corner are taken as the ECO stage's window
+# check takes them: every arrival, the mean's registers included, back on the nominal tree.
 proc lead_figures {inputs captures port_registers} {
   set slow [mean_clock_arrival core_clk slow]
-  set fast [mean_clock_arrival core_clk fast]
   set setup 1e9
   foreach path [find_timing_paths -path_delay max -corner slow -from $inputs -group_path_count 1] {
     set setup [expr {[get_property $path slack] - 1.05 * $slow}]
   }
-  set sum 0
-  foreach pin $captures {
-    set sum [expr {$sum + [get_property $pin arrival_min_rise] / 0.95 - $fast}]
-  }
-  set capture [expr {$sum / [llength $captures]}]
-  set gap 0
-  foreach pin $port_registers {
-    set late [expr {[get_property $pin arrival_max_rise] / 1.05 - $slow}]
-    set early [expr {[get_property $pin arrival_min_rise] / 0.95 - $fast}]
-    set gap [expr {max($gap, abs($late), abs($early))}]
-  }
+  lassign [window_figures [core_registers] $captures $port_registers] capture_slow capture gap
   return [list $setup $capture $gap]
 }
 
@@ -240,7 +229,34 @@ if {![info exists ::hold_repair_options]} {
   set ::hold_repair_options {}
 }
 
+# The register port inputs' minimum delay counts from the reg_clk register nearest the mean.
+# With both corners loaded the flow picks one register for both, and sign-off picks its own
+# at each corner. The 89 reg_clk registers spread over about 7 ps, so the flow's choice could
+# be kinder than sign-off's by that much. For hold the flow counts them from the earliest
+# register at the fast corner, which no choice of sign-off's can undercut.
+proc earliest_register_reference {} {
+  set earliest ""
+  set arrival 1e9
+  foreach pin [all_registers -rise_clock reg_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [get_property $pin arrival_min_rise]
+    if {$time ne "" && $time < $arrival} {
+      set earliest $pin
+      set arrival $time
+    }
+  }
+  if {$earliest eq ""} {
+    fail "no reg_clk register for the register inputs' hold reference"
+  }
+  set_input_delay -clock reg_clk -reference_pin $earliest -min 0 [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+  puts [format "register inputs: hold counted from %s at %.1f ps" [get_full_name $earliest] $arrival]
+}
+
 proc hold_repair {} {
+  earliest_register_reference
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   free_case_analysis

@@ -86,8 +86,36 @@ hold_port_buffers
 # Each completion data bit feeds the parity tree and the two capture entries. The entries need
 # about 30 ps of hold at the fast corner, from the input budget's reference and the derates on
 # the tree, which one delay cell of their own gives for both, away from the parity tree's setup
-# path. It is held, so that setup repair does not take it out.
+# path. It is held, so that setup repair does not take it out. Synthesis reaches some entries
+# through two or three cells, so each load of the port buffer is followed that far.
+proc entry_registers {iterm depth} {
+  set found {}
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} {
+    if {[[$iterm getMTerm] getName] eq "D"
+        && [regexp {u_skid\.(main|spare)_data\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> entry bit]
+        && $bit != 79} {
+      lappend found [$inst getName]
+    }
+    return $found
+  }
+  if {$depth == 0} {
+    return $found
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      foreach sink [[$pin getNet] getITerms] {
+        if {![$sink isOutputSignal]} {
+          lappend found {*}[entry_registers $sink [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set capture_buffers 0
+set entries {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^cpl\d+_data} [$bterm getName]]} {
     continue
@@ -98,22 +126,10 @@ foreach bterm [$block getBTerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set output ""
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[$pin isOutputSignal]} {
-        set output [$pin getNet]
-      }
-    }
-    if {$output eq ""} {
-      continue
-    }
-    foreach sink [$output getITerms] {
-      if {[[$sink getMTerm] getName] eq "D"
-          && [regexp {u_skid\.(main|spare)_data\[(\d+)\]} [string map {\\ ""} [[$sink getInst] getName]] -> entry bit]
-          && $bit != 79} {
-        lappend loads [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        break
-      }
+    set reached [entry_registers $iterm 3]
+    if {[llength $reached]} {
+      lappend entries {*}$reached
+      lappend loads [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     }
   }
   if {[llength $loads]} {
@@ -122,8 +138,9 @@ foreach bterm [$block getBTerms] {
     incr capture_buffers
   }
 }
-if {$capture_buffers != 8 * 79} {
-  fail "delay cells for $capture_buffers completion data bits, not 632"
+set entries [lsort -unique $entries]
+if {$capture_buffers != 8 * 79 || [llength $entries] != 2 * 8 * 79} {
+  fail "delay cells for $capture_buffers completion data bits and [llength $entries] entries, not 632 and 1264"
 }
 
 # The FIFO march select, which the functional mode holds constant, fanned out to 177 pins from
