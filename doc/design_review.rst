@@ -242,14 +242,15 @@ cells).
        repair pads them after the multiplexer, on the valid input's path.
        The placement stage's check counts cells, not entries, and passes.
      - medium
-     - Open in release 1.1, and stated in the plan. A trial that followed the
-       loads through up to three cells and checked all 1,264 entries placed
-       the cells as intended, but moved the placement, and that candidate's
-       register port inputs then kept 9.7 ps of hold at sign-off, under the
-       release's 10 ps (``runs/cells.rst``). The 21 entries' hold cells keep
-       the valid inputs above the 45 ps of setup that repair keeps.
-     - Sign-off setup of the top (54.3 ps on the layout-7 candidate);
-       ``runs/cells.rst``.
+     - Fixed in release 1.2. The placement stage follows each load through
+       up to three cells and stops unless the 632 cells reach all 1,264
+       entries. Release 1.1 left it open because a trial with the fix
+       (trial-f) kept 9.7 ps of hold at sign-off on a register port input,
+       whose cause was the flow's choice of hold reference (see the plan,
+       Completion inputs). The flow now counts those inputs from the
+       earliest ``reg_clk`` register.
+     - Placement stage's count of entries; sign-off hold of the top in run
+       release-1.2 (``runs/cells.rst``).
    * - L2
      - The valid input had no budget. Hold repair put delay cells on its
        shared fanout (an HB2 of 53 ps at SS in a trial), which made it the
@@ -276,9 +277,7 @@ cells).
        FF and 7 to 9 ps off at SS.
      - low
      - The ECO stage's window check takes the mean in the same way as the
-       registers' arrivals. The lead keeps the constraints' mean, and the plan
-       states the bias; a trial with the lead on the same footing moved the
-       placement as L1 did.
+       registers' arrivals, and from release 1.2 the lead does too.
      - ECO stage of layout-7 (``capture registers`` line of its summary).
    * - L5
      - The plan gave a 13 ps hold margin where the flow used 15 ps, did not

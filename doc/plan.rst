@@ -135,12 +135,12 @@ path, and in layout-6 they took up to 158 ps from it.
 
 Each data bit therefore drives its two capture entries through one delay cell
 of its own (HB4xp67, about 35 ps at FF and 70 ps at SS), placed after the port
-buffer and apart from the parity tree. The placement stage puts it before the
-port buffer's loads that drive an entry register directly, and stops unless it
-has placed 632 cells. Synthesis builds 21 of the 632 main entries with two
-cells of logic between the pin and the register, so those entries have no
-delay cell and take hold cells after their multiplexer. The cells are held
-against removal by setup repair. In addition the capture registers' branches
+buffer and apart from the parity tree. The placement stage follows each load
+of the port buffer through up to three cells and puts the delay cell before
+every load that reaches an entry register, since synthesis builds some entries
+with two cells of logic between the pin and the register. It stops unless it
+has placed 632 cells that reach all 1,264 entries. The cells are held against
+removal by setup repair. In addition the capture registers' branches
 of the tree are led, as the banks are, while they stand less than 20 ps ahead
 of the mean arrival at FF. A level there is a buffer taken out of a chain
 above a branch whose sinks are nine in ten port registers at least, or such a
@@ -163,19 +163,27 @@ port register window           moves       a step that puts a port register over
 =============================  ==========  ==================================================
 
 The lead compares each register's late arrival at SS and early arrival at FF,
-taken back to the nominal tree by their derates, with the mean arrival that
-the constraints measure, which reads a register level with the mean about
-4 ps ahead at FF and 7 to 9 ps off at SS. The setup limit is below zero
+taken back to the nominal tree by their derates, with the mean of every core
+clock register's arrival taken the same way. The setup limit is below zero
 because the parity tree is the path near it, and the clock stage's setup
 repair gained 53 ps on it in a trial (-25.8 ps before, 27.1 ps after). A
 level moves the capture registers about twice as far at SS as at FF, so the
 window stops the lead long before the derates at FF are paid, and the delay
-cells carry the rest. In layout-7 the capture registers take one level, and
-the next would have put a port register 56.6 ps from the mean. Because the
+cells carry the rest. In layout-8 the first level would have put a port
+register 52 ps from the mean, so the capture registers take no level and
+stand level with the mean at FF. Because the
 lead is sized on estimates and the FIFO lead, repair and routing come after
 it, the ECO stage measures the window again on the extracted layout at SS and
 FF, with the mean taken over every core clock register in the same way as the
 registers' arrivals, and stops over 50 ps. Sign-off checks it at TT as well.
+
+The register port inputs (``csr_*``) count their minimum input delay from
+the ``reg_clk`` register nearest the mean arrival. With both corners loaded
+the flow picks one register for both, while sign-off picks its own at each
+corner, and the 89 ``reg_clk`` registers spread over about 7 ps, so the two
+choices can differ by several ps. For hold repair the flow therefore counts
+these inputs from the earliest ``reg_clk`` register at FF, which no choice of
+sign-off's can undercut. Their setup has about 2 ns to spare.
 
 Hold repair at the top may use the delay cells HB1xp67 to HB4xp67, which the
 platform otherwise bars, since one of them does the work of up to three
@@ -372,10 +380,14 @@ Cell                   Count    Use
 A cluster's 14 spares take 1.66 um2. Each cluster has one more ``TIELOx1``
 of its own, which ties every input of its gates, the clock gate's three
 inputs and the flop's data input. The outputs stay open. The flop is a
-working scan flop: it is clocked by ``core_clk`` through the tree, its scan
-enable comes from the nearest flop's leaf of the enable tree, and it sits on
-a scan chain, so that every flop stays scanned and a change that uses it
-needs no new scan connection. The flop captures 0 in functional mode.
+working scan flop on ``core_clk``: its scan enable comes from the nearest
+flop's leaf of the enable tree, and it sits on a scan chain, so that every
+flop stays scanned and a change that uses it needs no new scan connection.
+It captures 0 in functional mode. At the top the spare flops are sinks of
+the tree. In the slice they are not: as sinks in the corners of the logic
+area they made the tree 35 ps longer in a trial, which moved every port
+budget and the slice's views. Their clock pins are taken off before the tree
+is built, and each then joins the leaf net of the nearest flop.
 
 The clusters are spread so that every standard-cell row position of a level
 lies within 25 um (Manhattan) of a cluster, measured to the farthest cell of

@@ -213,6 +213,52 @@ proc attach_macro_clocks {detached} {
   detailed_placement
 }
 
+# In the slice the spare flops are no sinks of the tree: spread over the whole logic area, the
+# farthest of them set every register's insertion delay, 35 ps later in a trial. Their clock
+# pins are taken off before the tree is built, and each then joins the leaf net of the nearest
+# flop on the same clock. The top's tree reaches every channel anyway, and its spares stay sinks.
+proc detach_spare_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c*_flop* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    lappend detached [list $clock [[$clock getNet] getName]]
+    $clock disconnect
+  }
+  return $detached
+}
+
+proc attach_spare_clocks {detached} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [string match SDF* [[$inst getMaster] getName]] && [$clock getNet] ne "NULL"} {
+      lappend flops [list {*}[$inst getLocation] [$clock getNet]]
+    }
+  }
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach flop $flops {
+      lassign $flop flop_x flop_y net
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {($best eq "" || $distance < $best_distance) && [buffered_from $net $root]} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "no flop on $root near [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+  }
+  puts "spare flops on leaf nets: [llength $detached]"
+}
+
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -6,9 +6,11 @@ load_stage rob_slice 2_place constraints/rob_slice.sdc
 # corner leaves room for the routed leaf nets, which came out up to 84 ps at 60.
 set_max_transition 40 -clock_path [all_clocks]
 set macro_clocks [detach_macro_clocks]
+set spare_clocks [detach_spare_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 {*}$cts_options
 attach_macro_clocks $macro_clocks
+attach_spare_clocks $spare_clocks
 # the 40 ps aim serves the tree builder alone, and the stage's checks judge the libraries' limits
 set_max_transition 1000 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
