@@ -80,27 +80,33 @@ foreach {port x y} [list 0 $eg0_x $north_y 1 $eg1_x $south_y] {
     -orientation R0 -exact
 }
 
-# pins: completions at the west end of the spine, egress at its east end,
-# register port, scan, clocks and resets on the south edge under the channel
-proc ports {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# Pins: completions at the west end of the spine, egress at its east end, register port, scan,
+# clocks and resets on the south edge under the channel. The pin placer put them there for
+# release 1.0 from the netlist, which moved nearly all of them when the netlist changed, so
+# they now stand at those released places, which flow/rob_top/pins.txt holds.
+set stream [open flow/rob_top/pins.txt]
+set placed 0
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string match #* $line]} {
+    continue
   }
-  return $names
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "the pin file names $name, which the netlist does not have"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+  incr placed
 }
-set low [expr {$spine_bottom + 1}]
-set high [expr {$spine_top - 1}]
-set middle [expr {($spine_bottom + $spine_top) / 2}]
-set_io_pin_constraint -region left:$low-$high -pin_names [ports cpl*]
-set_io_pin_constraint -region right:$middle-$high -pin_names [ports eg0_*]
-set_io_pin_constraint -region right:$low-$middle -pin_names [ports eg1_*]
-set centre [expr {$margin + $slice_width + $channel / 2}]
-set_io_pin_constraint -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}] \
-  -pin_names [concat [ports csr_*] [ports scan_*] [ports test_mode] [ports *_clk] [ports *_rst_n]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+close $stream
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    fail "pin [$bterm getName] is not in the pin file"
+  }
+}
+puts "pins placed: $placed"
 
 # taps, with rows cut around every macro as its keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -134,6 +140,24 @@ read_sdc constraints/rob_top.sdc
 set_wire_estimate
 source flow/rob_top/pdn.tcl
 source flow/rob_top/bumps.tcl
+
+# The ID's revision ties and their nets are held, or tie repair gives a load a tie of its own
+# and a metal-only change of the kept tie misses that load.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match {*g_revision*u_tie} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 8} {
+  fail "$revision_ties revision ties held, not 8"
+}
 
 check_macros
 check_supplies
