@@ -160,7 +160,7 @@ $(S)/views/rob_slice_ss.lib: $(S)/stamps/views.sum
 export SLICE_VIEWS := $(S)/views
 floorplan-top: $(T)/1_floorplan.odb
 $(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v constraints/rob_top.sdc flow/common.tcl \
-  flow/rob_top/floorplan.tcl flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
+  flow/rob_top/floorplan.tcl flow/rob_top/pins.txt flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
 	$(stamp)
 $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
@@ -470,3 +470,6 @@ include tools/engine.mk
 
 # spare cells
 include scripts/spares.mk
+
+# metal-only changes on the released layouts
+include eco/eco.mk

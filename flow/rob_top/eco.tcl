@@ -7,11 +7,13 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# one repair round on the routed design with extracted parasitics
+# One repair round on the routed design with extracted parasitics. Setup is repaired to 50 ps,
+# since each release keeps the top's setup within 5 ps of the last one's (54.3 ps in release
+# 1.1); with 5 ps the egress ready paths ended at 30.9 ps at sign-off on one candidate.
 extract_for_timing
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 50
 hold_repair
 repair_electrical -slew_margin 10 -cap_margin 10
 
