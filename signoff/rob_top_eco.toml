@@ -1,0 +1,94 @@
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
+design = "design.json"
+
+# the metal-only change on the released top (eco/rob_top.eco), from make eco-metal-top, with
+# the changed slice inside
+[files]
+synth = "build/eco/rob_top/synth/rob_top.v"
+def = "build/eco/rob_top/5_eco.def"
+gds = "build/eco/rob_top/6_final.gds"
+
+# The change may move no cell and touch no pin, and its wires stay on M2 and M3 with the
+# vias from M1 to M3. M4 to M7 carry the clock trunks and the long signal routes, and M8
+# and M9 the supply grid, whose timing and drop were signed off, so they and their vias
+# are held.
+[frozen]
+start = "build/rob_top/5_eco.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "metal-only change on the spares: cells, pins and outline as released, with M4 to M9 and their vias held"
+
+# scan pins outside shift carry only the first and last flop of each chain, at the completion budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/eco/rob_slice/views/rob_slice.lef"
+gds = "build/eco/rob_slice/6_final.gds"
+lib = { slow = "build/eco/rob_slice/views/rob_slice_ss.lib", typical = "build/eco/rob_slice/views/rob_slice_tt.lib", fast = "build/eco/rob_slice/views/rob_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous pins, each synchronised by two flops in its own clock domain"
+
+# register front end handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.request*", "u_csr_front.acknowledge*", "u_reset_dist.centre_stage*"]
+reason = "four-phase request and acknowledge levels, and the core reset seen by the register front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.field_write*", "u_csr_front.field_addr*", "u_csr_front.field_wdata*"]
+reason = "request fields held on reg_clk from the start of an access until its handshake returns to zero"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.read_data_hold*"]
+reason = "read data held on core_clk from the acknowledge until the next access"
+
+# the specification's macro power estimates, added to each FIFO macro's own
+[power.macro_mw]
+fakeram_256x64 = 6.0
+
+# two marches in a row and a core reset after them, clean and with a stuck macro
+[[extra_bench]]
+top = "rob_top_march_twice_tb"
+files = ["tb/rob_top_march_twice_tb.sv"]
+plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_stuck=u_fifo0.u_sram1"]
