@@ -102,3 +102,19 @@ eco-signoff-slice: $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/synth/rob_slice.v
 	signoff run signoff/rob_slice_eco.toml --out $(BUILD)/signoff/rob_slice_eco -j $(THREADS) $(SIGNOFF_FLAGS)
 eco-signoff-top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/synth/rob_top.v
 	signoff run signoff/rob_top_eco.toml --out $(BUILD)/signoff/rob_top_eco -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Bad change files that the stage's edit step must refuse, each with the message it must give
+# on its first line (# expect: ...), on the released slice.
+ECO_CASES := $(sort $(wildcard tests/cases/eco/*.eco))
+.PHONY: eco-cases
+eco-cases: $(BUILD)/rob_slice/5_eco.odb
+	@for case in $(ECO_CASES); do \
+	  name=$$(basename $$case .eco); dir=$(ECO)/cases/$$name; rm -rf $$dir; mkdir -p $$dir/logs; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if ECO_STEP=edit $(SLICE_FAST) ECO_LAYERS=$(ECO_LAYERS) ECO_DIR=$$dir BUILD_DIR=$$dir \
+	    ECO_START=$(BUILD)/rob_slice/5_eco.odb ECO_CHANGE=$$case ECO_SDC=constraints/rob_slice.sdc \
+	    $(PNR_RUN) -log $$dir/logs/eco_edit.log flow/eco_metal.tcl > /dev/null 2>&1; then \
+	    echo "the ECO stage took the bad change file $$case"; exit 1; fi; \
+	  grep -h "FLOW-FAIL.*$$expected" $$dir/logs/eco_edit.log || { echo "$$case failed without '$$expected'"; exit 1; }; \
+	done
+	@echo "eco cases: refused as they must"
