@@ -97,6 +97,13 @@ $(ECO_SLICE)/views/rob_slice_ss.lib: $(ECO_SLICE)/5_eco.odb flow/rob_slice/views
 	BUILD_DIR=$(ECO_SLICE) VIEW_CORNER=ss FLOW_LIBS="$(SS_LIBS)" $(PNR_RUN) -log $(ECO_SLICE)/logs/views_ss.log flow/rob_slice/views.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(ECO_SLICE)/logs/views_ss.log
 
+# every chain shifted through the changed netlists, since a change that moves a register's
+# loads can take a scan input with them, and equivalence compares the functional mode alone
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_SLICE)/5_eco.odb $(ECO_TOP)/5_eco.odb
+	SCANSHIFT_DIR=$(ECO)/scanshift/rob_slice tools/scanshift/run.sh rob_slice $(ECO_SLICE)/rob_slice.v
+	SCANSHIFT_DIR=$(ECO)/scanshift/rob_top tools/scanshift/run.sh rob_top $(ECO_TOP)/rob_top.v $(ECO_SLICE)/rob_slice.v
+
 # sign-off of each changed level
 eco-signoff-slice: $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/synth/rob_slice.v
 	signoff run signoff/rob_slice_eco.toml --out $(BUILD)/signoff/rob_slice_eco -j $(THREADS) $(SIGNOFF_FLAGS)

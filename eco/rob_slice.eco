@@ -2,7 +2,7 @@
 #   wait_seen_last <= wait_seen
 #   sticky_set[3] = wait_seen & wait_seen_last
 # The flops have QN alone: u_regs.wait_seen/QN carries ~wait_seen, and the spare
-# flop's QN gives ~wait_seen_last. Cluster c18 lies 9 um from both registers.
+# flop's QN gives ~wait_seen_last. Cluster c18 lies 10 and 6 um from the two registers.
 
 # wait_seen_last
 new net eco_wait_seen

@@ -4,7 +4,7 @@
 #   bist_start = ~bist_busy & (start_march | start_pending)
 # bist_busy is u_bist_ctrl.running. The flops have QN alone: start_march/QN and
 # running/QN carry the complements, and every reader of start_march takes ~start_march.
-# Cluster c47 lies 15 um from both registers, c49 13 um from the revision ties.
+# Cluster c47 lies 20 and 24 um from the two registers, c49 14 and 11 um from the two revision ties.
 
 # revision bit 0 falls and bit 1 rises; the kept ties are left driving nothing
 new net eco_revision_0
@@ -14,11 +14,13 @@ new net eco_revision_1
 connect spare_c49_tiehi/H eco_revision_1
 move net:u_top_regs.g_revision[1].u_bit.g_low.u_tie/L eco_revision_1
 
-# ~bist_start for every reader of start_march; the scan chain stays on the register.
-# The move comes first, since the spares below also read start_march.
+# ~bist_start for every reader of start_march; the scan chain stays on the register. The next
+# flop of its chain, u_top_regs.parity_clear[3], sits behind the repair buffer on
+# start_march/QN, which the move takes along. The move comes first, since the spares below
+# also read start_march.
 new net eco_start_n
 move net:u_top_regs.start_march/QN eco_start_n
-connect u_top_regs.egress_counter[1].count[0]/SI net:u_top_regs.start_march/QN
+connect u_top_regs.parity_clear[3]/SI net:u_top_regs.start_march/QN
 
 # bist_busy
 new net eco_busy

@@ -976,8 +976,10 @@ if {$step eq "splice"} {
   }
   check_supplies
 
-  # the database and DEF before extraction, which drops the router's patches
+  # the database and DEF before extraction, which drops the router's patches, and the netlist
+  # for the scan shift
   save_stage 5_eco
+  write_verilog $eco_dir/[$block getName].v
 
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC)
