@@ -570,10 +570,34 @@ if {$step eq "edit"} {
         dict set protected $node 1
       }
     }
+    # The cut stops one piece short of where the wire climbs to a held layer, whose shapes stay
+    # as released; a via left alone on its lower metal would break the minimum area.
+    set held_level [[[[ord::get_db] getTech] findLayer [lindex [split $::eco_layers -] 1]] getRoutingLevel]
     while {[llength $queue]} {
       set node [lindex $queue 0]
       set queue [lrange $queue 1 end]
       if {[dict get $degree $node] != 1 || [dict exists $protected $node] || [on_boxes $node $kept_boxes]} {
+        continue
+      }
+      set climbs 0
+      foreach edge_index [dict get $incident $node] {
+        if {![lindex $alive $edge_index]} {
+          continue
+        }
+        foreach end [lindex $edges $edge_index] {
+          foreach next [dict get $incident $end] {
+            if {![lindex $alive $next]} {
+              continue
+            }
+            foreach far [lindex $edges $next] {
+              if {[[[[ord::get_db] getTech] findLayer [lindex $far 0]] getRoutingLevel] > $held_level} {
+                set climbs 1
+              }
+            }
+          }
+        }
+      }
+      if {$climbs} {
         continue
       }
       foreach edge_index [dict get $incident $node] {
