@@ -14,13 +14,14 @@ new net eco_revision_1
 connect spare_c49_tiehi/H eco_revision_1
 move net:u_top_regs.g_revision[1].u_bit.g_low.u_tie/L eco_revision_1
 
-# ~bist_start for every reader of start_march; the scan chain stays on the register. The next
-# flop of its chain, u_top_regs.parity_clear[3], sits behind the repair buffer on
-# start_march/QN, which the move takes along. The move comes first, since the spares below
-# also read start_march.
-new net eco_start_n
-move net:u_top_regs.start_march/QN eco_start_n
-connect u_top_regs.parity_clear[3]/SI net:u_top_regs.start_march/QN
+# ~bist_start drives the net that start_march/QN drove, so that its readers and their wires
+# stay as they are. The register's QN moves to a net of its own, for the spares and for its
+# scan successor, u_top_regs.parity_clear[3], which sits behind the repair buffer on the old
+# net. Later lines that name start_march/QN find the new net.
+new net eco_start
+connect spare_c47_ao21/Y net:u_top_regs.start_march/QN
+connect u_top_regs.start_march/QN eco_start
+connect u_top_regs.parity_clear[3]/SI eco_start
 
 # bist_busy
 new net eco_busy
@@ -47,4 +48,3 @@ connect spare_c47_flop0/D eco_pending_next
 connect spare_c47_ao21/A1 net:u_top_regs.start_march/QN
 connect spare_c47_ao21/A2 net:spare_c47_flop0/QN
 connect spare_c47_ao21/B eco_busy
-connect spare_c47_ao21/Y eco_start_n
