@@ -6,8 +6,8 @@ The engine is handed to chip integration as two levels, ``rob_slice`` and
 times, so the slice views are needed only for analysis of a slice on its own.
 ``make handoff`` copies every view into ``build/handoff/rob_slice/`` and
 ``build/handoff/rob_top/``. The run column names the layout run whose final
-database the view comes from. Release 1.1 rebuilt the slice from unchanged
-inputs, and its database is that of layout-6 to the byte.
+database the view comes from. Release 1.2 rebuilt both levels as layout-8,
+with spare cells, and kept every pin of both levels where release 1.1 had it.
 
 Slice
 -----
@@ -15,18 +15,18 @@ Slice
 ==================  =======================  ===============  ========
 View                File                     Make target      Run
 ==================  =======================  ===============  ========
-layout              ``rob_slice.gds``        ``gds-slice``    layout-6
-abstract            ``rob_slice.lef``        ``views-slice``  layout-6
-timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-6
-timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-6
-timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-6
-final netlist       ``rob_slice.v``          ``views-slice``  layout-6
-parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-6
-parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-6
-parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-6
-constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-6
-constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-6
-constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-6
+layout              ``rob_slice.gds``        ``gds-slice``    layout-8
+abstract            ``rob_slice.lef``        ``views-slice``  layout-8
+timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-8
+timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-8
+timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-8
+final netlist       ``rob_slice.v``          ``views-slice``  layout-8
+parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-8
+parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-8
+parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-8
+constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-8
+constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-8
+constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-8
 ==================  =======================  ===============  ========
 
 Top
@@ -35,18 +35,18 @@ Top
 ==================  =====================  =============  ========
 View                File                   Make target    Run
 ==================  =====================  =============  ========
-layout              ``rob_top.gds``        ``gds-top``    layout-7
-abstract            ``rob_top.lef``        ``views-top``  layout-7
-timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-7
-timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-7
-timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-7
-final netlist       ``rob_top.v``          ``views-top``  layout-7
-parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-7
-parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-7
-parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-7
-constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-7
-constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-7
-constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-7
+layout              ``rob_top.gds``        ``gds-top``    layout-8
+abstract            ``rob_top.lef``        ``views-top``  layout-8
+timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-8
+timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-8
+timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-8
+final netlist       ``rob_top.v``          ``views-top``  layout-8
+parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-8
+parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-8
+parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-8
+constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-8
+constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-8
+constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-8
 ==================  =====================  =============  ========
 
 Notes on the views

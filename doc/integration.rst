@@ -44,22 +44,22 @@ must match it within the port skew that sign-off allows (5% of the period or
 30 ps), or the difference comes out of the outside budget.
 
 The insertion delays below are the mean arrivals at the port registers,
-measured in func mode on the flat design of run release-1.1 (layout-7) without
+measured in func mode on the flat design of run release-1.2 (layout-8) without
 derates, with the range in parentheses. The completion ports' capture
 registers are clocked ahead of the block's other registers by design, so that
-their inputs meet hold (Plan, Completion inputs): most of them by about 30 ps
-at SS and 14 ps at FF, a few at the block's mean.
+their inputs meet hold (Plan, Completion inputs): most of them by about 35 ps
+at SS and 17 ps at FF, a few at the block's mean.
 
 ======  ========================  ========================  =======================
 Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
 ======  ========================  ========================  =======================
-SS      501.5 (497.0 to 545.4)    535.2 (531.3 to 554.5)    169.1 (161.9 to 174.7)
-TT      356.0 (352.8 to 387.0)    378.6 (375.7 to 390.4)    119.0 (113.9 to 122.9)
-FF      271.2 (268.7 to 294.9)    287.4 (284.8 to 295.3)    89.9 (85.9 to 92.9)
+SS      470.6 (465.6 to 503.5)    507.5 (497.2 to 515.2)    170.2 (163.0 to 175.9)
+TT      333.7 (329.8 to 355.6)    358.8 (351.8 to 363.6)    119.4 (114.3 to 123.4)
+FF      254.3 (251.0 to 269.9)    272.5 (267.3 to 275.7)    89.9 (86.0 to 93.1)
 ======  ========================  ========================  =======================
 
 The port budgets count from the mean arrival of all of the block's core clock
-registers (540.8 ps at SS, 383.2 ps at TT and 291.5 ps at FF with the
+registers (505.2 ps at SS, 357.4 ps at TT and 271.7 ps at FF with the
 constraints' derates), not from the mean of one port group, so the chip's
 clock tree should deliver the cluster and transmitter clocks at those means.
 
@@ -115,14 +115,15 @@ The static IR-drop limit of 3% is split into 2.5% in the top's grid and 0.5%
 in each slice, because the two drops add along a path from a bump to a slice
 cell. The sign-off command's own check loads each slice at one point and
 cannot judge the split, so ``make flat-ir`` solves both levels' grids
-together at each instance's power. On layout-7 it reads 1.78% on VDD and 2.07%
+together at each instance's power. On layout-8 it reads 1.86% on VDD and 2.07%
 on VSS at the worst instance, 1.75% at most in the top's grid at the slices'
 pins, and 0.40% at most inside a slice.
 
-The power at TT from the workload of the top testbench is 277.3 mW, of which
-268.2 mW is in the macros with the specification's estimates of 4 mW a bank and
-6 mW a FIFO macro, and 9.1 mW in the top's own cells (run release-1.1; 277.9
-and 9.7 mW in release 1.0, before the top's hold buffers were cut).
+The power at TT from the workload of the top testbench is 278.0 mW, of which
+268.5 mW is in the macros and slices with the specification's estimates of
+4 mW a bank and 6 mW a FIFO macro, and 9.5 mW in the top's own cells (run
+release-1.2; 277.3 and 9.1 mW in release 1.1, before the spares, whose flops
+are clocked).
 
 Memory models
 -------------
@@ -145,15 +146,33 @@ map and pin locations are in Scan (Pin map). The memory BIST is started and
 read through the register port and needs no test pins. Its fail bits and
 macro locations are in Memory BIST (Fail bit map).
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells for changes of function in the metal
+layers alone (Plan, Spare cells): 28 clusters in each slice and 54 at the top,
+each with two inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR, a
+buffer, a scan flop on ``core_clk``, a clock gate and a tie-high and tie-low
+cell. doc/spares.rst maps them. The low byte of the ID register (address
+``0x000``), the revision, is 0x01 and comes from eight kept tie cells, so that
+a new revision is a metal-only change. doc/eco.rst describes the stage that
+makes such a change on the released layouts, its change files and the layers
+it may use (M2 and M3 with the vias below them). A changed block keeps its
+cells, pins, pin order and outline, so the chip's placement and routes to it
+stand, and only its views are delivered again.
+
+The top's pins are where releases 1.0 and 1.1 put them. The slice's did not
+move either.
+
 Open items
 ----------
 
-The items below are open at release 1.1. signoff/pending holds the first with
+The items below are open at release 1.2. signoff/pending holds the first with
 its figures.
 
 - The sign-off command's static drop check at the top loads each slice at one
   point at its centre and reads 4.18% on VSS at ``u_slice1``, against 2.5%.
-  ``make flat-ir`` solves both levels together and passes (1.78% VDD, 2.07%
+  ``make flat-ir`` solves both levels together and passes (1.86% VDD, 2.07%
   VSS). The top is therefore not signed off by the command.
 - The SRAM views are typical-only, so every timing, power and drop figure
   that rests on a macro is an estimate.
@@ -165,5 +184,5 @@ its figures.
   gate instead (Partition budgets). Flat timing shows every group with
   positive slack at SS and FF, but the derivation's premise does not hold.
 - The DRC deck runs on sampled windows: four draws of the slice cover 66 of its
-  128 windows and three draws of the layout-7 top 233 of its 782, each with no
-  judged marker.
+  128 windows and three draws of the top 233 of its 782, each with no judged
+  marker (runs/drc_draws.rst names the layouts).

@@ -169,11 +169,10 @@ because the parity tree is the path near it, and the clock stage's setup
 repair gained 53 ps on it in a trial (-25.8 ps before, 27.1 ps after). A
 level moves the capture registers about twice as far at SS as at FF, so the
 window stops the lead long before the derates at FF are paid, and the delay
-cells carry the rest. In layout-8 the first level would have put a port
-register 52 ps from the mean, so the capture registers take no level and
-stand level with the mean at FF. Because the
-lead is sized on estimates and the FIFO lead, repair and routing come after
-it, the ECO stage measures the window again on the extracted layout at SS and
+cells carry the rest. In layout-8 the capture registers take one level, and
+the second would have cost the completion inputs 39.9 ps of setup and put a
+port register 45.6 ps from the mean. Because the lead is sized on estimates
+and the FIFO lead, repair and routing come after it, the ECO stage measures the window again on the extracted layout at SS and
 FF, with the mean taken over every core clock register in the same way as the
 registers' arrivals, and stops over 50 ps. Sign-off checks it at TT as well.
 

@@ -217,6 +217,51 @@ power at TT, engine            277.9 mW    277.3 mW    release-1, release-1.1
 power at TT, top's own cells   9.7 mW      9.1 mW      release-1, release-1.1
 =============================  ==========  ==========  ====================
 
+Release 1.2
+-----------
+
+Release 1.2 takes the review's fixes L1 and L4 into the top (layout-8, run release-1.2)
+together with the spares (``runs/spares.rst``). Trial-f had kept 9.7 ps of hold at sign-off
+on the register port input ``csr_wdata[5]`` against 15 ps on the stage's own extraction.
+Its minimum input delay counts from the ``reg_clk`` register nearest the mean. With both
+corners loaded the flow picks the register nearest both means, while sign-off picks the one
+nearest the mean of the corner it times, and the 89 ``reg_clk`` registers spread over
+6.7 ps. Hold repair now counts these inputs from the earliest ``reg_clk`` register at FF
+(``u_csr_front.read_data_out[26]`` at 83.6 ps in layout-8's clock stage), so no choice of
+sign-off's can be harsher than the flow's. Their setup has about 2 ns to spare.
+
+The placement stage follows each load of a completion data bit's port buffer through up to
+three cells, and stops unless its 632 delay cells reach all 1,264 entries (L1). With the old
+depth of one cell, a copy of the stage stopped as it must::
+
+  FLOW-FAIL delay cells for 632 completion data bits and 1241 entries, not 632 and 1264
+
+The lead now takes its mean over every core clock register the same way as the registers'
+arrivals (L4). In layout-8 the capture registers take one level, and the second would have
+left the completion inputs at -39.9 ps of setup before repair and a port register 45.6 ps
+from the mean. After ECO they stand 30.5 ps (SS) and 13.4 ps (FF) ahead of the mean, with
+the widest port register 35.5 ps from it. In three of the candidates before it
+(``runs/spares.rst``) the first level would have put a port register 52 to 63 ps from the
+mean, and they took none.
+
+=============================  ==========  ==========  ====================
+Figure                         layout-7    layout-8    Run
+=============================  ==========  ==========  ====================
+placed cells without spares    24,714      24,940      stage reports
+spare cells and their ties     0           810         stage reports
+hold cells                     1,135       1,208       cell_counts.py
+repair buffers                 3,724       3,894       cell_counts.py
+clock cells                    370         386         cell_counts.py
+sign-off setup, top            54.3 ps     51.2 ps     release-1.1, release-1.2
+sign-off hold, top             13.2 ps     14.3 ps     release-1.1, release-1.2
+port register skew (SS)        36.7 ps     34.4 ps     release-1.1, release-1.2
+power at TT, engine            277.3 mW    278.0 mW    release-1.1, release-1.2
+power at TT, top's own cells   9.1 mW      9.5 mW      release-1.1, release-1.2
+=============================  ==========  ==========  ====================
+
+The clock cells of layout-8 count the 54 spare clock gates apart, with the spares. The top's
+own power includes its 54 spare flops, which are clocked.
+
 Not checked here: the placement trials were not routed, and the spread of the placer rests
 on three seeds. The guard in the placement stage that stops when it finds other than 632
 delay cells was seen to fail once, on a copy of the stage that left out bit 0 (624 cells),

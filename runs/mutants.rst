@@ -135,6 +135,15 @@ changed between hung and caught, which both count as caught. The run named as
 catching a mutant differs for 19 slice mutants and 2 top mutants, with the same
 verdicts.
 
+Release 1.2
+-----------
+
+Run release-1.2 left the same survivors, slice 97 and top 2 and 106, with the same
+changes. Top mutants 8 (``rtl/rob_top_regs.v``, bit 7 of the constant in the reset branch
+of ``sticky_clear`` inverted, which the revision bits moved from line 166 to 180) and 96
+were proved equivalent, as in release-1.1. The slice gave 30 of 30 and 19 of 20, the top
+29 of 30 and 19 of 20, each as before; no mutant hung.
+
 Not run
 -------
 

@@ -50,6 +50,14 @@ layout-7   rob_top    placement  67.4      0         38.5       n/a       n/a   
 layout-7   rob_top    clock      51.1      0         7.8        n/a       n/a    3,750        24,531
 layout-7   rob_top    routing    45.3      0         15.0       0         0      3,755        24,621
 layout-7   rob_top    ECO        52.4      0         15.1       n/a       0      3,761        24,714
+layout-8   rob_slice  placement  54.7      0         26.5       n/a       n/a    3,472        24,945
+layout-8   rob_slice  clock      10.2      0         10.3       n/a       n/a    3,566        25,540
+layout-8   rob_slice  routing    15.8      0         13.2       0         0      3,591        25,794
+layout-8   rob_slice  ECO        21.2      0         16.2       n/a       0      3,603        25,943
+layout-8   rob_top    placement  50.1      0         37.6       n/a       n/a    3,891        26,077
+layout-8   rob_top    clock      35.2      0         15.0       n/a       n/a    3,823        25,484
+layout-8   rob_top    routing    18.6      0         15.0       0         0      3,854        25,545
+layout-8   rob_top    ECO        48.0      0         15.2       n/a       0      3,869        25,750
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -69,12 +77,18 @@ buffers, led the banks' clocks up the slice's tree and bounded the top's fanout 
 placement (`closure`_). Layout-7 rebuilt the top only, with a delay cell for each completion
 data bit, the cluster port registers and the FIFO macros clocked ahead, and hold repair with
 delay cells (`cells`_); its clock stage ends at 7.8 ps of hold on the estimate where hold
-repair keeps setup, and routing's repair closes it. The records
-are `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
+repair keeps setup, and routing's repair closes it. Layout-8 (release 1.2) rebuilt both
+levels with spare clusters, the ID's revision bits from kept tie cells, the slice's spare
+flops off its tree, and at the top the delay cells before every entry, the lead's
+like-for-like mean and the register inputs' hold reference, the top's pins from a pin file
+and its ECO stage repairing setup to 50 ps (`spares`_, `cells`_). Its cell counts hold 420
+spare cells in the slice and 810 at the top. The records are
+`synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
 .. _closure: closure.rst
 .. _cells: cells.rst
+.. _spares: spares.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
