@@ -1,31 +1,31 @@
 name,figure,value
 rob_slice,bench_slice_bist_cycles,1292
 rob_slice,bench_slice_release_per_kcycle,1000
-rob_slice,cell_area_um2,3539.81
+rob_slice,cell_area_um2,3602.63
 rob_slice,core_area_um2,11592.3
 rob_slice,die_area_um2,12602.4
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,4
-rob_slice,hold_slack_ns,0.016062
+rob_slice,hold_slack_ns,0.015577
 rob_slice,period_ns,1.111
-rob_slice,power_mw,58.5041
-rob_slice,setup_slack_ns,0.035035
+rob_slice,power_mw,58.5704
+rob_slice,setup_slack_ns,0.033962
 rob_slice,synth_cells,23029
-rob_slice,timed_endpoints,26109
-rob_slice,wire_length_um,224955
+rob_slice,timed_endpoints,26193
+rob_slice,wire_length_um,225894
 rob_top,bench_bist_cycles,2572
 rob_top,bench_egress_per_kcycle,2000
 rob_top,bench_latency_cycles,12
-rob_top,cell_area_um2,3761.44
+rob_top,cell_area_um2,3869.39
 rob_top,core_area_um2,72015.8
 rob_top,die_area_um2,74399.4
 rob_top,excepted_endpoints,522
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.013162
+rob_top,hold_slack_ns,0.014315
 rob_top,max_delays_ns,5.111
 rob_top,period_ns,1.111
-rob_top,power_mw,277.315
-rob_top,setup_slack_ns,0.054327
-rob_top,synth_cells,18562
-rob_top,timed_endpoints,32742
-rob_top,wire_length_um,239203
+rob_top,power_mw,277.998
+rob_top,setup_slack_ns,0.05121
+rob_top,synth_cells,18568
+rob_top,timed_endpoints,32904
+rob_top,wire_length_um,241769
