@@ -4,8 +4,8 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1 and release-1.1 are ``make signoff`` from a clean
-checkout.
+(`DRC window draws`_). Runs release-1, release-1.1 and release-1.2 are ``make signoff``
+from a clean checkout.
 
 Slice
 -----
@@ -24,6 +24,7 @@ slice-6 (layout-4)     16 min     PASS
 slice-7 (layout-5)     10 min     PASS
 slice-8 (layout-6)     11 min     PASS
 slice-9 (layout-6)     9 min      PASS       release-1.1, rebuilt from unchanged inputs
+slice-10 (layout-8)    9 min      PASS       release-1.2, with spare cells
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -135,6 +136,7 @@ top-5 (layout-5)       30 min     FAIL       electrical (port_buffers); drc only
                                              no longer failed; ir open
 top-6 (layout-6)       26 min     OPEN       ir open, on its ``tool:`` row alone
 top-7 (layout-7)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.1)
+top-8 (layout-8)       22 min     OPEN       ir open, on its ``tool:`` row alone (release-1.2)
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -368,6 +370,68 @@ The release bars were then applied on the same build, with the pending list of c
    signoff run signoff/rob_slice.toml --release -j 3 --out build/signoff/release_rob_slice
    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/rob_top.toml --release -j 4 --out build/signoff/release_rob_top
+   SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars on its one open item, the ir check's point load, as it must
+while that item is open.
+
+Release-1.2
+-----------
+
+Run release-1.2 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.2``
+from a clean checkout of commit ``43da5c4`` into an empty build folder. It rebuilt both
+levels from the RTL to GDS, with spare cells, and gave layout-8 (slice ECO 21.2 ps setup,
+16.2 ps hold, 25,943 cells of which 420 spares; top 48.0 ps, 15.2 ps, 25,750 cells of which
+810 spares), whose databases equal those of the last candidate to the byte
+(``runs/spares.rst``). It then ran both sign-offs, as slice-10 and top-8, and every project
+check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rob_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   fail drop/VSS: 4.1843 % (at most 2.5), 29.3 mV at u_slice1 (250.452, 182.25) [open: tool: ...]
+   SCANSHIFT PASS (slice and top), scanshift_bad: failed as it must
+   flat func ss: setup 23.6 ps (tns 0.0), hold 36.9 ps (tns 0.0)
+   flat func ff: setup 178.4 ps (tns 0.0), hold 15.2 ps (tns 0.0)
+   flat shift ff: setup 1013.0 ps (tns 0.0), hold 15.2 ps (tns 0.0)
+   flat table case: failed as it must
+   flat budget cases: failed as they must
+   flat IR drop: PASS (1.86 % VDD, 2.07 % VSS), tests/cases/flat_ir_cut_feed.py: failed as it must
+   CHECK PASS rob_slice, CHECK PASS rob_top (read path 512 and 256 pins)
+   SPARES PASS rob_slice: 28 clusters, 392 spares and 28 cluster ties, 28 spare flops, share 1.51 % ...
+   SPARES PASS rob_top: 54 clusters, 756 spares and 54 cluster ties, 54 spare flops, share 2.94 % ...
+   spare cases: failed as they must, and the good layout passed
+   ENGINE MARCH PASS, ENGINE SHIFT PASS, ENGINE RESET PASS, and their bad cases
+   SLVT share 1.18%, VT PASS; OUTLINE PASS rob_slice, OUTLINE PASS rob_top
+
+The engine runs simulated the final netlists of both levels: the march took 2,572 cycles,
+clean and with a stuck bit in ``u_slice2.g_bank[5]`` and in ``u_fifo1.u_sram0``; 32 chains
+shifted (slice chains 671, top chains 698 to 699 and 97); the reset run saw no unknown
+control output.
+
+The ir check was run again in this release, as its row is a fault of the command, and
+read the same 4.18 % at the same terminal. The top's sign-off figures: setup 51.2 ps (func,
+SS), hold 14.3 ps (FF), clock-pin slew 25.0 ps at TT, port register skew 34.4 ps (at most
+55.5 ps), power 278.0 mW at TT of which 268.5 mW in the macros and slices, 25,750 placed
+cells. The slice's: setup 34.0 ps, hold 15.6 ps, clock-pin slew 28.1 ps, port register skew
+14.1 ps, power 58.6 mW, drop 0.40 % (VDD) and 0.33 % (VSS) in its own run. The mutant draws
+left the same survivors as before (slice 97; top 2 and 106), with top 8 and 96 proved
+equivalent (``runs/mutants.rst``).
+
+An earlier whole run (of commit ``d882aa2``, trial-j of ``runs/spares.rst``) passed the same
+checks but moved 882 of the top's pins from release 1.1's places. Its slice sign-off had
+first stopped at once with ``SIGNOFF ERROR`` (its folder held files that a run stopped
+before it had written as it ended); the sign-off targets were started again on the same
+build. That run's figures are not the release's.
+
+The release bars were then applied on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice.toml --release -j 4 --out build/signoff/release_rob_slice
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/rob_top.toml --release -j 6 --out build/signoff/release_rob_top
    SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The top fails the release bars on its one open item, the ir check's point load, as it must
