@@ -7,6 +7,10 @@ release each order domain's descriptors in sequence. This document specifies
 what is seen at the ports and registers, fully enough to verify the engine
 from it. The plan (doc/plan.rst) gives the structure behind it.
 
+This document specifies revision 0x02 of the engine, which is revision 0x01 with
+one metal-only change (section Revisions). A statement holds for both revisions
+unless it names one.
+
 All transfers use valid and ready. A transfer happens at a rising edge of
 ``core_clk`` at which both are high. A source that has raised valid keeps it
 and its data until the transfer.
@@ -192,14 +196,15 @@ Top registers (``csr_addr[15:12]`` = 0)
 =======  ===================  ======  ==========================================================
 Address  Name                 Access  Bits
 =======  ===================  ======  ==========================================================
-0x000    ``ID``               R       0x524F_4201
+0x000    ``ID``               R       0x524F_4202 (revision 0x01: 0x524F_4201); the low byte
+                                      is the revision
 0x001    ``BIST_CTRL``        RW      W: bit 0 = 1 starts the march. R: bit 0 busy,
                                       bit 1 done, bit 2 fail (any macro)
 0x002    ``BIST_FAIL_SLICE``  R       bit ``8*s + b``: bank ``b`` of slice ``s`` failed
 0x003    ``BIST_FAIL_FIFO``   R       bit ``2*p + k``: FIFO macro ``k`` of port ``p`` failed
 0x004    ``BIST_CYCLES``      R       core cycles of the last march, start to done
-0x010+i  ``PARITY_COUNT[i]``  RW      bits 15:0 parity discards at port ``i``, wrapping; a write
-                                      clears
+0x010+i  ``PARITY_COUNT[i]``  RW      bits 15:0 parity discards at port ``i``, holding at
+                                      0xFFFF (revision 0x01: wrapping to 0); a write clears
 0x018    ``PARITY_STICKY``    RW1C    bit ``i``: port ``i`` saw a parity error
 0x020+p  ``EGRESS_COUNT[p]``  RW      descriptors transferred at port ``p``; a write clears
 =======  ===================  ======  ==========================================================
@@ -216,7 +221,9 @@ Address        Name                   Access  Bits
                                               only, bit ``k`` for sequence slot ``k``)
 0x080+w        ``DOMAIN_ENABLE[w]``   RW      bit ``i``: enable of domain ``32*w + i``
 0x100          ``STICKY``             RW1C    bit 0 ``DUPLICATE``, bit 1 ``STALE``, bit 2
-                                              ``UNIMPLEMENTED``, bit 3 ``WINDOW_WAIT``
+                                              ``UNIMPLEMENTED``, bit 3 ``WINDOW_WAIT``, bit 4
+                                              ``CONFLICT`` (revision 0x02 only; bit 4 reads 0
+                                              in revision 0x01)
 0x101          ``WAIT_STATUS``        R       bit 31 a completion waits now; bits 13:8 its
                                               sequence and bits 6:0 its local index (of the
                                               latest one that waited)
@@ -231,12 +238,44 @@ Address        Name                   Access  Bits
 =============  =====================  ======  ====================================================
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
+
+Slice sticky bits. ``DUPLICATE``, ``STALE``, ``UNIMPLEMENTED`` and ``WINDOW_WAIT``
+are set at the ``core_clk`` edge at which the counter of their event
+(``DUPLICATE_COUNT``, ``STALE_COUNT``, ``UNIMPL_COUNT``, ``WAIT_CYCLES``) counts the
+event. ``CONFLICT`` (revision 0x02) is set at the edge that ends a cycle in which a
+write waits for a read, which is one edge before ``CONFLICT_COUNT`` counts that cycle,
+and it is set whether or not ``CONFLICT_COUNT`` is cleared then. A write to ``STICKY``
+clears, at the edge at which it acts, each bit written with 1 and keeps each bit
+written with 0. A bit that is set on the same edge as a write clears it stays set: a
+new event wins over a clear. Core reset clears every sticky bit. (``PARITY_STICKY`` at
+the top differs: there a clear wins over an error on the same edge.)
 A completion that passes the window check and is then cancelled by a disable
 counts in both ``ACCEPT_COUNT`` and ``DISABLED_COUNT``. Counters and
 ``WAIT_STATUS`` follow their events by one cycle.
 ``SLOT_VALID`` bit ``k`` stands for the slot of sequences ``q`` with
 ``q mod 8 = k``. Registers of a domain that is not implemented read 0 and
 ignore writes.
+
+Revisions
+~~~~~~~~~
+
+The low byte of ``ID`` gives the revision. Revision 0x02 differs from 0x01 in three
+points and in nothing else at any port or register:
+
+* ``ID`` reads 0x524F_4202 (0x524F_4201 in revision 0x01).
+* Each ``PARITY_COUNT[i]`` holds at 0xFFFF. A parity discard at port ``i`` whose
+  counter holds 0xFFFF leaves it at 0xFFFF and still sets ``PARITY_STICKY`` bit ``i``.
+  A write still clears the counter, and a counter that is written in the cycle in which
+  it would count reads 0 afterwards, as in revision 0x01, at 0xFFFE and at 0xFFFF too.
+  In revision 0x01 the counter wraps from 0xFFFF to 0.
+* Each slice's ``STICKY`` register has bit 4 ``CONFLICT``, set by every bank conflict
+  (each cycle in which a write waits for a read), whether or not ``CONFLICT_COUNT`` is
+  cleared in that cycle; cleared by a write of 1 to bit 4 and by core reset; a conflict
+  wins over a clear on the same edge, as for bits 0 to 3 (timing under Sticky bits). In
+  revision 0x01 bit 4 reads 0 and a write to it has no effect.
+
+Revision 0x02 is built on the base layers of revision 0x01 with a change of metal
+alone (doc/eco.rst). Software tells the two apart by the ``ID`` register.
 
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
