@@ -10,14 +10,16 @@ ECO_LAYERS := M2-M3
 .PHONY: eco-rtl eco-synth-slice eco-synth-top eco-metal-slice eco-metal-top eco-gds-slice eco-gds-top eco-views-slice \
   eco-signoff-slice eco-signoff-top
 
-# the RTL and benches with the change's patches, as a copy
+# the RTL, model and benches with the change's patches, as a copy, with the change's own benches
+ECO_PATCHES := eco/rob_slice.patch eco/rob_top.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_BENCHES := $(wildcard eco/tb/*.sv)
 eco-rtl: $(ECO)/rtl/patched
-$(ECO)/rtl/patched: $(wildcard rtl/*.v) $(wildcard tb/*.sv) eco/rob_slice.patch eco/rob_top.patch
+$(ECO)/rtl/patched: $(wildcard rtl/*.v) $(wildcard tb/*.sv) $(ECO_PATCHES) $(ECO_BENCHES)
 	rm -rf $(ECO)/rtl $(ECO)/tb
 	@mkdir -p $(ECO)
 	cp -r rtl tb $(ECO)/
-	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/rob_slice.patch
-	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/rob_top.patch
+	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(if $(ECO_BENCHES),cp $(ECO_BENCHES) $(ECO)/tb/)
 	@touch $@
 
 # synthesis of the patched RTL, the reference for the changed layouts

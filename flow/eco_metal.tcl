@@ -46,14 +46,39 @@ proc find_inst {name} {
   return [lindex $found 0]
 }
 
+# INSTANCE/PIN<PIN2<PIN3 steps back from the pin to the gate that drives its net and
+# takes that gate's PIN2, and so on, to name a pin of a gate that synthesis named; a
+# closing < names the output of the last gate reached
 proc find_iterm {reference} {
-  if {![regexp {^(.+)/([^/]+)$} $reference -> inst_name pin]} {
+  if {![regexp {^(.+)/([^/]+)$} $reference -> inst_name pins]} {
     fail "$reference is not INSTANCE/PIN"
   }
+  set steps [split $pins <]
   set inst [find_inst $inst_name]
-  set iterm [$inst findITerm $pin]
+  set iterm [$inst findITerm [lindex $steps 0]]
   if {$iterm eq "NULL"} {
-    fail "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+    fail "[$inst getName] ([[$inst getMaster] getName]) has no pin [lindex $steps 0]"
+  }
+  foreach pin [lrange $steps 1 end] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "$reference: [iterm_name $iterm] is on no net"
+    }
+    set drivers [lmap candidate [$net getITerms] {
+      expr {[$candidate isOutputSignal] ? $candidate : [continue]}
+    }]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      fail "$reference: [$net getName] has no single gate driving it"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {$pin eq ""} {
+      set iterm [lindex $drivers 0]
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      fail "$reference: [$inst getName] ([[$inst getMaster] getName]) has no input $pin"
+    }
   }
   return $iterm
 }
@@ -90,6 +115,7 @@ if {$step eq "edit"} {
   set added [dict create]
   set created {}
   set held_flags {}
+  set tap_pins [dict create]
 
   proc release {object} {
     if {[$object isDoNotTouch]} {
@@ -246,6 +272,18 @@ if {$step eq "edit"} {
         detach $iterm
         attach $iterm $net
         note "connect [iterm_name $iterm] [$net getName]"
+      }
+      "tap *" {
+        if {[llength $words] != 3} {
+          fail "line $number: tap NET INSTANCE/PIN"
+        }
+        set net [net_of [lindex $words 1]]
+        set iterm [find_iterm [lindex $words 2]]
+        if {[$iterm getNet] ne $net} {
+          fail "line $number: [iterm_name $iterm] is not on [$net getName]"
+        }
+        dict set tap_pins [$net getName] $iterm
+        note "tap [$net getName] at [iterm_name $iterm], as written"
       }
       "disconnect *" {
         if {[llength $words] != 2} {
@@ -770,7 +808,11 @@ if {$step eq "edit"} {
     set centre_y [expr {$sum_y / [llength $gained]}]
     set anchor ""
     set best 1e18
-    foreach iterm [$net getITerms] {
+    set candidates [$net getITerms]
+    if {[dict exists $tap_pins $name]} {
+      set candidates [list [dict get $tap_pins $name]]
+    }
+    foreach iterm $candidates {
       if {[lsearch -exact $gained $iterm] >= 0} {
         continue
       }

@@ -1,5 +1,5 @@
 include = "signoff/rob_slice.limits.toml"
-design = "designs/rob_slice.json"
+design = "designs/rob_slice_eco.json"
 
 # the metal-only change on the released slice (eco/rob_slice.eco), from make eco-slice
 [files]

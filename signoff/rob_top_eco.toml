@@ -1,5 +1,5 @@
 include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
-design = "design.json"
+design = "designs/rob_top_eco.json"
 
 # the metal-only change on the released top (eco/rob_top.eco), from make eco-metal-top, with
 # the changed slice inside
@@ -42,6 +42,7 @@ name = "rob_slice"
 lef = "build/eco/rob_slice/views/rob_slice.lef"
 gds = "build/eco/rob_slice/6_final.gds"
 lib = { slow = "build/eco/rob_slice/views/rob_slice_ss.lib", typical = "build/eco/rob_slice/views/rob_slice_tt.lib", fast = "build/eco/rob_slice/views/rob_slice_ff.lib" }
+report = "build/signoff/rob_slice_eco/report.json"
 
 [[mode]]
 name = "func"
