@@ -64,11 +64,21 @@ Line                                        Effect
 ``move NET NEW``                            puts every load of ``NET`` on ``NEW``
 ``move NET NEW cone:INST/PIN``              the same for the loads of ``NET`` that lie in the
                                             combinational fan-in of ``INST/PIN``
+``tap NET INST/PIN``                        the new branch of an existing net that gains pins
+                                            starts at this old pin of the net, in place of the
+                                            old pin nearest to the new ones
 ==========================================  ===========================================================
 
 ``NET`` is either a net made by ``new net`` or ``net:INST/PIN``, the net on that pin of an
-existing instance. An existing net is always named by a pin of a register or a spare, never
-by the generated name that synthesis or repair gave it. Instance names are written as in
+existing instance. An existing net is always named by a pin of a register, a spare or another
+instance that the RTL names, never by the generated name that synthesis or repair gave it.
+A pin of a gate that synthesis named is reached by a pin path from such a pin:
+``INST/PIN<P2<P3`` steps from ``INST/PIN`` to the gate that drives its net and takes that
+gate's input ``P2``, then to the gate that drives ``P2``'s net and takes ``P3``, and so on
+(``u_regs.sticky[0]/D<A<B2`` is pin ``B2`` of the gate that drives pin ``A`` of the gate that
+drives ``u_regs.sticky[0]/D``). A path that ends in ``<`` names the output of the last gate
+reached. A path is resolved on the database as it stands when its line is read, and a step
+through a net with no single gate driving it stops the stage. Instance names are written as in
 the RTL, with plain brackets. A register is found by its RTL name, without the suffix that
 synthesis adds after a ``$`` (``u_regs.sticky[3]`` is ``u_regs.sticky\[3\]$_SDFF_PP0_``).
 A name that matches no instance, or more than one, stops the stage.
