@@ -210,38 +210,48 @@ $(T)/6_final.gds: $(T)/5_eco.odb $(S)/6_final.gds scripts/gds_merge.py
 	@tail -1 $(T)/logs/6_gds.log
 
 # views of the routed top, one session a corner
-views-top: $(T)/views/rob_top_ss.lib
-$(T)/stamps/views.sum: $(T)/5_eco.odb flow/rob_top/views.tcl constraints/rob_top.sdc FORCE
+VIEWS_TOP ?= $(T)
+VIEWS_SLICE ?= $(S)/views
+VIEWS_ENV = BUILD_DIR=$(VIEWS_TOP) FLOW_LIBS="$(SS_LIBS) $(VIEWS_SLICE)/rob_slice_ss.lib" \
+  FLOW_LEFS="$(LEFS) $(VIEWS_SLICE)/rob_slice.lef"
+views-top: $(VIEWS_TOP)/views/rob_top_ss.lib
+$(VIEWS_TOP)/stamps/views.sum: $(VIEWS_TOP)/5_eco.odb flow/rob_top/views.tcl constraints/rob_top.sdc FORCE
 	$(stamp)
-$(T)/views/rob_top_ss.lib: $(T)/stamps/views.sum
-	@mkdir -p $(T)/views
-	$(TOP_ENV) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib" \
-	  $(PNR_RUN) -log $(T)/logs/views_ff.log flow/rob_top/views.tcl > /dev/null
-	$(TOP_ENV) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS) $(S)/views/rob_slice_tt.lib" \
-	  $(PNR_RUN) -log $(T)/logs/views_tt.log flow/rob_top/views.tcl > /dev/null
-	$(TOP_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(T)/logs/views_ss.log flow/rob_top/views.tcl > /dev/null
-	@$(MAKE) -s check-log LOG=$(T)/logs/views_ss.log
+$(VIEWS_TOP)/views/rob_top_ss.lib: $(VIEWS_TOP)/stamps/views.sum
+	@mkdir -p $(VIEWS_TOP)/views
+	$(VIEWS_ENV) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS) $(VIEWS_SLICE)/rob_slice_ff.lib" \
+	  $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ff.log flow/rob_top/views.tcl > /dev/null
+	$(VIEWS_ENV) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS) $(VIEWS_SLICE)/rob_slice_tt.lib" \
+	  $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_tt.log flow/rob_top/views.tcl > /dev/null
+	$(VIEWS_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ss.log flow/rob_top/views.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(VIEWS_TOP)/logs/views_ss.log
 
 # hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib $(T)/6_final.gds $(T)/views/rob_top_ss.lib
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SLICE ?= $(S)
+HANDOFF_TOP ?= $(T)
+handoff: $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/rob_slice_ss.lib $(HANDOFF_TOP)/6_final.gds \
+  $(HANDOFF_TOP)/views/rob_top_ss.lib
 	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/rob_top
-	cp $(S)/6_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
-	cp $(S)/views/rob_slice.lef $(S)/views/rob_slice_ss.lib $(S)/views/rob_slice_tt.lib $(S)/views/rob_slice_ff.lib \
-	  $(S)/views/rob_slice.v $(HANDOFF)/rob_slice/
-	cp $(T)/6_final.gds $(HANDOFF)/rob_top/rob_top.gds
-	cp $(T)/views/rob_top.lef $(T)/views/rob_top_ss.lib $(T)/views/rob_top_tt.lib $(T)/views/rob_top_ff.lib \
-	  $(T)/views/rob_top.v $(HANDOFF)/rob_top/
+	cp $(HANDOFF_SLICE)/6_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
+	cp $(HANDOFF_SLICE)/views/rob_slice.lef $(HANDOFF_SLICE)/views/rob_slice_ss.lib $(HANDOFF_SLICE)/views/rob_slice_tt.lib \
+	  $(HANDOFF_SLICE)/views/rob_slice_ff.lib $(HANDOFF_SLICE)/views/rob_slice.v $(HANDOFF)/rob_slice/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/rob_top/rob_top.gds
+	cp $(HANDOFF_TOP)/views/rob_top.lef $(HANDOFF_TOP)/views/rob_top_ss.lib $(HANDOFF_TOP)/views/rob_top_tt.lib \
+	  $(HANDOFF_TOP)/views/rob_top_ff.lib $(HANDOFF_TOP)/views/rob_top.v $(HANDOFF)/rob_top/
 	for corner in ss tt ff; do \
-	  cp $(S)/views/rob_slice.spef $(HANDOFF)/rob_slice/rob_slice_$$corner.spef; \
-	  cp $(T)/views/rob_top.spef $(HANDOFF)/rob_top/rob_top_$$corner.spef; done
+	  cp $(HANDOFF_SLICE)/views/rob_slice.spef $(HANDOFF)/rob_slice/rob_slice_$$corner.spef; \
+	  cp $(HANDOFF_TOP)/views/rob_top.spef $(HANDOFF)/rob_top/rob_top_$$corner.spef; done
 	for mode in func bist shift; do \
-	  SDC_LIBS="$(SS_LIBS)" SDC_NETLIST=$(S)/views/rob_slice.v SDC_SPEF=$(S)/views/rob_slice.spef SDC_DESIGN=rob_slice \
-	    SDC_MODE=$$mode SDC_FILE=constraints/rob_slice.sdc SDC_OUT=$(HANDOFF)/rob_slice/rob_slice_$$mode.sdc \
-	    sta -no_splash -exit scripts/write_sdc.tcl > $(S)/logs/write_sdc_$$mode.log 2>&1 || { tail -5 $(S)/logs/write_sdc_$$mode.log; exit 1; }; \
-	  SDC_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" SDC_NETLIST=$(T)/views/rob_top.v SDC_SPEF=$(T)/views/rob_top.spef \
-	    SDC_DESIGN=rob_top SDC_MODE=$$mode SDC_FILE=constraints/rob_top.sdc SDC_OUT=$(HANDOFF)/rob_top/rob_top_$$mode.sdc \
-	    sta -no_splash -exit scripts/write_sdc.tcl > $(T)/logs/write_sdc_$$mode.log 2>&1 || { tail -5 $(T)/logs/write_sdc_$$mode.log; exit 1; }; \
+	  SDC_LIBS="$(SS_LIBS)" SDC_NETLIST=$(HANDOFF_SLICE)/views/rob_slice.v SDC_SPEF=$(HANDOFF_SLICE)/views/rob_slice.spef \
+	    SDC_DESIGN=rob_slice SDC_MODE=$$mode SDC_FILE=constraints/rob_slice.sdc SDC_OUT=$(HANDOFF)/rob_slice/rob_slice_$$mode.sdc \
+	    sta -no_splash -exit scripts/write_sdc.tcl > $(HANDOFF_SLICE)/logs/write_sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_SLICE)/logs/write_sdc_$$mode.log; exit 1; }; \
+	  SDC_LIBS="$(SS_LIBS) $(HANDOFF_SLICE)/views/rob_slice_ss.lib" SDC_NETLIST=$(HANDOFF_TOP)/views/rob_top.v \
+	    SDC_SPEF=$(HANDOFF_TOP)/views/rob_top.spef SDC_DESIGN=rob_top SDC_MODE=$$mode SDC_FILE=constraints/rob_top.sdc \
+	    SDC_OUT=$(HANDOFF)/rob_top/rob_top_$$mode.sdc \
+	    sta -no_splash -exit scripts/write_sdc.tcl > $(HANDOFF_TOP)/logs/write_sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_TOP)/logs/write_sdc_$$mode.log; exit 1; }; \
 	done
 	@ls $(HANDOFF)/*
 
@@ -249,16 +259,20 @@ handoff: $(S)/6_final.gds $(S)/views/rob_slice_ss.lib $(T)/6_final.gds $(T)/view
 FLAT_SDC ?= constraints/rob_top.sdc
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= ss ff
-flat-timing: $(T)/views/rob_top_ss.lib
-	@rm -f $(T)/logs/flat_*.log; failed=0; \
+FLAT_TOP_VIEWS ?= $(T)/views
+FLAT_SLICE_VIEWS ?= $(S)/views
+FLAT_LOGS ?= $(T)/logs
+flat-timing: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
+	@rm -f $(FLAT_LOGS)/flat_*.log; failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) FLAT_TOP=$(T)/views FLAT_SLICE=$(S)/views \
-	    sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(T)/logs/flat_$${mode}_$$corner.log 2>&1; \
-	  grep -h -E "^flat |^Error" $(T)/logs/flat_$${mode}_$$corner.log; \
-	  grep -q "^FLAT PASS" $(T)/logs/flat_$${mode}_$$corner.log || failed=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_TOP=$(FLAT_TOP_VIEWS) FLAT_SLICE=$(FLAT_SLICE_VIEWS) \
+	    sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_LOGS)/flat_$${mode}_$$corner.log 2>&1; \
+	  grep -h -E "^flat |^Error" $(FLAT_LOGS)/flat_$${mode}_$$corner.log; \
+	  grep -q "^FLAT PASS" $(FLAT_LOGS)/flat_$${mode}_$$corner.log || failed=1; \
 	done; done; \
-	if [ $$failed = 1 ]; then echo "flat timing failed: see $(T)/logs/flat_*.log"; exit 1; fi
+	if [ $$failed = 1 ]; then echo "flat timing failed: see $(FLAT_LOGS)/flat_*.log"; exit 1; fi
 
 # whole sign-off of each level, one at a time
 SIGNOFF_FLAGS ?=
@@ -459,11 +473,14 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
 
-# every level from the sources to GDS, the sign-off of each, then the project's own checks
-.PHONY: signoff
-# a failing level does not stop the rest, but the target fails at the end
+# Every level from the sources to GDS, the sign-off of each and the project's own checks,
+# and beside them the metal-only change of revision 0x02 with its own sign-off. A failing
+# level does not stop the rest, but the target fails at the end.
+.PHONY: signoff release-signoff
+release-signoff:
+	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
 signoff: handoff
-	$(MAKE) -k signoff-slice signoff-top own-checks
+	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; exit $$status
 
 # whole-engine netlist runs
 include tools/engine.mk

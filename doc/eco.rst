@@ -135,7 +135,8 @@ and M2 and M3 carry them. Everything from V3 upwards is held. M4 to M6, and M7 a
 carry the clock trunks and the long signal routes, and the upper layers carry the supply
 straps (up to M6 in the slice, M9 at the top). These were signed off for timing and
 drop. A change that leaves them as they were changes no clock latency, no long route and
-no strap, and its masks start at M3. M1 is not held. The cells' pins are on M1, and
+no strap. The masks that a change alters are M1 to M3 and the vias V1 and V2, and those
+from V3 up stay as released. M1 is not held. The cells' pins are on M1, and
 every new via to a pin adds its M1 enclosure. The M1 rails are special wires, which the
 stage never edits. A net of the released layout that reaches M4 or above is never routed
 again, only cut back or tapped.
@@ -160,7 +161,9 @@ Key              Value                           Reason
 ``keep``         ``base_layers``, ``placement``  the same cells, fill included, in the same places
 ``keep``         ``pins``, ``pin_order``,        the block's abstract and the top's floorplan
                  ``outline``, ``ports``          stay valid
-``keep``         ``clock_tree``                  the spare flip-flop was already a sink of the tree
+``keep``         ``clock_tree``                  the spare flip-flops were clocked in the release:
+                                                 sinks of the top's tree, and hung on the nearest
+                                                 leaf in the slice
 ``layers``       V3 to M6 (slice), V3 to M9      the layers held above; the change routes on M2 and
                  (top)                           M3 only
 ===============  ==============================  ====================================================
@@ -168,11 +171,12 @@ Key              Value                           Reason
 ``logic`` and ``netlist`` are not kept, since the change is a change of function. The
 ``equiv`` check of these configurations compares the changed layout with the synthesis
 of the patched RTL, register by register, and is the proof that the change file
-implements the patch. The
-``design`` of both configurations still names the released RTL (``designs/rob_slice.json``,
-``design.json``), so the checks that read the RTL (``rtl``, ``bench``, ``design``,
-``coverage``, ``mutants``) judge the patched layout against the unpatched sources. Until a
-design file names the patched copy, those checks are not run on a change.
+implements the patch. The ``design`` of each configuration is a design file of the change
+(``designs/rob_slice_eco.json``, ``designs/rob_top_eco.json``), which names the patched
+RTL, model and benches under ``build/eco`` that ``make eco-rtl`` writes. The checks that
+read the RTL or run the benches (``rtl``, ``bench``, ``design``, ``coverage``, ``mutants``,
+``gatesim``) therefore judge the changed function, and the change's own benches run as
+extra benches of these configurations.
 
 Make targets
 ------------

@@ -249,6 +249,13 @@ clears, at the edge at which it acts, each bit written with 1 and keeps each bit
 written with 0. A bit that is set on the same edge as a write clears it stays set: a
 new event wins over a clear. Core reset clears every sticky bit. (``PARITY_STICKY`` at
 the top differs: there a clear wins over an error on the same edge.)
+
+In both revisions a ``DUPLICATE``, ``STALE`` or ``UNIMPLEMENTED`` event in the cycle in
+which a write clears that event's own counter (``DUPLICATE_COUNT``, ``STALE_COUNT`` or
+``UNIMPL_COUNT``) sets its sticky bit only if the slice's counters are clocked on the
+next edge for another reason (another event, or a status register access). On an
+otherwise idle slice the bit stays clear. ``CONFLICT`` and ``WINDOW_WAIT`` are not
+affected.
 A completion that passes the window check and is then cancelled by a disable
 counts in both ``ACCEPT_COUNT`` and ``DISABLED_COUNT``. Counters and
 ``WAIT_STATUS`` follow their events by one cycle.
@@ -275,7 +282,10 @@ points and in nothing else at any port or register:
   revision 0x01 bit 4 reads 0 and a write to it has no effect.
 
 Revision 0x02 is built on the base layers of revision 0x01 with a change of metal
-alone (doc/eco.rst). Software tells the two apart by the ``ID`` register.
+alone (doc/eco.rst). Software tells the two apart by the ``ID`` register. Scan
+patterns made for revision 0x01 do not apply to 0x02, since a spare flip-flop of each
+slice now holds ``CONFLICT`` and the changed read and enable logic captures other
+values; patterns are generated again from the changed netlists.
 
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,3 +127,18 @@ eco-cases: $(BUILD)/rob_slice/5_eco.odb
 	  grep -h "FLOW-FAIL.*$$expected" $$dir/logs/eco_edit.log || { echo "$$case failed without '$$expected'"; exit 1; }; \
 	done
 	@echo "eco cases: refused as they must"
+
+# The change at both levels, from the release's databases, and its whole sign-off. Each level's
+# sign-off runs every check with the change's configuration; the project's own checks follow.
+.PHONY: eco-build change-signoff
+eco-build:
+	$(MAKE) -j1 eco-rtl eco-synth-slice eco-metal-slice eco-gds-slice eco-views-slice \
+	  eco-synth-top eco-metal-top eco-gds-top eco-views-top
+change-signoff: eco-build
+	$(MAKE) -j1 -k eco-scan-shift eco-cases eco-check-spares eco-spare-cases eco-spare-map \
+	  eco-signoff-slice eco-signoff-top eco-flat-timing eco-changed-paths eco-changed-paths-case \
+	  eco-flat-ir eco-engine eco-handoff
+
+
+# whole-engine checks and hand-off of the changed levels
+include eco/eco_checks.mk
