@@ -136,7 +136,7 @@ eco-build:
 	  eco-synth-top eco-metal-top eco-gds-top eco-views-top
 change-signoff: eco-build
 	$(MAKE) -j1 -k eco-scan-shift eco-cases eco-check-spares eco-spare-cases eco-spare-map \
-	  eco-signoff-slice eco-signoff-top eco-flat-timing eco-changed-paths eco-changed-paths-case \
+	  eco-signoff-slice eco-signoff-top eco-nets eco-nets-case eco-flat-timing eco-changed-paths eco-changed-paths-case \
 	  eco-flat-ir eco-engine eco-handoff
 
 

@@ -88,3 +88,18 @@ eco-changed-paths-case: eco-views-top
 	  echo "the path report passed an endpoint that does not exist"; exit 1; fi
 	@grep "^PATHS FAIL u_top_regs.parity_counter\[8\]" $(ECO_TOP)/logs/paths_case.log
 	@echo "changed paths case: failed as it must"
+
+# every cell and net that the change altered, named, and counted against the frozen check
+.PHONY: eco-nets eco-nets-case
+eco-nets:
+	@failed=0; for level in rob_slice rob_top; do \
+	  python3 scripts/eco_nets.py $(BUILD)/$$level/5_eco.def $(ECO)/$$level/5_eco.def \
+	    --report $(BUILD)/signoff/$${level}_eco/report.json > $(ECO)/$$level/reports/eco_nets.txt || failed=1; \
+	  grep -E "^cells|^nets|^frozen|^ECO NETS" $(ECO)/$$level/reports/eco_nets.txt; \
+	done; exit $$failed
+# the released slice given as the changed one must not match the change's frozen counts
+eco-nets-case:
+	@if python3 scripts/eco_nets.py $(S)/5_eco.def $(S)/5_eco.def --report $(BUILD)/signoff/rob_slice_eco/report.json \
+	  > $(ECO)/rob_slice/reports/eco_nets_case.txt; then echo "eco_nets.py passed the released slice"; exit 1; fi
+	@grep "^ECO NETS FAIL" $(ECO)/rob_slice/reports/eco_nets_case.txt
+	@echo "eco nets case: failed as it must"
