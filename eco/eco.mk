@@ -11,7 +11,7 @@ ECO_LAYERS := M2-M3
   eco-signoff-slice eco-signoff-top
 
 # the RTL, model and benches with the change's patches, as a copy, with the change's own benches
-ECO_PATCHES := eco/rob_slice.patch eco/rob_top.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_PATCHES := eco/rob_slice.patch eco/rob_top.patch eco/model.patch eco/bench.patch
 ECO_BENCHES := $(wildcard eco/tb/*.sv)
 eco-rtl: $(ECO)/rtl/patched
 $(ECO)/rtl/patched: $(wildcard rtl/*.v) $(wildcard tb/*.sv) $(ECO_PATCHES) $(ECO_BENCHES)

@@ -103,3 +103,9 @@ eco-nets-case:
 	  > $(ECO)/rob_slice/reports/eco_nets_case.txt; then echo "eco_nets.py passed the released slice"; exit 1; fi
 	@grep "^ECO NETS FAIL" $(ECO)/rob_slice/reports/eco_nets_case.txt
 	@echo "eco nets case: failed as it must"
+
+# the change's own benches pass on the patched RTL, and each fails on the released RTL
+.PHONY: eco-bench
+eco-bench: $(ECO)/rtl/patched
+	tools/eco_bench.sh $(ECO)/rtl pass $(ECO)/bench/patched
+	tools/eco_bench.sh rtl fail $(ECO)/bench/released

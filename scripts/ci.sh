@@ -38,6 +38,12 @@ expect_failure() {
 step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_slice
 step top_function signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_top
 
+# revision 0x02: the change's benches on the patched RTL and on the released one, and the
+# function checks of the change's configurations
+step change_bench make eco-bench
+step change_slice_function signoff run signoff/rob_slice_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_slice_eco
+step change_top_function signoff run signoff/rob_top_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_top_eco
+
 # flow through global placement of the slice, and the netlist proved equal to the RTL
 step slice_flow make ci-flow THREADS="$threads"
 
