@@ -324,3 +324,83 @@ cells).
        the flow checks. The run table has layout-7, and ``runs/cells.rst``
        records each attempt.
      - ``runs/runs.rst``, ``runs/cells.rst``.
+
+Revision 0x02
+-------------
+
+The metal-only change of revision 0x02 (the Revisions section of the interface
+document) was given, with its specification, RTL patches and change files, to a
+reviewer who had no part in it. The reviewer traced every pin path of the change
+files in the released netlists, compared the changed netlists with the patched RTL
+gate by gate on random and exhaustive inputs, and timed the changed paths. M1 to M5
+are its findings. F1 and O1 were found while the change's benches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - At review, no bench or model was patched. The released benches
+       expect ID 0x524F_4201 and a 4-bit ``STICKY``, so they fail on the
+       patched RTL, and no test took a parity counter to 0xFFFE or 0xFFFF or
+       set ``CONFLICT`` on the edge of a clear.
+     - high
+     - Model and bench patches for 0x02, and two benches of the change: the
+       slice's sweeps a register access over one forced conflict (set, clear
+       and counter clear on every edge around it), the top's takes every
+       port's counter to 0xFFFF with writes at 0xFFFE and 0xFFFF on the edge
+       of a count, and sets ``CONFLICT`` in each slice.
+     - ``make eco-bench`` (pass on the patched RTL, fail on the released
+       one); bench, coverage, mutants and gatesim of the change's sign-off.
+   * - M2
+     - A spare flip-flop shifted in as 1 captures 1 in revision 0x02 and 0 in
+       0x01, and the changed read and enable logic captures other values, so
+       scan patterns of 0x01 fail good 0x02 parts.
+     - medium
+     - The Revisions section states that patterns are generated again from
+       the changed netlists.
+     - ``make eco-scan-shift`` and the engine shift run on the changed
+       netlists (the chains are unchanged); pattern generation is not part
+       of this project.
+   * - M3
+     - In both revisions, a duplicate in cycle N with a write to
+       ``DUPLICATE_COUNT`` acting at edge N+1 leaves ``STICKY`` bit 0 clear
+       on an idle slice: the counters' clock gate takes the counted event,
+       which the clear drops, and not the flag that sets the sticky bit. The
+       same holds for ``STALE`` and ``UNIMPLEMENTED``.
+     - low
+     - Not changed in revision 0x02, which changes nothing else. The slice
+       sticky bits paragraph of the interface states the limit. A later RTL
+       revision can add the three flags to the counters' gate enable.
+     - Open. Listed in the README.
+   * - M4
+     - doc/eco.rst said a change's masks start at M3, while its wires use the
+       M1 enclosures of new pin vias, V1, M2, V2 and M3.
+     - low
+     - Corrected: M1 to M3 with V1 and V2 change, V3 and above stay.
+     - Frozen check of the change (layers V3 and above unchanged).
+   * - M5
+     - doc/eco.rst gave the spare flip-flop's clock as a tree sink, while the
+       slice's spare flip-flops are hung on the nearest leaf.
+     - low
+     - Corrected.
+     - Frozen ``clock_tree`` of the change.
+   * - F1
+     - The top change configuration ran the released march-twice bench,
+       which expects ID 0x524F_4201, on the patched RTL.
+     - medium
+     - The configuration runs the copy that the bench patch changes.
+     - The change's sign-off (bench, coverage, mutants).
+   * - O1
+     - The interface said a counter cleared in the cycle in which it counts
+       reads 0. A slice counter also loses an event to a write one edge
+       earlier, on the edge that registers it.
+     - low
+     - The register access paragraph states both edges.
+     - ``rob_slice_revision_tb`` edges run (counter clears around a
+       conflict).

@@ -294,7 +294,10 @@ A register write acts at one core-clock edge. A completion checked in a later
 cycle sees the new state, and one checked in the same cycle sees the state
 before it. A completion that has passed the window check and is not yet
 written when its domain is disabled is cancelled, as above. A counter that
-is cleared in the cycle in which it counts reads 0 afterwards. Reads of
+is cleared in the cycle in which it counts reads 0 afterwards. In a slice, the event
+that a counter counts is registered on the edge after it and counted on the next one,
+and a write that acts on either of those two edges leaves the counter at 0 (for
+``WAIT_CYCLES``, only a write on the second edge). Reads of
 counters and of ``DOMAIN_CTRL`` under traffic return a value from one cycle
 within the access, with no other guarantee.
 

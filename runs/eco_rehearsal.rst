@@ -5,8 +5,9 @@ One metal-only change was rehearsed on each level of the release-1.2 layouts (la
 release-1.2), to try the stage of doc/eco.rst and its sign-off configurations. Both levels
 of the release build were copied to a scratch build folder, and every run below read and
 wrote only that copy. The rehearsal is not released, and the release stays as built. The
-change files are ``eco/rob_slice.eco`` and ``eco/rob_top.eco``, the patches
-``eco/rob_slice.patch`` and ``eco/rob_top.patch``. The commands, with ``BUILD`` set to the
+rehearsal's change files and patches (``eco/rob_slice.eco``, ``eco/rob_top.eco``,
+``eco/rob_slice.patch``, ``eco/rob_top.patch``) are those of commit 95dd875. The files of
+those names now hold the change of revision 0x02 (runs/eco_change.rst). The commands, with ``BUILD`` set to the
 copy and ``THREADS=4``, were::
 
   make eco-rtl eco-synth-slice eco-metal-slice eco-gds-slice eco-views-slice
