@@ -33,10 +33,13 @@ eco-engine: eco-views-top
 # The reset run watches control outputs only, and a spare flop of a change may feed none of
 # them (a status bit read through the registers), so every spare flop in use is watched as well.
 # The case gives the first slice spare in use its own QN as D, and the watch must find it unknown.
+# the parity counters, whose gates the change gave a new enable
+ECO_WATCH_TOP := u_top_regs\.parity_counter\[\d\]\.count\[\d+\]
 eco-reset-flops: eco-views-top
-	ENGINE_DIR=$(ECO)/engine ENGINE_THREADS=$(THREADS) tools/engine/reset_flops.sh $(ECO_TOP)/views/rob_top.v \
+	ENGINE_DIR=$(ECO)/engine ENGINE_THREADS=$(THREADS) ENGINE_WATCH_TOP='$(ECO_WATCH_TOP)' \
+	  tools/engine/reset_flops.sh $(ECO_TOP)/views/rob_top.v \
 	  $(ECO_SLICE)/views/rob_slice.v
-	@flop=$$(sed -n 's/^dut\.u_slice0\.//p' $(ECO)/engine/reset_flops/flops.txt | head -1); \
+	@flop=$$(cut -f1 $(ECO)/engine/reset_flops/flops.txt | sed -n 's/^dut\.u_slice0\.\(spare_\)/\1/p' | head -1); \
 	  if [ -z "$$flop" ]; then echo "no slice spare flop in use for the failing case"; exit 1; fi; \
 	  mkdir -p $(ECO)/engine/cases/reset_flops; \
 	  python3 tests/cases/netlist_edit.py $(ECO_SLICE)/views/rob_slice.v $(ECO)/engine/cases/reset_flops/rob_slice.v \
