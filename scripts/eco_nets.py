@@ -88,6 +88,9 @@ def main():
     print(f"nets changed: {len(changed)}")
 
     if args.report:
+        if not Path(args.report).is_file():
+            print(f"ECO NETS FAIL: no report {args.report}")
+            return 1
         report = json.loads(Path(args.report).read_text())
         figures = report.get("checks", {}).get("frozen", {}).get("figures")
         if not figures:
