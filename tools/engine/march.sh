@@ -5,8 +5,10 @@ source "$(dirname "$0")/common.sh"
 
 start_run march "$@"
 write_models
+# the released bench, or a patched copy of it for a changed design
+bench=${ENGINE_BENCH_DIR:-$root/tb}
 printf '%s\n' "$top_netlist" "$slice_netlist" "${models[@]}" "$root"/models/*.v \
-  "$root/tb/rob_model.sv" "$root/tb/rob_top_tb.sv" > "$work/files.f"
+  "$bench/rob_model.sv" "$bench/rob_top_tb.sv" > "$work/files.f"
 
 # one clean march, then one with a stuck bit in each named macro
 read -r -a stuck_macros <<< "${ENGINE_STUCK:-u_slice2.g_bank[5] u_fifo1.u_sram0}"
