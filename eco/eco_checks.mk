@@ -25,8 +25,9 @@ eco-flat-ir: $(ECO_SLICE)/5_eco.odb $(ECO_TOP)/5_eco.odb
 	  FLAT_IR_SLICE_POWER=$(ECO_SLICE_POWER) FLAT_IR_TOP_POWER=$(ECO_TOP_POWER) FLAT_IR_OUT=$(ECO)/flat_ir
 
 # march, shift, reset and their failing cases on the changed views' netlists
-ECO_ENGINE := ENGINE_TOP=$(ECO_TOP)/views/rob_top.v ENGINE_SLICE=$(ECO_SLICE)/views/rob_slice.v ENGINE_DIR=$(ECO)/engine
-eco-engine: eco-views-top
+ECO_ENGINE := ENGINE_TOP=$(ECO_TOP)/views/rob_top.v ENGINE_SLICE=$(ECO_SLICE)/views/rob_slice.v ENGINE_DIR=$(ECO)/engine \
+  ENGINE_BENCH_DIR=$(abspath $(ECO)/tb)
+eco-engine: eco-views-top $(ECO)/rtl/patched
 	$(MAKE) engine $(ECO_ENGINE)
 	$(MAKE) eco-reset-flops
 
