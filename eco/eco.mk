@@ -135,7 +135,7 @@ eco-build:
 	$(MAKE) -j1 eco-rtl eco-synth-slice eco-metal-slice eco-gds-slice eco-views-slice \
 	  eco-synth-top eco-metal-top eco-gds-top eco-views-top
 change-signoff: eco-build
-	$(MAKE) -j1 -k eco-scan-shift eco-cases eco-check-spares eco-spare-cases eco-spare-map \
+	$(MAKE) -j1 -k eco-bench eco-scan-shift eco-cases eco-check-spares eco-spare-cases eco-spare-map \
 	  eco-signoff-slice eco-signoff-top eco-nets eco-nets-case eco-flat-timing eco-changed-paths eco-changed-paths-case \
 	  eco-flat-ir eco-engine eco-handoff
 
