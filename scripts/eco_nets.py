@@ -63,6 +63,17 @@ def main():
         for name in names:
             print(f"  cell {label} {name} {(after_cells.get(name) or before_cells.get(name))[0]}")
 
+    # A cell with no connection in the released layout (a spare tie, whose inputs are none)
+    # is missing from the frozen check's netlist of the release, which then counts it as added
+    # once the change connects it.
+    connected_before = {pin.split("/")[0] for pins, _ in before_nets.values() for pin in pins}
+    connected_after = {pin.split("/")[0] for pins, _ in after_nets.values() for pin in pins}
+    first = sorted(n for n in set(before_cells) & set(after_cells)
+                   if n not in connected_before and n in connected_after)
+    print(f"cells connected for the first time: {len(first)}")
+    for name in first:
+        print(f"  cell connected {name} {after_cells[name][0]}")
+
     changed = []
     for name in sorted(set(before_nets) | set(after_nets)):
         old, new = before_nets.get(name), after_nets.get(name)
@@ -96,7 +107,7 @@ def main():
         if not figures:
             print("ECO NETS FAIL: the report has no frozen figures")
             return 1
-        ours = {"cells_added": len(added), "cells_removed": len(removed), "cells_resized": len(resized),
+        ours = {"cells_added": len(added) + len(first), "cells_removed": len(removed), "cells_resized": len(resized),
                 "cells_moved": len(moved), "nets_rerouted": len(changed)}
         misses = [f"{key} {value} against {figures[key]['value']}" for key, value in ours.items()
                   if key not in figures or figures[key]["value"] != value]
