@@ -113,3 +113,15 @@ eco-nets-case:
 eco-bench: $(ECO)/rtl/patched
 	tools/eco_bench.sh $(ECO)/rtl pass $(ECO)/bench/patched
 	tools/eco_bench.sh rtl fail $(ECO)/bench/released
+
+# pictures of the change's new nets over the cells, around the spares that it uses
+ECO_IMAGE_SLICE_AREA := 128 54 148 68
+ECO_IMAGE_TOP_AREA := 135 80 190 125
+.PHONY: eco-images
+eco-images: $(ECO_SLICE)/5_eco.odb $(ECO_TOP)/5_eco.odb
+	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(ECO_SLICE)/5_eco.def IMAGE_PNG=runs/rob_slice_eco.png IMAGE_RESOLUTION=0.02 \
+	  IMAGE_AREA="$(ECO_IMAGE_SLICE_AREA)" IMAGE_NETS="$$(sed -n 's/^new net //p' eco/rob_slice.eco)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_image.tcl > $(ECO_SLICE)/logs/image.log 2>&1
+	FLOW_LEFS="$(LEFS) $(ECO_SLICE)/views/rob_slice.lef" IMAGE_DEF=$(ECO_TOP)/5_eco.def IMAGE_PNG=runs/rob_top_eco.png \
+	  IMAGE_RESOLUTION=0.05 IMAGE_AREA="$(ECO_IMAGE_TOP_AREA)" IMAGE_NETS="$$(sed -n 's/^new net //p' eco/rob_top.eco)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_image.tcl > $(ECO_TOP)/logs/image.log 2>&1
