@@ -196,6 +196,24 @@ Target                 Result
 ``eco-synth-top``      ``build/eco/rob_top/synth/rob_top.v``
 ``eco-metal-top``      ``build/eco/rob_top/5_eco.odb`` and ``.def``
 ``eco-gds-top``        ``build/eco/rob_top/6_final.gds``, with the changed slice
+``eco-views-top``      ``build/eco/rob_top/views``, the changed top's views, timed with the
+                       changed slice's
 ``eco-signoff-slice``  the whole sign-off of the changed slice
 ``eco-signoff-top``    the whole sign-off of the changed top
+``eco-bench``          the change's own benches: pass on the patched RTL, fail on the
+                       released RTL
+``eco-check-spares``   the spare check on the changed layouts against the change files
+``eco-spare-cases``    changed layouts with faults that the spare check must fail
+``eco-spare-map``      ``build/docs/spares_eco.rst``, used and free spares
+``eco-nets``           every cell and net that the change altered, named and counted
+                       against the frozen check
+``eco-changed-paths``  slack of every changed path at SS and FF in every mode, flat
+``eco-flat-timing``    flat timing of the changed engine
+``eco-flat-ir``        flat static drop of the changed engine
+``eco-engine``         march, scan shift and reset of the changed netlists, with the
+                       reset watch of the change's registers (``eco-reset-flops``)
+``eco-handoff``        ``build/eco/handoff``, the changed levels' hand-off views
+``eco-power``          engine power at TT before and after the change
+``eco-images``         pictures of the change's new nets (``runs/rob_*_eco.png``)
+``change-signoff``     all of the above, after the stage, GDS and views of both levels
 =====================  ==============================================================

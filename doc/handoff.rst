@@ -8,6 +8,8 @@ times, so the slice views are needed only for analysis of a slice on its own.
 ``build/handoff/rob_top/``. The run column names the layout run whose final
 database the view comes from. Release 1.2 rebuilt both levels as layout-8,
 with spare cells, and kept every pin of both levels where release 1.1 had it.
+Release 1.3 is revision 0x02 of the engine, a change of metal alone on layout-8
+(section Revision 0x02 below).
 
 Slice
 -----
@@ -48,6 +50,29 @@ constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-8
 constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-8
 constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-8
 ==================  =====================  =============  ========
+
+Revision 0x02
+-------------
+
+``make eco-handoff`` writes the views of revision 0x02 into
+``build/eco/handoff/rob_slice/`` and ``build/eco/handoff/rob_top/``, with the same
+file names as above. The change alters the metal of both levels, so the GDS of
+each level (the top's with the changed slice as its cell), the netlists, the
+parasitics and the timing views written from the changed databases, and the
+constraints written from them, are new for revision 0x02. The
+LEF abstracts of both levels are identical to layout-8's, byte for byte, since the
+change keeps pins, pin order, outline and the held layers (frozen check). Views of revision 0x01 must not be mixed
+with those of 0x02: the top's views of 0x02 were timed with the changed slice's.
+
+==================  =============================  ====================  ==============
+View                Source                         Make target           Run
+==================  =============================  ====================  ==============
+layout              ``build/eco/<level>/``         ``eco-gds-slice``,    release-1.3
+                    ``6_final.gds``                ``eco-gds-top``
+abstract, timing,   ``build/eco/<level>/views``    ``eco-views-slice``,  release-1.3
+netlist, SPEF                                      ``eco-views-top``
+constraints         written by ``eco-handoff``     ``eco-handoff``       release-1.3
+==================  =============================  ====================  ==============
 
 Notes on the views
 ------------------

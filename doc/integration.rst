@@ -164,6 +164,26 @@ stand, and only its views are delivered again.
 The top's pins are where releases 1.0 and 1.1 put them. The slice's did not
 move either.
 
+Revision 0x02
+-------------
+
+Release 1.3 is revision 0x02, made with metal alone on layout-8. Its registers
+differ from revision 0x01 in three points (interface document, Revisions):
+``ID`` reads 0x524F_4202, each ``PARITY_COUNT[i]`` holds at 0xFFFF, and each
+slice's ``STICKY`` has bit 4 ``CONFLICT``. Nothing else changes at any port or
+register. Software tells the revisions apart by ``ID``.
+
+The block's outline, pins, pin order, cells and clock tree are those of layout-8,
+and every wire from V3 upwards is as released, so the chip's floorplan, routes to
+the block and supply connections stand. The change's wires are on M1 to M3. The
+integrator takes every view of both levels again (Hand-off, Revision 0x02): the
+GDS, netlists, parasitics and timing views are new. The insertion delays and port
+budgets above do not move, since the clock tree and the port paths are unchanged.
+Scan patterns of revision 0x01 do not apply, because a spare flop of each slice
+now holds ``CONFLICT`` and the changed logic captures other values; patterns are
+generated again from the changed netlists, whose chains are unchanged in length
+and order.
+
 Open items
 ----------
 
