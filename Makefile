@@ -436,7 +436,7 @@ budget-cases: $(T)/views/rob_top_ss.lib
 # a run leaves the checkout as it was. This target takes them into the documents.
 .PHONY: docs
 docs:
-	@for name in budgets bist spares; do \
+	@for name in budgets bist spares spares_eco; do \
 	  if [ -f $(BUILD)/docs/$$name.rst ]; then cp $(BUILD)/docs/$$name.rst doc/$$name.rst; echo "doc/$$name.rst updated"; fi; done
 
 # repair and placement buffers of the top's stages, counted by the nets that they sit on

@@ -58,6 +58,8 @@ layout-8   rob_top    placement  50.1      0         37.6       n/a       n/a   
 layout-8   rob_top    clock      35.2      0         15.0       n/a       n/a    3,823        25,484
 layout-8   rob_top    routing    18.6      0         15.0       0         0      3,854        25,545
 layout-8   rob_top    ECO        48.0      0         15.2       n/a       0      3,869        25,750
+8 + 0x02   rob_slice  metal ECO  21.2      0         16.2       n/a       0      3,603        25,943
+8 + 0x02   rob_top    metal ECO  48.0      0         15.2       n/a       0      3,869        25,750
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -82,13 +84,16 @@ levels with spare clusters, the ID's revision bits from kept tie cells, the slic
 flops off its tree, and at the top the delay cells before every entry, the lead's
 like-for-like mean and the register inputs' hold reference, the top's pins from a pin file
 and its ECO stage repairing setup to 50 ps (`spares`_, `cells`_). Its cell counts hold 420
-spare cells in the slice and 810 at the top. The records are
+spare cells in the slice and 810 at the top. Revision 0x02 (release 1.3) is layout-8 with a
+change of metal alone on its spares, made by the metal-only stage from the release's
+databases; its rows are that stage's own timing (`eco change`_). The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
 .. _closure: closure.rst
 .. _cells: cells.rst
 .. _spares: spares.rst
+.. _eco change: eco_change.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst

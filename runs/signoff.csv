@@ -13,6 +13,20 @@ rob_slice,setup_slack_ns,0.033962
 rob_slice,synth_cells,23029
 rob_slice,timed_endpoints,26193
 rob_slice,wire_length_um,225894
+rob_slice_eco,bench_slice_bist_cycles,1292
+rob_slice_eco,bench_slice_release_per_kcycle,1000
+rob_slice_eco,cell_area_um2,3602.63
+rob_slice_eco,core_area_um2,11592.3
+rob_slice_eco,die_area_um2,12602.4
+rob_slice_eco,excepted_endpoints,0
+rob_slice_eco,exceptions,4
+rob_slice_eco,hold_slack_ns,0.015577
+rob_slice_eco,period_ns,1.111
+rob_slice_eco,power_mw,58.5691
+rob_slice_eco,setup_slack_ns,0.033926
+rob_slice_eco,synth_cells,23274
+rob_slice_eco,timed_endpoints,26196
+rob_slice_eco,wire_length_um,225983
 rob_top,bench_bist_cycles,2572
 rob_top,bench_egress_per_kcycle,2000
 rob_top,bench_latency_cycles,12
@@ -29,3 +43,19 @@ rob_top,setup_slack_ns,0.05121
 rob_top,synth_cells,18568
 rob_top,timed_endpoints,32904
 rob_top,wire_length_um,241769
+rob_top_eco,bench_bist_cycles,2572
+rob_top_eco,bench_egress_per_kcycle,2000
+rob_top_eco,bench_latency_cycles,12
+rob_top_eco,cell_area_um2,3869.39
+rob_top_eco,core_area_um2,72015.8
+rob_top_eco,die_area_um2,74399.4
+rob_top_eco,excepted_endpoints,522
+rob_top_eco,exceptions,16
+rob_top_eco,hold_slack_ns,0.014312
+rob_top_eco,max_delays_ns,5.111
+rob_top_eco,period_ns,1.111
+rob_top_eco,power_mw,277.858
+rob_top_eco,setup_slack_ns,0.051447
+rob_top_eco,synth_cells,18564
+rob_top_eco,timed_endpoints,32904
+rob_top_eco,wire_length_um,242408

@@ -4,7 +4,7 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1, release-1.1 and release-1.2 are ``make signoff``
+(`DRC window draws`_). Runs release-1, release-1.1, release-1.2 and release-1.3 are ``make signoff``
 from a clean checkout.
 
 Slice
@@ -25,6 +25,8 @@ slice-7 (layout-5)     10 min     PASS
 slice-8 (layout-6)     11 min     PASS
 slice-9 (layout-6)     9 min      PASS       release-1.1, rebuilt from unchanged inputs
 slice-10 (layout-8)    9 min      PASS       release-1.2, with spare cells
+slice-11 (layout-8)    11 min     PASS       release-1.3, layout-8 rebuilt to the byte
+slice-eco-1 (0x02)     11 min     PASS       release-1.3, revision 0x02 (rob_slice_eco)
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -137,6 +139,9 @@ top-5 (layout-5)       30 min     FAIL       electrical (port_buffers); drc only
 top-6 (layout-6)       26 min     OPEN       ir open, on its ``tool:`` row alone
 top-7 (layout-7)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.1)
 top-8 (layout-8)       22 min     OPEN       ir open, on its ``tool:`` row alone (release-1.2)
+top-9 (layout-8)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.3)
+top-eco-1 (0x02)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.3,
+                                             revision 0x02, rob_top_eco)
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -436,3 +441,30 @@ The release bars were then applied on the same build:
 
 The top fails the release bars on its one open item, the ir check's point load, as it must
 while that item is open.
+
+Run release-1.3
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.3`` from a clean
+checkout of ``2e3141e`` into an empty build folder rebuilt both levels of layout-8 (their
+``5_eco.def`` files equal run release-1.2's, byte for byte) and signed them off as
+slice-11 and top-9, with every project check and bad case of release 1.2. Beside them it
+made the metal-only change of revision 0x02 and signed it off whole as slice-eco-1 and
+top-eco-1 with the change configurations (``runs/eco_change.rst``): SIGNOFF PASS for
+``rob_slice_eco`` (29 passed) and SIGNOFF OPEN for ``rob_top_eco`` (29 passed, open ir on
+its ``tool:`` row, 4.1841 % VSS at ``u_slice1`` against 4.1843 % at the base). The base's
+figures are release-1.2's: slice setup 34.0 ps and hold 15.6 ps, top 51.2 and 14.3 ps,
+flat 23.6 and 15.2 ps, flat drop 1.86 % VDD and 2.07 % VSS, power 278.0 mW. The run took
+77 minutes from the clean checkout.
+
+The release bars were then applied to the change on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice_eco.toml --release -j 7 --out build/signoff/release_rob_slice_eco
+   SIGNOFF PASS rob_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/rob_top_eco.toml --release -j 7 --out build/signoff/release_rob_top_eco
+   SIGNOFF FAIL rob_top_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The changed top fails the release bars on its one open item, the ir check's point load, as
+the released top does.

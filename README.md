@@ -16,86 +16,94 @@ end of the spine.
 
 ## Status
 
-Release 1.2 is declared at the commit that carries this text, and its layout
-is layout-8. It adds spare cells to both levels for metal-only changes: 28
-clusters in each slice and 54 at the top, each with every kind of spare and a
-scan flop on a chain (`doc/plan.rst`, Spare cells; map in `doc/spares.rst`).
-The ID register's revision byte now comes from kept tie cells, a change of the
-RTL after the freeze made for this purpose. A scripted metal-only ECO stage
-works on the released layouts through readable change files (`doc/eco.rst`),
-and was rehearsed once at each level on a scratch copy (`runs/eco_rehearsal.rst`).
-The review's findings L1 and L4 are fixed, and the register port inputs' hold
-is counted in the flow from a reference that sign-off's choice cannot
-undercut (`runs/cells.rst`). The top's pins stand where releases 1.0 and 1.1
-put them, read from a pin file, since the pin placer had moved 882 of them
-with the netlist (`runs/spares.rst`).
+Release 1.3 is declared at the commit that carries this text. It is revision
+0x02 of the engine: a change of metal alone on the base layers of layout-8
+(release 1.2), made on the spare cells with the scripted ECO stage and signed
+off whole. Revision 0x02 makes each `PARITY_COUNT[i]` hold at 0xFFFF instead
+of wrapping, gives each slice's `STICKY` register bit 4 `CONFLICT`, set by
+every bank conflict, and reads `ID` 0x524F_4202 (`doc/interface.rst`,
+Revisions). The change files (`eco/rob_top.eco`, `eco/rob_slice.eco`) use 22
+spares in six clusters of the top and 8 in one cluster of the slice, which
+serves all four instances. Cells, pins, pin order, outline, clock tree and
+every shape from V3 up are as released (the frozen check, each count named).
+The record is `runs/eco_change.rst`; the review of the change is in
+`doc/design_review.rst` (M1 to M5, F1, O1).
 
-Release 1.2 is **not signed off**: the slice gives SIGNOFF PASS, and the top
-gives SIGNOFF OPEN with every check passed but one. That one is the sign-off
-command's static drop check, which feeds each hardened slice's whole current
-into a single point at its centre (4.18 % on VSS at `u_slice1` against 2.5 %;
-tried again in this release with the same result). It stands in
-`signoff/pending` as a fault of the command, and the project's own
-`make flat-ir`, which solves both levels' grids together, stands in and
-passes. The release run of the command (`--release`) gives SIGNOFF PASS at the
-slice and SIGNOFF FAIL at the top, on that open item alone. Every figure below
-comes from run release-1.2, one `make signoff` from a clean checkout of commit
-`43da5c4`, unless the row names another run; later commits of the release
-change only the ECO stage and its cases, documents, records and the pending
-list. The RTL was frozen at commit `2279138`; the revision ties are the one
-change since, and the testbench is unchanged.
+Release 1.3 is **not signed off**: the changed slice gives SIGNOFF PASS, and
+the changed top gives SIGNOFF OPEN with every check passed but one. That one
+is, as in every release, the sign-off command's static drop check, which
+feeds each hardened slice's whole current into a single point at its centre
+(4.18 % on VSS at `u_slice1` against 2.5 %, the same at the released top in
+the same run; tried again). It stands in `signoff/pending` under both top
+configurations as a fault of the command, and the project's own flat drop
+(`make flat-ir`, `make eco-flat-ir`), which solves both levels' grids
+together, stands in and passes. The release run of the command (`--release`)
+gives SIGNOFF PASS at the changed slice and SIGNOFF FAIL at the changed top,
+on that open item alone. Every figure below comes from run release-1.3, one
+`make signoff` from a clean checkout of commit `2e3141e`, which rebuilt
+layout-8 to the byte, signed it off as before and then made and signed off
+the change, unless the row names another run; later commits change only
+documents, records, the pending list and the list of generated documents
+that `make docs` copies. The released RTL, constraints and
+flow are those of release 1.2; the change's RTL, model and bench changes are
+patches in `eco/` applied to a copy, and the locked testbench is unchanged.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
 | 1.0 | `5cad25b` | layout-6 | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.1 | `d0e3ff6` | layout-7 (slice as layout-6) | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.2 | `43da5c4` | layout-8 | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
+| 1.3 (revision 0x02) | `2e3141e` | layout-8 base layers, metal change | SIGNOFF PASS (rob_slice_eco) | SIGNOFF OPEN (rob_top_eco; ir, a fault of the command) | slice PASS, top FAIL on ir |
 
-| Target | Requirement | Measured | Run |
+In run release-1.3 the base layout-8 was signed off again beside the change:
+rob_slice SIGNOFF PASS (28 passed), rob_top SIGNOFF OPEN on ir alone (28
+passed), as in run release-1.2.
+
+| Target | Requirement | Revision 0x02 (run release-1.3) | Base, layout-8 |
 |---|---|---|---|
-| Spares | at least 1 % of each level's placed cells, 16 flops a level, every row position within 25 um of a cluster holding every kind | slice 420 cells in 28 clusters (1.51 % without the cluster ties), 28 flops, farthest row position 21.7 um; top 810 in 54 (2.94 %), 54 flops, 22.6 um | release-1.2, make check-spares |
-| Slice size | about 23,000 cells, 96 to 128 domains; 26,000 placed at most without spares | 23,029 cells synthesized at 104 domains, 25,523 placed without spares (25,943 with) | release-1.2 |
-| Top size | 18,600 own cells (plan); 25,000 placed at most without spares, 1,500 hold cells at most | 18,568 synthesized, 24,940 placed without spares (25,750 with), 1,208 hold cells | release-1.2 |
-| Whole engine | about 107,000 cells, 36 macros | 110,684 synthesized, 129,522 placed (2,490 of them spares), 36 macros | release-1.2 |
-| Core clock, each level | 1.111 ns, setup and hold at SS and FF in every mode, within 5 ps of release 1.1 | slice setup +34.0 ps, hold +15.6 ps (35.0, 16.1 in 1.1); top +51.2 ps, +14.3 ps (54.3, 13.2) | release-1.2 |
-| Core clock, flat | the same across both levels | every mode passes; worst setup +23.6 ps (SS), hold +15.2 ps (FF) (19.4, 15.1 in 1.1) | release-1.2, make flat-timing |
-| Egress rate | 2 descriptors per cycle (goal 1,980 per 1,000 cycles) | 2,000 per 1,000 cycles | release-1.2, top bench |
-| Idle latency | 14 cycles at most | 12 cycles | release-1.2, top bench |
-| March over 36 macros | 4,000 cycles at most | 2,572 cycles, RTL bench and final netlists | release-1.2, make engine |
-| SLVT share | 28% of cells at most | 1.18% of the whole engine | release-1.2, scripts/check_vt.py |
-| Slice outline | 2:1, 54% starting utilization, at most 12,610 um2 | 158.76 x 79.38 um (12,602 um2), 53.4%, unchanged | release-1.2 |
-| Top outline | 3:2, channels 12 um at most, at most 74,850 um2 | 331.99 x 224.10 um (74,399 um2), channels 10.15 um, unchanged, pins as in 1.1 | release-1.2 |
-| Static IR drop | 3% per rail; 2.5% top, 0.5% slice | flat 1.86% VDD, 2.07% VSS; top grid 1.75%; inside a slice 0.40% | release-1.2, make flat-ir |
-| Clock-pin slew | 60 ps at typical | 28.1 ps slice, 25.0 ps top | release-1.2 |
-| Power at TT, workload | none given; estimates for the macros | 278.0 mW, of which 268.5 mW in macros and slices and 9.5 mW in the top's own cells (277.3, 268.2 and 9.1 mW in release 1.1) | release-1.2 |
-| DRC | no class beyond a stock block's | 0 judged markers in every draw of layout-8: the slice's two (51 of 128 windows), the top's two (199 of 782) | release-1.2 and seeds, runs/drc_draws.rst |
-| Scan | every flop, 700 per chain at most | slice 6 chains of 671, top 7 of 698 to 699 and 1 of 97, all 32 shifted through the engine | release-1.2, make engine |
-| Metal-only ECO | frozen check and timing in every mode at SS and FF on a rehearsal at each level | both levels: frozen (V3 and above held), routing, DRC, LVS and timing in every mode at SS and FF pass, equivalence with the patched RTL's synthesis passes, every chain shifts; worst slack unchanged but for the top's setup, 51.2 to 51.5 ps | runs/eco_rehearsal.rst |
+| Change made in metal | base layers, placement, pins, pin order, outline, ports and clock tree kept; V3 and above held | frozen check passes at both levels; cells added, removed, resized, moved: slice 0, 0, 0, 0, top 5 (the spare ties connected for the first time), 0, 0, 0; nets rerouted 17 and 55, each named (`make eco-nets`); LEF abstracts identical | |
+| Equivalence | changed layouts equal to the patched RTL's synthesis | PASS at both levels (sign-off equiv, 6 of 6 each) | |
+| Function | the change's benches pass on the patched RTL and fail on the released one; released benches fail only where 0x02 differs | 5 runs pass and 5 fail as they must (`make eco-bench`); released benches fail only on `ID` and `STICKY` bit 4 (`runs/eco_change.rst`) | |
+| Core clock, each level | setup and hold at SS and FF in every mode, no margin more than 5 ps below release 1.2's or under 10 ps | slice setup +33.9 ps, hold +15.6 ps; top +51.4 ps, +14.3 ps | slice 34.0, 15.6; top 51.2, 14.3 |
+| Core clock, flat | the same across both changed levels | every mode passes; worst setup +23.6 ps (SS), hold +15.2 ps (FF) | 23.6, 15.2 |
+| Changed paths | slack read at SS and FF in every mode | gate enables at least 85.1 ps setup, 99.7 ps hold; new flop 121.1 / 50.3 ps; read data of bit 4 350.7 / 51.3 ps (`make eco-changed-paths`) | enables 555.4 ps setup before |
+| Spares | every spare not named in the change files free; named ones used as named | check passes at both levels; free slice 412 of 420, top 788 of 810 (`make eco-check-spares`, map in `doc/spares_eco.rst`) | slice 420, top 810 |
+| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles; 32 chains; reset passes with the 4 new flops and the 128 counter registers watched (`make eco-engine`) | 2,572 cycles |
+| Static IR drop | 3% per rail; 2.5% top, 0.5% slice | flat 1.85% VDD, 2.07% VSS; top grid 1.75% at the slices' pins; inside a slice 0.40% (`make eco-flat-ir`) | 1.86% VDD, 2.07% VSS |
+| Power at TT, workload | before and after | 277.9 mW, of which 268.5 mW in macros and slices and 9.4 mW in the top's own cells; a slice 58.57 mW | 278.0, 268.5, 9.5 mW; a slice 58.57 mW |
+| Coverage and mutants | sign-off bars on the changed RTL | slice lines 100 %, branches 99.5 %, mutants 30 of 30, control 19 of 20; top lines 100 %, branches 99.7 %, mutants 29 of 30 and control 19 of 20 (one more of each proved equivalent); survivors as in release 1.2 | |
+| DRC | no class beyond a stock block's | 0 judged markers in the sign-off draw of each changed level (slice 36 of 128 windows, top 157 of 782) | 0 in layout-8's draws (slice 51 of 128, top 199 of 782, runs/drc_draws.rst) |
+| Slice and top size, outline, scan | unchanged by a metal change | 25,943 and 25,750 placed cells, outlines 158.76 x 79.38 and 331.99 x 224.10 um, chains as released | the same |
 
 Open items and their figures stand in `signoff/pending`. The records of the
-runs are in `runs/` (`runs/spares.rst` and `runs/eco_rehearsal.rst` for
-release 1.2, `runs/cells.rst` for releases 1.1 and 1.2, `runs/closure.rst` for
-release 1.0, `runs/signoff.rst` for every sign-off run), and the design review
-with the test that covers each finding is in `doc/design_review.rst`.
+runs are in `runs/` (`runs/eco_change.rst` for release 1.3,
+`runs/spares.rst` and `runs/eco_rehearsal.rst` for release 1.2,
+`runs/cells.rst` for releases 1.1 and 1.2, `runs/closure.rst` for release
+1.0, `runs/signoff.rst` for every sign-off run), and the design review with
+the test that covers each finding is in `doc/design_review.rst`.
 
 Known weaknesses, each written down where it is measured: the SRAM views are
-typical-only, so every figure through a macro is an estimate; the flow's
-figures move with small changes of its inputs, by up to about 1,100 repair
-buffers at the top and by 30 ps of the top's setup between two candidates of
-this release (`runs/spares.rst`), so the top's ECO stage now repairs setup to
-50 ps; the top's placed cells without spares stand 60 cells under the 25,000
-of the target; the DRC deck checks sampled windows only; a change file names
-cells and scan neighbours of one layout and must be checked against the
-layout it is applied to, for which the stage's scan shift and the equivalence
-check are the evidence (`runs/eco_rehearsal.rst`); used spares fail
-`make check-spares`, which judges a release's layouts only; the slice's
-control mutants leave one survivor of 20 (the march clock gate held open) and
-the top's draws two (slice 1's done flag raised a cycle early, and a bank's
-capture gate held open), none of which changes what the ports show
-(`runs/mutants.rst`), while the top's mutants 8 and 96 are proved equivalent; and the
-slice constraints' budget derivation assumes a top register beside each slice
-pin, which the layout does not keep (`doc/budgets.rst`), though flat timing
-passes every group.
+typical-only, so every figure through a macro is an estimate; the DRC deck
+checks sampled windows only; the flow's figures move with small changes of
+its inputs (`runs/spares.rst`), which a metal-only change avoids by not
+rebuilding; a change file names cells, pins and taps of one layout and is
+valid for that layout alone, for which equivalence, the scan shift and the
+spare check are the evidence; the counter clear of a slice loses the
+`DUPLICATE`, `STALE` and `UNIMPLEMENTED` sticky bit of an event in the
+cycle before, on an otherwise idle slice, in both revisions (review finding
+M3, stated in the interface document, not changed by revision 0x02); scan
+patterns of revision 0x01 do not apply to 0x02 and none are generated here;
+under live traffic the patched released benches bound `CONFLICT` between two
+counter reads, while the change's own benches check its edges exactly; the
+changed top's spares leave one row position 55 um from a complete cluster
+(reported, not judged on a changed layout); the slice's control mutants
+leave one survivor of 20 (the march clock gate held open) and the top's
+draws two (slice 1's done flag raised a cycle early, and a bank's capture
+gate held open), none of which changes what the ports show
+(`runs/mutants.rst`), while the top's mutants 8 and 96 are proved
+equivalent; and the slice constraints' budget derivation assumes a top
+register beside each slice pin, which the layout does not keep
+(`doc/budgets.rst`), though flat timing passes every group.
 
 ## Documents
 
@@ -105,8 +113,9 @@ passes every group.
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/models.rst`: the protocol models.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/scan.rst`, `doc/bist.rst` and `doc/spares.rst`: the scan pin map, the
-  BIST map and the spare map.
+- `doc/scan.rst`, `doc/bist.rst`, `doc/spares.rst` and `doc/spares_eco.rst`:
+  the scan pin map, the BIST map, and the spare maps of the released and the
+  changed layouts.
 - `doc/eco.rst`: the metal-only ECO stage, its change files and layers.
 - `doc/budgets.rst`: the slice's partition budgets and the flat slack at
   each port group.
@@ -119,7 +128,9 @@ The test command, which continuous integration runs, is
     scripts/ci.sh
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesis and the flow through global placement of
+checks at both levels, the revision 0x02 benches on the patched and on the
+released RTL (`make eco-bench`) with the lock, design, bench and coverage
+checks of both change configurations, synthesis and the flow through global placement of
 the slice with an equivalence proof, the early constraint check of both
 levels, and the project's own spare check of the placed slice, floorplan
 (with the memory read-path rule), GDS merge, outline, threshold and reset
@@ -133,17 +144,21 @@ at three corners, flat timing and the flat budgets, the flat static drop
 (`make flat-ir`), the floorplan and read-path checks, outline, threshold
 share, the spare check (`make check-spares`, `make spare-cases`), and the
 whole-engine netlist runs (march, scan shift and four-state reset on the final
-netlists, `make engine`), each with its bad case.
+netlists, `make engine`), each with its bad case. Beside them it makes the
+metal-only change of revision 0x02 on the released databases and signs it off
+(`make change-signoff`): the change's benches, the ECO stage, GDS and views of
+both levels, the stage's scan shift and bad change files, the spare check of
+the changed layouts with its bad cases and map, the whole sign-off of both
+change configurations, the frozen counts named (`make eco-nets`), flat
+timing, the slack of every changed path, the flat drop, the engine runs and
+the hand-off views of the changed levels, and at the end the power before
+and after (`make eco-power`). The targets are listed in `doc/eco.rst`.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
-map are written under `build/docs`, so that a run leaves the checkout as it
-was, and `make docs` takes them into `doc/`. The metal-only ECO stage runs on
-a built release with `make eco-metal-slice eco-metal-top`, `make
-eco-scan-shift` and `make eco-signoff-slice eco-signoff-top`, and `make
-eco-cases` shows the stage refusing bad change files (`doc/eco.rst`). `make buffer-groups` counts the top's repair
-buffers by the nets that they sit on. `make model` runs the protocol models.
-None of these runs in CI. Build
-results go to `build/`, which should be a link to a folder outside the
-checkout.
+maps are written under `build/docs`, so that a run leaves the checkout as it
+was, and `make docs` takes them into `doc/`. `make buffer-groups` counts the
+top's repair buffers by the nets that they sit on. `make model` runs the
+protocol models. None of these runs in CI. Build results go to `build/`,
+which should be a link to a folder outside the checkout.
 
 The project needs the installed `signoff` command (the sign-off; only
 SIGNOFF PASS signs off), the ASAP7 platform of OpenROAD-flow-scripts in
