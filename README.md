@@ -12,7 +12,9 @@ is built in ASAP7 for 900 MHz at the SS corner.
 
 The picture shows the routed top of layout-8: the four hardened slices around
 the central spine, completions entering west and the FIFO macros at the east
-end of the spine.
+end of the spine. The change of revision 0x02 is drawn in
+`runs/rob_top_eco.png` and `runs/rob_slice_eco.png` (its new nets around the
+spares that it uses).
 
 ## Status
 
@@ -43,8 +45,9 @@ on that open item alone. Every figure below comes from run release-1.3, one
 `make signoff` from a clean checkout of commit `2e3141e`, which rebuilt
 layout-8 to the byte, signed it off as before and then made and signed off
 the change, unless the row names another run; later commits change only
-documents, records, the pending list and the list of generated documents
-that `make docs` copies. The released RTL, constraints and
+documents, records, the pending list, the list of generated documents that
+`make docs` copies, and a picture target (`make eco-images`) with its
+pictures, none of which the run reads. The released RTL, constraints and
 flow are those of release 1.2; the change's RTL, model and bench changes are
 patches in `eco/` applied to a copy, and the locked testbench is unchanged.
 
