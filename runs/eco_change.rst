@@ -332,3 +332,13 @@ Not done
   0x02 (interface document, Revisions).
 - The released benches can only bound ``CONFLICT`` between two reads of
   ``CONFLICT_COUNT`` under live traffic; the change's own benches check its edges exactly.
+- The spare check of a changed layout checks the exact net of a spare's input only where
+  the change file names it by an output pin that no later line moves; elsewhere the input
+  need only be off its tie net, and an output need only have a load. Its bad cases are
+  derived from the changed slice only. Equivalence is the proof of the connections.
+- The bench checks of the change take 75 s (slice) and about 100 s (top) for all runs,
+  mostly in the released benches, over the 40 s that the sign-off command's help asks for;
+  they pass within the command's time-outs.
+- The same-edge cases of the change's benches are found by sweeps and by a calibration of
+  the write's edge against an error's, not from a cycle model; a shift of the read path
+  would move reads and writes together.

@@ -99,7 +99,10 @@ patterns of revision 0x01 do not apply to 0x02 and none are generated here;
 under live traffic the patched released benches bound `CONFLICT` between two
 counter reads, while the change's own benches check its edges exactly; the
 changed top's spares leave one row position 55 um from a complete cluster
-(reported, not judged on a changed layout); the slice's control mutants
+(reported, not judged on a changed layout); the spare check of a changed
+layout checks a spare input's exact net only where the change file names an
+output pin, and otherwise that it has left its tie (equivalence proves the
+connections); the slice's control mutants
 leave one survivor of 20 (the march clock gate held open) and the top's
 draws two (slice 1's done flag raised a cycle early, and a bank's capture
 gate held open), none of which changes what the ports show
