@@ -26,6 +26,13 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 SLICE_RTL := $(sort $(wildcard rtl/rob_slice*.v) $(wildcard rtl/rob_march*.v)) \
   rtl/rob_sram_128x64.v rtl/rob_clock_gate.v rtl/rob_skid.v
 TOP_RTL := $(sort $(wildcard rtl/*.v))
+# constraints of each level; a grade's build names its own
+SLICE_SDC := constraints/rob_slice.sdc
+TOP_SDC := constraints/rob_top.sdc
+# a drop-in build of the slice keeps a released outline and pin places; the release sizes its own
+SLICE_OUTLINE :=
+SLICE_PINS :=
+SLICE_FLOORPLAN_ENV = $(if $(SLICE_OUTLINE),FLOW_OUTLINE="$(SLICE_OUTLINE)") $(if $(SLICE_PINS),FLOW_PINS=$(SLICE_PINS))
 
 export PLATFORM_DIR
 export FLOW_LEFS := $(LEFS)
@@ -56,21 +63,21 @@ top: $(T)/6_final.gds
 
 # synthesis
 synth-slice: $(S)/synth/rob_slice.v
-$(S)/stamps/synth.sum: $(SLICE_RTL) constraints/rob_slice.sdc tools/synth.tcl FORCE
+$(S)/stamps/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
 	$(stamp)
 $(S)/synth/rob_slice.v: $(S)/stamps/synth.sum
 	@mkdir -p $(S)/logs
-	SYNTH_TOP=rob_slice SYNTH_OUT=$(S)/synth SYNTH_SDC=constraints/rob_slice.sdc \
+	SYNTH_TOP=rob_slice SYNTH_OUT=$(S)/synth SYNTH_SDC=$(SLICE_SDC) \
 	  SYNTH_FILES="$(SLICE_RTL)" SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	  $(SYNTH_RUN) > $(S)/logs/synth.log 2>&1 || (tail -30 $(S)/logs/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(S)/logs/synth.log
 
 synth-top: $(T)/synth/rob_top.v
-$(T)/stamps/synth.sum: $(TOP_RTL) constraints/rob_top.sdc tools/synth.tcl $(S)/views/rob_slice_ss.lib FORCE
+$(T)/stamps/synth.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(S)/views/rob_slice_ss.lib FORCE
 	$(stamp)
 $(T)/synth/rob_top.v: $(T)/stamps/synth.sum
 	@mkdir -p $(T)/logs
-	SYNTH_TOP=rob_top SYNTH_OUT=$(T)/synth SYNTH_SDC=constraints/rob_top.sdc SYNTH_BLACKBOX=rob_slice \
+	SYNTH_TOP=rob_top SYNTH_OUT=$(T)/synth SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOX=rob_slice \
 	  SYNTH_FILES="$(TOP_RTL)" SYNTH_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" SYNTH_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
 	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN) > $(T)/logs/synth.log 2>&1 || (tail -30 $(T)/logs/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(T)/logs/synth.log
@@ -88,24 +95,24 @@ $(S)/equiv/passed: $(S)/stamps/equiv.sum
 
 # slice layout
 floorplan-slice: $(S)/1_floorplan.odb
-$(S)/stamps/floorplan.sum: $(S)/synth/rob_slice.v constraints/rob_slice.sdc flow/common.tcl \
-  flow/rob_slice/floorplan.tcl flow/rob_slice/pdn.tcl scripts/scan_swap.tcl FORCE
+$(S)/stamps/floorplan.sum: $(S)/synth/rob_slice.v $(SLICE_SDC) flow/common.tcl \
+  flow/rob_slice/floorplan.tcl flow/rob_slice/pdn.tcl scripts/scan_swap.tcl $(SLICE_PINS) FORCE
 	$(stamp)
 $(S)/1_floorplan.odb: $(S)/stamps/floorplan.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/1_floorplan.log flow/rob_slice/floorplan.tcl > /dev/null
+	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(SLICE_FLOORPLAN_ENV) $(PNR_RUN) -log $(S)/logs/1_floorplan.log flow/rob_slice/floorplan.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/1_floorplan.log
 
 $(S)/stamps/global_place.sum: $(S)/1_floorplan.odb flow/common.tcl flow/rob_slice/global_place.tcl FORCE
 	$(stamp)
 $(S)/2_1_global_place.odb: $(S)/stamps/global_place.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_1_global_place.log flow/rob_slice/global_place.tcl > /dev/null
+	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/2_1_global_place.log flow/rob_slice/global_place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_1_global_place.log
 
 place-slice: $(S)/2_place.odb
 $(S)/stamps/place.sum: $(S)/2_1_global_place.odb flow/common.tcl flow/rob_slice/place.tcl scripts/scan_stitch.tcl scripts/spares.tcl FORCE
 	$(stamp)
 $(S)/2_place.odb: $(S)/stamps/place.sum
-	BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/2_place.log flow/rob_slice/place.tcl > /dev/null
+	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/2_place.log flow/rob_slice/place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_place.log
 	@grep -E "^(setup|hold|cells|utilization)" $(S)/reports/2_place.summary
 
@@ -116,7 +123,7 @@ clock-slice: $(S)/3_clock.odb
 $(S)/stamps/clock.sum: $(S)/2_place.odb flow/common.tcl flow/rob_slice/clock.tcl FORCE
 	$(stamp)
 $(S)/3_clock.odb: $(S)/stamps/clock.sum
-	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/3_clock.log
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(S)/reports/3_clock.summary
 
@@ -124,7 +131,7 @@ route-slice: $(S)/4_route.odb
 $(S)/stamps/route.sum: $(S)/3_clock.odb flow/common.tcl flow/rob_slice/route.tcl FORCE
 	$(stamp)
 $(S)/4_route.odb: $(S)/stamps/route.sum
-	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/4_route.log flow/rob_slice/route.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/4_route.log flow/rob_slice/route.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/4_route.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/4_route.summary
 
@@ -132,7 +139,7 @@ eco-slice: $(S)/5_eco.odb
 $(S)/stamps/eco.sum: $(S)/4_route.odb flow/common.tcl flow/rob_slice/eco.tcl flow/rob_slice/read_hold.tcl FORCE
 	$(stamp)
 $(S)/5_eco.odb: $(S)/stamps/eco.sum
-	$(SLICE_FAST) BUILD_DIR=$(S) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
+	$(SLICE_FAST) BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/5_eco.log flow/rob_slice/eco.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/5_eco.summary
 
@@ -147,24 +154,24 @@ $(S)/6_final.gds: $(S)/5_eco.odb scripts/gds_merge.py
 
 # views of the routed slice for the top, one session a corner
 views-slice: $(S)/views/rob_slice_ss.lib
-$(S)/stamps/views.sum: $(S)/5_eco.odb flow/rob_slice/views.tcl constraints/rob_slice.sdc FORCE
+$(S)/stamps/views.sum: $(S)/5_eco.odb flow/rob_slice/views.tcl $(SLICE_SDC) FORCE
 	$(stamp)
 $(S)/views/rob_slice_ss.lib: $(S)/stamps/views.sum
 	@mkdir -p $(S)/views
-	BUILD_DIR=$(S) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ff.log flow/rob_slice/views.tcl > /dev/null
-	BUILD_DIR=$(S) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS)" $(PNR_RUN) -log $(S)/logs/views_tt.log flow/rob_slice/views.tcl > /dev/null
-	BUILD_DIR=$(S) VIEW_CORNER=ss FLOW_LIBS="$(SS_LIBS)" $(PNR_RUN) -log $(S)/logs/views_ss.log flow/rob_slice/views.tcl > /dev/null
+	BUILD_DIR=$(S) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS)" FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/views_ff.log flow/rob_slice/views.tcl > /dev/null
+	BUILD_DIR=$(S) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS)" FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/views_tt.log flow/rob_slice/views.tcl > /dev/null
+	BUILD_DIR=$(S) VIEW_CORNER=ss FLOW_LIBS="$(SS_LIBS)" FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/views_ss.log flow/rob_slice/views.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/views_ss.log
 
 # top layout
 export SLICE_VIEWS := $(S)/views
 floorplan-top: $(T)/1_floorplan.odb
-$(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v constraints/rob_top.sdc flow/common.tcl \
+$(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v $(TOP_SDC) flow/common.tcl \
   flow/rob_top/floorplan.tcl flow/rob_top/pins.txt flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
 	$(stamp)
 $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
-	  $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
+	  FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/1_floorplan.log
 
 place-top: $(T)/2_place.odb
@@ -172,7 +179,7 @@ $(T)/stamps/place.sum: $(T)/1_floorplan.odb flow/common.tcl flow/rob_top/place.t
 	$(stamp)
 $(T)/2_place.odb: $(T)/stamps/place.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
-	  $(PNR_RUN) -log $(T)/logs/2_place.log flow/rob_top/place.tcl > /dev/null
+	  FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/2_place.log flow/rob_top/place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/2_place.log
 	@grep -E "^(setup|hold|cells|utilization)" $(T)/reports/2_place.summary
 
@@ -182,7 +189,7 @@ clock-top: $(T)/3_clock.odb
 $(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/3_clock.odb: $(T)/stamps/clock.sum
-	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/3_clock.log
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(T)/reports/3_clock.summary
 
@@ -190,7 +197,7 @@ route-top: $(T)/4_route.odb
 $(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/4_route.odb: $(T)/stamps/route.sum
-	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/4_route.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/4_route.summary
 
@@ -198,7 +205,7 @@ eco-top: $(T)/5_eco.odb
 $(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(T)/5_eco.odb: $(T)/stamps/eco.sum
-	$(TOP_FAST) $(TOP_ENV) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
+	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/5_eco.summary
 
@@ -215,15 +222,15 @@ VIEWS_SLICE ?= $(S)/views
 VIEWS_ENV = BUILD_DIR=$(VIEWS_TOP) FLOW_LIBS="$(SS_LIBS) $(VIEWS_SLICE)/rob_slice_ss.lib" \
   FLOW_LEFS="$(LEFS) $(VIEWS_SLICE)/rob_slice.lef"
 views-top: $(VIEWS_TOP)/views/rob_top_ss.lib
-$(VIEWS_TOP)/stamps/views.sum: $(VIEWS_TOP)/5_eco.odb flow/rob_top/views.tcl constraints/rob_top.sdc FORCE
+$(VIEWS_TOP)/stamps/views.sum: $(VIEWS_TOP)/5_eco.odb flow/rob_top/views.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(VIEWS_TOP)/views/rob_top_ss.lib: $(VIEWS_TOP)/stamps/views.sum
 	@mkdir -p $(VIEWS_TOP)/views
 	$(VIEWS_ENV) VIEW_CORNER=ff FLOW_LIBS="$(FF_LIBS) $(VIEWS_SLICE)/rob_slice_ff.lib" \
-	  $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ff.log flow/rob_top/views.tcl > /dev/null
+	  FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ff.log flow/rob_top/views.tcl > /dev/null
 	$(VIEWS_ENV) VIEW_CORNER=tt FLOW_LIBS="$(TT_LIBS) $(VIEWS_SLICE)/rob_slice_tt.lib" \
-	  $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_tt.log flow/rob_top/views.tcl > /dev/null
-	$(VIEWS_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ss.log flow/rob_top/views.tcl > /dev/null
+	  FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_tt.log flow/rob_top/views.tcl > /dev/null
+	$(VIEWS_ENV) VIEW_CORNER=ss FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(VIEWS_TOP)/logs/views_ss.log flow/rob_top/views.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(VIEWS_TOP)/logs/views_ss.log
 
 # hand-off views of both levels
@@ -244,11 +251,11 @@ handoff: $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/rob_slice_ss.lib $(
 	  cp $(HANDOFF_TOP)/views/rob_top.spef $(HANDOFF)/rob_top/rob_top_$$corner.spef; done
 	for mode in func bist shift; do \
 	  SDC_LIBS="$(SS_LIBS)" SDC_NETLIST=$(HANDOFF_SLICE)/views/rob_slice.v SDC_SPEF=$(HANDOFF_SLICE)/views/rob_slice.spef \
-	    SDC_DESIGN=rob_slice SDC_MODE=$$mode SDC_FILE=constraints/rob_slice.sdc SDC_OUT=$(HANDOFF)/rob_slice/rob_slice_$$mode.sdc \
+	    SDC_DESIGN=rob_slice SDC_MODE=$$mode SDC_FILE=$(SLICE_SDC) SDC_OUT=$(HANDOFF)/rob_slice/rob_slice_$$mode.sdc \
 	    sta -no_splash -exit scripts/write_sdc.tcl > $(HANDOFF_SLICE)/logs/write_sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(HANDOFF_SLICE)/logs/write_sdc_$$mode.log; exit 1; }; \
 	  SDC_LIBS="$(SS_LIBS) $(HANDOFF_SLICE)/views/rob_slice_ss.lib" SDC_NETLIST=$(HANDOFF_TOP)/views/rob_top.v \
-	    SDC_SPEF=$(HANDOFF_TOP)/views/rob_top.spef SDC_DESIGN=rob_top SDC_MODE=$$mode SDC_FILE=constraints/rob_top.sdc \
+	    SDC_SPEF=$(HANDOFF_TOP)/views/rob_top.spef SDC_DESIGN=rob_top SDC_MODE=$$mode SDC_FILE=$(TOP_SDC) \
 	    SDC_OUT=$(HANDOFF)/rob_top/rob_top_$$mode.sdc \
 	    sta -no_splash -exit scripts/write_sdc.tcl > $(HANDOFF_TOP)/logs/write_sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(HANDOFF_TOP)/logs/write_sdc_$$mode.log; exit 1; }; \
@@ -256,7 +263,7 @@ handoff: $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/rob_slice_ss.lib $(
 	@ls $(HANDOFF)/*
 
 # timing of the flat design from both levels' final netlists and parasitics, every mode at SS and FF
-FLAT_SDC ?= constraints/rob_top.sdc
+FLAT_SDC ?= $(TOP_SDC)
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= ss ff
 FLAT_TOP_VIEWS ?= $(T)/views
@@ -400,7 +407,7 @@ scan-shift: $(S)/views/rob_slice.v $(T)/views/rob_top_ss.lib
 clock-report: $(T)/views/rob_top_ss.lib
 	@for corner in ss tt ff; do \
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; elif [ $$corner = tt ]; then libs="$(TT_LIBS)"; else libs="$(FF_LIBS)"; fi; \
-	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SDC=constraints/rob_top.sdc CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SDC=$(TOP_SDC) CLOCK_TOP=$(T)/views CLOCK_SLICE=$(S)/views \
 	    sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -411,7 +418,7 @@ flat-budgets: $(T)/views/rob_top_ss.lib
 	@mkdir -p $(T)/budgets; rm -f $(T)/budgets/*.txt
 	@for mode in func bist shift; do for corner in ss ff; do \
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/rob_top.sdc FLAT_TOP=$(T)/views \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) FLAT_TOP=$(T)/views \
 	    FLAT_SLICE=$(S)/views BUDGET_REPORT=$(T)/budgets/$${mode}_$$corner.txt \
 	    sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl > $(T)/logs/budget_$${mode}_$$corner.log 2>&1 \
 	    || { grep -h "budget error\|BUDGET" $(T)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
@@ -419,7 +426,7 @@ flat-budgets: $(T)/views/rob_top_ss.lib
 	python3 scripts/flat_budgets.py --run $(BUDGET_RUN) --doc doc/budgets.rst --out $(BUILD)/docs/budgets.rst \
 	  $(T)/budgets/*.txt
 
-BUDGET_CASE = FLAT_MODE=func FLAT_CORNER=ss FLAT_LIBS="$(SS_LIBS)" FLAT_SDC=constraints/rob_top.sdc FLAT_SLICE=$(S)/views \
+BUDGET_CASE = FLAT_MODE=func FLAT_CORNER=ss FLAT_LIBS="$(SS_LIBS)" FLAT_SDC=$(TOP_SDC) FLAT_SLICE=$(S)/views \
   BUDGET_REPORT=$(T)/budgets/case.txt sta -no_splash -exit -threads $(THREADS) scripts/flat_budgets.tcl
 budget-cases: $(T)/views/rob_top_ss.lib
 	@mkdir -p $(T)/budgets
@@ -490,3 +497,6 @@ include scripts/spares.mk
 
 # metal-only changes on the released layouts
 include eco/eco.mk
+
+# the 1 GHz grade
+include grade/grade.mk

@@ -47,6 +47,42 @@ proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extract_options
 }
 
+# the constraints of a level: the build's own where the make file names them (FLOW_SDC),
+# else the level's constraints under constraints/
+proc flow_sdc {design} {
+  if {[info exists ::env(FLOW_SDC)]} {
+    return $::env(FLOW_SDC)
+  }
+  return constraints/$design.sdc
+}
+
+# pins at the places that a pin file (scripts/pin_file.py) holds; every signal pin must be in it
+proc place_pins_from_file {file} {
+  set stream [open $file]
+  set placed 0
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "the pin file names $name, which the netlist does not have"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  close $stream
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      fail "pin [$bterm getName] is not in the pin file"
+    }
+  }
+  puts "pins placed: $placed"
+}
+
 proc load_stage {design stage sdc} {
   set ::stage_sdc $sdc
   read_db $::build/$stage.odb

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage rob_slice 2_place constraints/rob_slice.sdc
+load_stage rob_slice 2_place [flow_sdc rob_slice]
 
 # one tree from the clock pin, buffered on M5 and above, with the macros on the register tree.
 # Sign-off allows 60 ps at the clock pins at the typical corner. The aim of 40 ps at the slow
@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/rob_slice.sdc
+read_sdc [flow_sdc rob_slice]
 free_scan_enable
 set_propagated_clock [all_clocks]
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
-load_stage rob_slice 4_route constraints/rob_slice.sdc
+load_stage rob_slice 4_route [flow_sdc rob_slice]
 set ::clock_tree_built 1
-read_sdc constraints/rob_slice.sdc
+read_sdc [flow_sdc rob_slice]
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -35,6 +35,12 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
 set height [expr {ceil($height / (2 * $row)) * 2 * $row}]
 set width [expr {2 * $height}]
+# a drop-in build keeps a released outline instead (FLOW_OUTLINE: width and height in um)
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  lassign $::env(FLOW_OUTLINE) width height
+  puts [format "slice: released outline kept, at %.1f %% of its core" \
+    [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
+}
 puts [format "slice: cells %.1f um2, banks %.1f um2, die %.2f x %.2f um" $cell_area $macro_area $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -71,10 +77,15 @@ foreach bterm [$block getBTerms] {
     lappend pin_names [$bterm getName]
   }
 }
-set pin_span [expr {ceil([llength $pin_names] * 0.192)}]
-set pin_end [expr {$width - 4 * $margin}]
-set_io_pin_constraint -region top:[expr {$pin_end - $pin_span}]-$pin_end -pin_names $pin_names
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+# a drop-in build takes the released places from a pin file instead (FLOW_PINS)
+if {[info exists ::env(FLOW_PINS)]} {
+  place_pins_from_file $::env(FLOW_PINS)
+} else {
+  set pin_span [expr {ceil([llength $pin_names] * 0.192)}]
+  set pin_end [expr {$width - 4 * $margin}]
+  set_io_pin_constraint -region top:[expr {$pin_end - $pin_span}]-$pin_end -pin_names $pin_names
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+}
 
 # taps, with rows cut 1 um around the banks as their keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -90,7 +101,7 @@ foreach inst [$block getInsts] {
 }
 
 source scripts/scan_swap.tcl
-read_sdc constraints/rob_slice.sdc
+read_sdc [flow_sdc rob_slice]
 set_wire_estimate
 
 # power: the M6 strap pattern is symmetric about the middle of the die, so every

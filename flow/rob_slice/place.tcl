@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage rob_slice 2_1_global_place constraints/rob_slice.sdc
+load_stage rob_slice 2_1_global_place [flow_sdc rob_slice]
 
 # spares for metal-only changes, then six chains on core_clk
 set spare_radius 25

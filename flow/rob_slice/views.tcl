@@ -3,9 +3,9 @@ source flow/common.tcl
 # the timing view of one corner from the routed slice; the SDC leaves out its driver in a view
 set corner $::env(VIEW_CORNER)
 set ::timing_view 1
-load_stage rob_slice 5_eco constraints/rob_slice.sdc
+load_stage rob_slice 5_eco [flow_sdc rob_slice]
 set ::clock_tree_built 1
-read_sdc constraints/rob_slice.sdc
+read_sdc [flow_sdc rob_slice]
 # the scan ports keep their arcs in the view, for the top's shift mode
 free_scan_enable
 set_propagated_clock [all_clocks]

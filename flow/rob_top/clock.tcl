@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/rob_top/hold.tcl
-load_stage rob_top 2_place constraints/rob_top.sdc
+load_stage rob_top 2_place [flow_sdc rob_top]
 
 # one tree from the clock pin, buffered on M5 and above, with the macros on the register tree.
 # Sign-off allows 60 ps at the clock pins at the typical corner. The aim of 40 ps at the slow
@@ -19,7 +19,7 @@ lead_port_registers
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/rob_top.sdc
+read_sdc [flow_sdc rob_top]
 free_scan_enable
 set_propagated_clock [all_clocks]
 

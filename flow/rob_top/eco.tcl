@@ -1,8 +1,8 @@
 source flow/common.tcl
 source flow/rob_top/hold.tcl
-load_stage rob_top 4_route constraints/rob_top.sdc
+load_stage rob_top 4_route [flow_sdc rob_top]
 set ::clock_tree_built 1
-read_sdc constraints/rob_top.sdc
+read_sdc [flow_sdc rob_top]
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -84,29 +84,7 @@ foreach {port x y} [list 0 $eg0_x $north_y 1 $eg1_x $south_y] {
 # clocks and resets on the south edge under the channel. The pin placer put them there for
 # release 1.0 from the netlist, which moved nearly all of them when the netlist changed, so
 # they now stand at those released places, which flow/rob_top/pins.txt holds.
-set stream [open flow/rob_top/pins.txt]
-set placed 0
-foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string match #* $line]} {
-    continue
-  }
-  lassign $line name layer x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    fail "the pin file names $name, which the netlist does not have"
-  }
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
-  $pin setPlacementStatus PLACED
-  incr placed
-}
-close $stream
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-    fail "pin [$bterm getName] is not in the pin file"
-  }
-}
-puts "pins placed: $placed"
+place_pins_from_file flow/rob_top/pins.txt
 
 # taps, with rows cut around every macro as its keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -136,7 +114,7 @@ foreach inst [$block getInsts] {
 }
 
 source scripts/scan_swap.tcl
-read_sdc constraints/rob_top.sdc
+read_sdc [flow_sdc rob_top]
 set_wire_estimate
 source flow/rob_top/pdn.tcl
 source flow/rob_top/bumps.tcl

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage rob_top 1_floorplan constraints/rob_top.sdc
+load_stage rob_top 1_floorplan [flow_sdc rob_top]
 
 # The cluster ports' registers and their input logic are placed in a fence at the west end of
 # the spine, beside their pins, so that the tree builder gives them branches of their own. The

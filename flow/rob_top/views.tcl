@@ -2,9 +2,9 @@ source flow/common.tcl
 
 # the timing view of one corner from the routed top
 set corner $::env(VIEW_CORNER)
-load_stage rob_top 5_eco constraints/rob_top.sdc
+load_stage rob_top 5_eco [flow_sdc rob_top]
 set ::clock_tree_built 1
-read_sdc constraints/rob_top.sdc
+read_sdc [flow_sdc rob_top]
 # the scan ports keep their arcs in the view, for the top's shift mode
 free_scan_enable
 set_propagated_clock [all_clocks]

@@ -1,0 +1,65 @@
+include = "signoff/rob_slice_1ghz.limits.toml"
+design = "designs/rob_slice_1ghz.json"
+
+# the 1 GHz grade of revision 0x02, built from the sources by make grade-slice
+[files]
+synth = "build/1ghz/rob_slice/synth/rob_slice.v"
+def = "build/1ghz/rob_slice/5_eco.def"
+gds = "build/1ghz/rob_slice/6_final.gds"
+
+# The grade is a drop-in for the 900 MHz slice: outline, pins, pin order and ports as in
+# layout-8, the released slice of the same build.
+[frozen]
+start = "build/rob_slice/5_eco.def"
+keep = ["outline", "pins", "pin_order", "ports"]
+reason = "drop-in speed grade: the released outline, pin shapes, pin order and ports of layout-8"
+
+# partition budgets, as the grade's slice constraints derive them from the top floorplan
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice_1ghz.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_slice_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice_1ghz.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# the specification's macro power estimate scaled to 1 GHz, added to each bank's own
+[power]
+macro_mw.fakeram7_128x64 = 4.44
+
+# revision 0x02: STICKY bit 4 CONFLICT at exact edges and under colliding traffic
+[[extra_bench]]
+top = "rob_slice_revision_tb"
+files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_slice_revision_tb.sv"]
+plusargs = ["+test=edges", "+test=traffic"]
