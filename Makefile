@@ -51,6 +51,14 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the same, with the cell libraries' list counted as an input, since their order decides the
+# threshold of the flops
+define stamp_libs
+@mkdir -p $(@D)
+@{ cat $(filter-out FORCE,$^); echo "$(1)"; } | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 .PHONY: FORCE all slice top synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
   clock-slice route-slice eco-slice gds-slice clock-top route-top eco-top gds-top \
   views-slice views-top handoff flat-timing signoff-slice signoff-top \
@@ -64,7 +72,7 @@ top: $(T)/6_final.gds
 # synthesis
 synth-slice: $(S)/synth/rob_slice.v
 $(S)/stamps/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
-	$(stamp)
+	$(call stamp_libs,$(SS_LIBS))
 $(S)/synth/rob_slice.v: $(S)/stamps/synth.sum
 	@mkdir -p $(S)/logs
 	SYNTH_TOP=rob_slice SYNTH_OUT=$(S)/synth SYNTH_SDC=$(SLICE_SDC) \
@@ -74,7 +82,7 @@ $(S)/synth/rob_slice.v: $(S)/stamps/synth.sum
 
 synth-top: $(T)/synth/rob_top.v
 $(T)/stamps/synth.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(S)/views/rob_slice_ss.lib FORCE
-	$(stamp)
+	$(call stamp_libs,$(SS_LIBS))
 $(T)/synth/rob_top.v: $(T)/stamps/synth.sum
 	@mkdir -p $(T)/logs
 	SYNTH_TOP=rob_top SYNTH_OUT=$(T)/synth SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOX=rob_slice \
@@ -281,12 +289,15 @@ flat-timing: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
 	done; done; \
 	if [ $$failed = 1 ]; then echo "flat timing failed: see $(FLAT_LOGS)/flat_*.log"; exit 1; fi
 
-# whole sign-off of each level, one at a time
+# whole sign-off of each level, one at a time; a grade's build names its own configurations
 SIGNOFF_FLAGS ?=
+SLICE_CONFIG := rob_slice
+TOP_CONFIG := rob_top
+SIGNOFF_DIR := $(BUILD)/signoff
 signoff-slice: $(S)/6_final.gds
-	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SLICE_CONFIG).toml --out $(SIGNOFF_DIR)/$(SLICE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: $(T)/6_final.gds
-	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_CONFIG).toml --out $(SIGNOFF_DIR)/$(TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # floorplan and scan targets on a placed design, with the open tools
 CHECK_RUN = FLOW_LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
@@ -334,13 +345,13 @@ check-merge-case: $(S)/2_place.odb
 # static drop across both levels, with the slices' cells and grids placed into the top
 FLAT_IR_TOP_DEF ?= $(T)/5_eco.def
 FLAT_IR_SLICE_DEF ?= $(S)/5_eco.def
-FLAT_IR_SLICE_POWER ?= $(BUILD)/signoff/rob_slice/power/instances.tsv
-FLAT_IR_TOP_POWER ?= $(BUILD)/signoff/rob_top/power/instances.tsv
+FLAT_IR_SLICE_POWER ?= $(SIGNOFF_DIR)/$(SLICE_CONFIG)/power/instances.tsv
+FLAT_IR_TOP_POWER ?= $(SIGNOFF_DIR)/$(TOP_CONFIG)/power/instances.tsv
 FLAT_IR_BUMPS ?= signoff/rob_top.bumps.toml
 FLAT_IR_OUT ?= $(BUILD)/flat_ir
 FLAT_IR_RUN = python3 scripts/flat_ir.py --top-def $(FLAT_IR_TOP_DEF) --slice-def $(FLAT_IR_SLICE_DEF) \
   --slice-power $(FLAT_IR_SLICE_POWER) --top-power $(FLAT_IR_TOP_POWER) \
-  --slice-signoff signoff/rob_slice.toml --top-signoff signoff/rob_top.toml --lefs "$(LEFS)" \
+  --slice-signoff signoff/$(SLICE_CONFIG).toml --top-signoff signoff/$(TOP_CONFIG).toml --lefs "$(LEFS)" \
   --units-lib $(LIB_DIR)/fakeram7_128x64.lib --platform $(PLATFORM_DIR) --threads $(THREADS)
 flat-ir:
 	$(FLAT_IR_RUN) --bumps $(FLAT_IR_BUMPS) --out $(FLAT_IR_OUT)
@@ -481,13 +492,15 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
 
 # Every level from the sources to GDS, the sign-off of each and the project's own checks,
-# and beside them the metal-only change of revision 0x02 with its own sign-off. A failing
-# level does not stop the rest, but the target fails at the end.
+# and beside them the metal-only change of revision 0x02 with its own sign-off, then the
+# 1 GHz grade built and signed off whole. A failing level does not stop the rest, but the
+# target fails at the end.
 .PHONY: signoff release-signoff
 release-signoff:
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
 signoff: handoff
-	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; exit $$status
+	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
+	  $(MAKE) -j1 grade-signoff || status=1; exit $$status
 
 # whole-engine netlist runs
 include tools/engine.mk

@@ -47,6 +47,16 @@ proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extract_options
 }
 
+# clock tree cells of one threshold: the build's own where the make file names one
+# (FLOW_CLOCK_VT: R, L or SL), else the regular one
+proc clock_cell {name} {
+  set threshold R
+  if {[info exists ::env(FLOW_CLOCK_VT)]} {
+    set threshold $::env(FLOW_CLOCK_VT)
+  }
+  return ${name}_ASAP7_75t_$threshold
+}
+
 # the constraints of a level: the build's own where the make file names them (FLOW_SDC),
 # else the level's constraints under constraints/
 proc flow_sdc {design} {
@@ -228,7 +238,7 @@ proc attach_macro_clocks {detached} {
       }
     }
     set name [string map {. _ \\ "" [ _ ] _} [[$iterm getInst] getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_buffer_$name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [clock_cell BUFx12]] clock_buffer_$name]
     set net [odb::dbNet_create $block clock_net_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed

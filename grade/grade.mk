@@ -14,7 +14,8 @@ GRADE_SLICE_OUTLINE := 158.76 79.38
 # low-threshold cells give the flops and the clock trees (doc/plan.rst, the 1 GHz grade)
 GRADE_VTS := LVT RVT SLVT
 GRADE_CLOCK_VT := L
-GRADE_MAKE = FLOW_CLOCK_VT=$(GRADE_CLOCK_VT) $(MAKE) --no-print-directory VTS="$(GRADE_VTS)" BUILD=$(GRADE) SLICE_RTL="$(GRADE_SLICE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
+GRADE_FLOP_VT := L
+GRADE_MAKE = FLOW_CLOCK_VT=$(GRADE_CLOCK_VT) FLOW_FLOP_VT=$(GRADE_FLOP_VT) $(MAKE) --no-print-directory VTS="$(GRADE_VTS)" BUILD=$(GRADE) SLICE_RTL="$(GRADE_SLICE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
   SLICE_SDC=constraints/rob_slice_1ghz.sdc TOP_SDC=constraints/rob_top_1ghz.sdc THREADS=$(THREADS) \
   SLICE_OUTLINE="$(GRADE_SLICE_OUTLINE)" SLICE_PINS=flow/rob_slice/pins.txt
 
@@ -54,3 +55,46 @@ grade-baseline: $(ECO_SLICE)/views/rob_slice_ss.lib $(ECO_TOP)/views/rob_top_ss.
 	done; done
 	python3 scripts/path_classes.py $(GRADE_BASELINE)/*_ss.txt $(GRADE_BASELINE)/*_ff.txt
 	python3 scripts/path_classes.py --kind min $(GRADE_BASELINE)/*_ff.txt
+
+# the worst path of each class of doc/plan.rst (the 1 GHz grade) split into its budget, on the
+# flat engine at SS: BUDGET_TOP and BUDGET_SLICE name the views (the grade's by default)
+BUDGET_TOP ?= $(GRADE)/rob_top/views
+BUDGET_SLICE ?= $(GRADE)/rob_slice/views
+BUDGET_OUT ?= $(GRADE)/path_budget
+.PHONY: grade-path-budget
+grade-path-budget:
+	@rm -rf $(BUDGET_OUT); mkdir -p $(BUDGET_OUT)
+	PATHS_MODE=func PATHS_LIBS="$(SS_LIBS)" PATHS_TOP=$(BUDGET_TOP) PATHS_SLICE=$(BUDGET_SLICE) \
+	  PATHS_SDC=constraints/rob_top_1ghz.sdc PATHS_CLASSES=grade/path_classes.txt PATHS_OUT=$(BUDGET_OUT) \
+	  sta -no_splash -exit -threads $(THREADS) scripts/path_budget.tcl > $(BUDGET_OUT)/run.log 2>&1 \
+	  || { grep "budget error\|^Error" $(BUDGET_OUT)/run.log; exit 1; }
+	@grep -q "^class paths written" $(BUDGET_OUT)/run.log || { echo "path budget: the run did not finish"; exit 1; }
+	python3 scripts/path_budget.py --external cpl=500 --external eg=722 $(BUDGET_OUT)/*.json
+
+# hand-off views, sign-off of both levels and the project's own checks of the grade, one at a time
+GRADE_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_1ghz TOP_CONFIG=rob_top_1ghz SIGNOFF_DIR=$(BUILD)/signoff \
+  BUDGET_RUN=$(BUDGET_RUN) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+.PHONY: grade-handoff grade-own-checks grade-signoff grade-docs
+grade-handoff:
+	$(GRADE_MAKE) handoff HANDOFF=$(BUILD)/handoff_1ghz
+grade-own-checks:
+	$(GRADE_MAKE) $(GRADE_SIGNOFF_VARS) own-checks
+grade-signoff: grade-handoff
+	$(GRADE_MAKE) $(GRADE_SIGNOFF_VARS) -j1 -k signoff-slice signoff-top own-checks; status=$$?; \
+	  $(MAKE) grade-path-budget || status=1; exit $$status
+
+# generated documents of the grade, copied beside the release's
+grade-docs:
+	@for name in budgets spares; do \
+	  if [ -f $(GRADE)/docs/$$name.rst ]; then cp $(GRADE)/docs/$$name.rst doc/$${name}_1ghz.rst; echo "doc/$${name}_1ghz.rst updated"; fi; done
+
+# the grade's own bench (grade/tb/rob_top_grade_tb.sv): every test on the grade's RTL and on the
+# 900 MHz revision 0x02 RTL, the figures side by side; Verilator in place of Poppy with
+# grade-bench-verilator, and hand mutants that the bench must catch with grade-bench-cases
+.PHONY: grade-bench grade-bench-verilator grade-bench-cases
+grade-bench: eco-rtl
+	GRADE_BENCH_REFERENCE_PERIOD=1.111 tools/grade_bench.sh designs/rob_top_1ghz.json $(GRADE)/bench
+grade-bench-verilator: eco-rtl
+	tools/grade_bench.sh --verilator designs/rob_top_1ghz.json $(GRADE)/bench_verilator
+grade-bench-cases: eco-rtl
+	tools/grade_bench_cases.sh $(GRADE)/bench_cases

@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $old_name -> drive threshold]} {
     continue
   }
+  # a build may give its regular-threshold flops another threshold (FLOW_FLOP_VT)
+  if {$threshold eq "R" && [info exists ::env(FLOW_FLOP_VT)]} {
+    set threshold $::env(FLOW_FLOP_VT)
+  }
   set master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
   set name [$inst getName]
   set orient [$inst getOrient]

@@ -98,3 +98,12 @@ plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_
 top = "rob_top_revision_tb"
 files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
 plusargs = ["+test=id", "+test=conflict", "+test=parity"]
+
+# the grade's own bench: a completion with e+8 around the pick that moves expected from e, a late
+# copy of e, a restart with a checked completion in flight, a disable in and around a pick's
+# cycle, and the output queues' credits under egress back-pressure, in each of the four slices;
+# the rates of one busy domain, one busy slice and both egress ports
+[[extra_bench]]
+top = "rob_top_grade_tb"
+files = ["build/eco/tb/rob_model.sv", "grade/tb/rob_top_grade_tb.sv"]
+plusargs = ["+test=window_edge", "+test=late_copy", "+test=restart", "+test=disable", "+test=credits", "+test=rates"]

@@ -7,7 +7,7 @@ load_stage rob_slice 2_place [flow_sdc rob_slice]
 set_max_transition 40 -clock_path [all_clocks]
 set macro_clocks [detach_macro_clocks]
 set spare_clocks [detach_spare_clocks]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf [clock_cell BUFx12] -buf_list [list [clock_cell BUFx4] [clock_cell BUFx8] [clock_cell BUFx12]] \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 {*}$cts_options
 attach_macro_clocks $macro_clocks
 attach_spare_clocks $spare_clocks

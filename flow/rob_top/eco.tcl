@@ -7,13 +7,14 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# One repair round on the routed design with extracted parasitics. Setup is repaired to 50 ps,
-# since each release keeps the top's setup within 5 ps of the last one's (54.3 ps in release
-# 1.1); with 5 ps the egress ready paths ended at 30.9 ps at sign-off on one candidate.
+# One repair round on the routed design with extracted parasitics. Setup is repaired to 5.5 ps
+# inside the port register window (50 ps at 1111 ps), since each release keeps the top's setup
+# within 5 ps of the last one's (54.3 ps in release 1.1); with 5 ps the egress ready paths
+# ended at 30.9 ps at sign-off on one candidate.
 extract_for_timing
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 50
+repair_timing -setup -setup_margin [expr {[port_window] - 5.5}]
 hold_repair
 repair_electrical -slew_margin 10 -cap_margin 10
 
@@ -36,8 +37,7 @@ global_connect
 
 extract_for_timing
 report_stage 5_eco
-set port_window_limit 50
-check_port_window $port_window_limit
+check_port_window [expr {[port_window] - 5.5}]
 check_electrical 5_eco
 note_stage 5_eco "drc [count_violations $build/reports/eco_drc.rpt]"
 save_stage 5_eco

@@ -90,7 +90,7 @@ proc apply_step {step} {
   if {$kind eq "bypass"} {
     [$buffer findITerm A] disconnect
   } else {
-    [clock_driver $next] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+    [clock_driver $next] swapMaster [[ord::get_db] findMaster [clock_cell BUFx12]]
   }
 }
 
@@ -117,6 +117,14 @@ proc keep_step {step} {
 # will count it. The capture registers' mean gap to the mean arrival at the fast corner and the
 # widest gap of a core clock port register at either corner are taken as the ECO stage's window
 # check takes them: every arrival, the mean's registers included, back on the nominal tree.
+# Sign-off holds the registers on port paths within 5 % of the core clock period of the mean
+# arrival (55.5 ps at 1111 ps, 50 ps at 1000 ps). The leads stop 10.5 ps inside that window,
+# and the routed layout is checked 5.5 ps inside it, since routing moves the arrivals.
+proc port_window {} {
+  set period [get_property [get_clocks core_clk] period]
+  expr {floor(0.05 * $period * 2) / 2.0}
+}
+
 proc lead_figures {inputs captures port_registers} {
   set slow [mean_clock_arrival core_clk slow]
   set setup 1e9
@@ -165,7 +173,7 @@ proc lead_port_registers {} {
     lassign [lead_figures $inputs $captures $port_registers] next_setup next_capture next_gap
     puts [format "port lead %d: %d branches, input setup %.1f ps, capture registers %.1f ps from the mean, port register gap %.1f ps" \
       [expr {$levels + 1}] [llength $steps] $next_setup $next_capture $next_gap]
-    if {$next_setup < -30 || $next_gap > 45 || $next_capture >= $capture} {
+    if {$next_setup < -30 || $next_gap > [port_window] - 10.5 || $next_capture >= $capture} {
       foreach step [lreverse $steps] {
         undo_step $step
       }
