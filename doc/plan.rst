@@ -584,3 +584,138 @@ slice      6       4 x 12
 top        8       16
 total      32      64
 =========  ======  ======
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is revision 0x02 timed with ``core_clk`` at 1.000 ns in
+``func`` and ``bist``, with the same uncertainty, ports, registers, function
+and cycle behaviour. It is a drop-in for the 900 MHz part: both levels keep
+layout-8's outlines, pins and pin order, so the chip's floorplan, software
+and performance model stay as they are. The completion ports keep their
+500 ps and the egress ports their 722 ps outside the block, which leaves
+278 ps of each cycle inside the top on the egress ready, valid and data
+paths. The grade is its own build of both levels (``make grade-slice``,
+``make grade-top``, in ``build/1ghz``) from the same sources, with the units
+that carry revision 0x02's change (``rob_slice_regs``, ``rob_top_regs``)
+written out in ``grade/rtl`` and the grade's constraints
+``constraints/rob_slice_1ghz.sdc`` and ``constraints/rob_top_1ghz.sdc``.
+
+Paths at 1.000 ns
+~~~~~~~~~~~~~~~~~
+
+Revision 0x02 on layout-8, timed flat under the grade's constraints before
+any change (``make grade-baseline``), fails 8,860 end points at SS in
+``func`` and ``bist``. No end point fails at FF, and none in ``shift``.
+The failing end points fall into these classes (worst at SS in ``func``,
+four slices counted together).
+
+======================  ======================================  =====  ===========  ===========
+Class                   Start and end                           Ends   Worst (ps)   TNS (ps)
+======================  ======================================  =====  ===========  ===========
+pick loop               ``u_picker`` to ``u_window``            1,952  -87.4        -56,682
+                        ``u_picker`` to ``u_picker``            16     -78.9        -931
+                        ``u_window`` to ``u_picker``            12     -74.3        -815
+                        ``u_window`` to ``u_window``            176    -61.7        -4,518
+window check            ``u_input`` to ``u_input``              512    -85.2        -27,849
+                        ``u_window`` to ``u_input``             108    -69.0        -4,781
+                        ``u_input`` to ``u_window``             256    -47.6        -9,393
+register writes         ``u_regs`` to the banks                 2,284  -78.8        -145,288
+                        ``u_regs`` to ``u_window``              3,072  -77.9        -69,994
+                        ``u_window`` and ``u_input`` to
+                        ``u_regs``                              56     -48.3        -2,288
+event counters          ``u_regs`` to ``u_regs``                48     -83.1        -1,764
+egress ready            ``eg0_ready`` to ``u_egress0``          131    -72.7        -7,817
+                        ``eg1_ready`` to ``u_egress1``          131    -66.3        -6,358
+completion parity       ``cpl*_data`` to the port skids         16     -58.3        -621
+                        ``cpl*_valid`` to the port skids        41     -11.1        -149
+crossbar                port skids to ``u_crossbar``            39     -27.0        -650
+top registers           parity counter to its clock gate        4      -25.9        -45
+queue to FIFO           slice ``u_outq`` to ``u_fifo1`` fill    2      -24.6        -26
+queue input             ``u_window`` to ``u_outq``              4      -4.6         -18
+======================  ======================================  =====  ===========  ===========
+
+At the slice alone the output queue's ``out_ready`` input also fails
+(-48.0 ps) against its 500 ps budget. The top's register reply path
+(slice ``rb_rdata`` into ``u_top_regs``) does not fail: it keeps more than
+500 ps.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Every failing class of the slice has the same cause. Its logic was mapped
+for 1111 ps, and the synthesis stops once a path meets, so the pick loop,
+the window check and the register write paths were built from regular
+threshold gates (926 ps of cells on the worst pick path, 98.8 % of the
+cells outside SLVT) and 20 to 24 levels deep. The slice's tree of BUFx12,
+BUFx8 and BUFx4 in the regular threshold reaches its registers after 369 ps
+at SS, and the 5 % derates on each side of it cost 25 to 45 ps on paths
+between branches. The fix is to synthesize the same RTL for 1000 ps and to
+build the clock tree and the flip-flops in the low threshold: the tree's
+insertion falls to 279 ps, and the flip-flops' clock-to-output and setup fall
+by about 25 ps together. Repair then takes SLVT cells where a path still
+needs them. In development run grade-3 every slice class met at placement,
+so no slice unit was restructured.
+
+The egress ready class has a different cause. The 722 ps outside leave 278 ps,
+from which the uncertainty takes 33 ps. The input delay counts from the
+register nearest the mean arrival, and that register gets no common-path
+credit against the capturing skid register, so the derates on the top's
+tree (585 ps at SS in layout-8) take about 60 ps more. The ready then fans
+out to the 130 flip-flops of the skid. The fix is the shorter tree. The top
+balances its registers against the slices' own trees, so the slice's lower
+insertion pulls the top's mean arrival down with it (about 420 ps at SS in
+grade-3). Hold at FF needs a delay cell on the same path, so its setup at SS
+and its hold at FF are the closest pair of the grade. A restructured skid
+would shorten the path at SS but not the hold that it must keep at FF.
+
+The completion parity class (the 64-bit parity tree ahead of each port
+skid) and the crossbar, queue-to-FIFO and top register classes are met by
+the same resynthesis and thresholds. None of them needed a change of
+placement: the macros, the slices and the port skids keep layout-8's
+places inside the same outlines.
+
+Budgets
+~~~~~~~
+
+The worst path of each class in development run grade-3, flat at SS
+(``make grade-path-budget``, classes in ``grade/path_classes.txt``), in ps.
+The clock column is the capture less the launch arrival with the common-path
+credit. The flop column is the clock-to-output and the setup, logic is the
+cells' delay and wire the nets' own delay. An input port's path counts from
+the reference register plus its external delay.
+
+==================  ======  =====  ====  =====  ====  ===========  ========  =====
+Class               Clock   Flop   Logic Wire   Unc.  Outside      Slack     Start
+==================  ======  =====  ====  =====  ====  ===========  ========  =====
+pick loop           -32     91     796   24     33    0            24        picker
+window check        -23     86     805   30     33    0            23        input skid
+register writes     -29     91     776   33     33    0            38        ``u_regs``
+event counters      0       114    818   4      33    0            30        ``u_regs``
+egress ready        -55     27     149   4      33    722          10        ``eg0_ready``
+completion parity   -57     17     371   5      33    500          17        ``cpl0_data``
+crossbar            -35     86     734   22     33    0            89        port skid
+queue to FIFO       -27     143    740   21     33    0            37        slice queue
+top registers       -5      96     761   4      33    0            101       counter
+==================  ======  =====  ====  =====  ====  ===========  ========  =====
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off holds the registers on the completion and egress paths within 5 %
+of the period of the mean clock arrival, which is 50 ps at 1.000 ns (55.5 ps
+at 900 MHz). The flow derives its limits from that window and the period in
+the constraints: the leads of the completion capture registers stop 10.5 ps
+inside it (39.5 ps), the routed top is checked 5.5 ps inside it (44.5 ps),
+and the top's repair on the routed layout aims at a setup slack of the same
+44.5 ps. At 900 MHz these give the released 45, 50 and 50 ps.
+
+Cells
+~~~~~
+
+The grade's flip-flops and clock buffers are LVT, its logic mixes RVT, LVT
+and SLVT as synthesis and repair choose, and SLVT stays far under the 28 %
+that the specification allows (1.1 % of the slice's and 4.5 % of the top's
+placed cells in grade-3). The outlines are layout-8's, so the slice's
+utilization rises with the grade's hold buffers, to 56.8 % of its core in
+grade-3 against 56.4 % in layout-8.
