@@ -57,8 +57,8 @@ set_load 4.0 [all_outputs]
 # Every slice input is driven by a top register placed beside the slice pins (crossbar skid,
 # register bus and bist controller in the centre of the spine), and every output is captured
 # by such a register. The top keeps 500 ps of each cycle for its clock-to-output, the wire
-# across the spine and its setup. The slice keeps 611 ps for one pin-to-register path, which
-# also covers its own tree's insertion delay against the top's.
+# across the spine and its setup. At 1000 ps the slice keeps the other 500 ps for one
+# pin-to-register path, which also covers its own tree's insertion delay against the top's.
 set data_inputs [get_ports {rst_n in_valid in_local* in_seq* in_desc* out_ready rb_req rb_write rb_addr* rb_wdata* mb_start}]
 set data_outputs [get_ports {in_ready out_valid out_desc* rb_ack rb_rdata* mb_done mb_fail*}]
 set scan_inputs [get_ports scan_in*]

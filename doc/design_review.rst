@@ -404,3 +404,87 @@ are its findings. F1 and O1 were found while the change's benches were written.
      - The register access paragraph states both edges.
      - ``rob_slice_revision_tb`` edges run (counter clears around a
        conflict).
+
+The 1 GHz grade
+---------------
+
+The plan of the 1 GHz grade (plan document, The 1 GHz grade), with the grade's
+constraints, configurations, RTL units and flow changes, was given to a reviewer who had
+no part in it, with the requirements. The reviewer recomputed the budget table, the port
+register window and the crossing bounds from the development run grade-3, compared the
+grade's units with revision 0x02 and its outlines and pins with layout-8's. G1 to G4 are
+its findings. G5 to G7 were found while the grade's own bench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets count from the block's mean clock arrival, which the
+       chip's tree must meet at the clusters and transmitters. The grade's
+       shorter trees move it from 505, 357 and 272 ps (SS, TT, FF) in
+       layout-8 to 405, 301 and 240 ps. With the chip's tree left as it is,
+       the transmitter launches ``eg*_ready`` about 85 ps late against the
+       grade's skid registers, and egress ready would miss by about 75 ps.
+     - high
+     - The grade is a drop-in for the floorplan, pins, software and
+       performance model, not for the chip's clock tree: the integration
+       notes give the grade's own insertion delays, and the chip's tree is
+       balanced to them for the 1 GHz bin. A delay at the top's root that kept
+       layout-8's arrivals would cost the egress ready class its margin.
+     - Clock report of the grade (``make grade-own-checks``), integration
+       notes (The 1 GHz grade).
+   * - G2
+     - ``signoff/pending`` had no row for the grade's top, whose ir check
+       loads each slice at one point as at 900 MHz, with about 11 % more
+       current, so ``rob_top_1ghz`` would end FAIL rather than OPEN.
+     - medium
+     - A pending row ``rob_top_1ghz:ir:drop/*`` with the grade's figure, and
+       the grade's flat drop beside it.
+     - Sign-off of ``rob_top_1ghz``, ``make grade-own-checks`` (flat drop).
+   * - G3
+     - Hold repair keeps 45 ps of setup on the paths it pads, and egress
+       ready has about 10 ps, so the repair leaves some of its hold ends
+       (RSZ-0064) and sign-off reads 3.9 ps of hold at FF at the top alone.
+       The routed top's setup repair, aimed at 44.5 ps, was taken back.
+     - medium
+     - Not changed. Egress ready is the grade's closest pair of setup at SS
+       and hold at FF (10.1 and 6.8 ps flat in grade-3), and a smaller repair
+       margin trades one for the other. Both pass at sign-off.
+     - Sign-off slack at SS and FF of both configurations, flat timing of the
+       grade.
+   * - G4
+     - The grade's slice constraints still said that the slice keeps 611 ps,
+       the 900 MHz split.
+     - low
+     - Corrected: at 1000 ps the top keeps 500 ps and the slice 500 ps.
+     - Slice sign-off with its 500 ps port budgets.
+   * - G5
+     - The interface said what a completion checked in the cycle of a
+       register write sees, but not one checked in the cycle of a grant of
+       its domain. Sequence e+8 then waits one cycle and a copy of e is a
+       duplicate, not stale.
+     - low
+     - The window paragraph of the interface states it, for both revisions.
+     - Grade bench runs ``window_edge`` and ``late_copy`` in every slice.
+   * - G6
+     - The interface did not say on which side of a disable a grant in the
+       disable write's cycle falls.
+     - low
+     - The disable paragraph states that it leaves and advances the expected
+       sequence, as the RTL does.
+     - Grade bench run ``disable`` in every slice.
+   * - G7
+     - Hand mutants with seven or six output-queue credits in place of eight
+       are not caught. A credit returns six cycles after its grant, so they
+       give the same rate and the same port behaviour.
+     - low
+     - None: the mutants change nothing at the ports. Five credits lower the
+       one-domain rate to 833 per 1,000 cycles, which the grade bench's
+       runner catches against the 900 MHz RTL's 1,000.
+     - ``make grade-bench-cases`` (eight hand mutants, each caught).

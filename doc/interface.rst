@@ -114,12 +114,19 @@ window. A core never repeats a completion. A repeat is recognised as a
 duplicate or as stale only while it arrives within 8 releases of the
 original; a later one waits beyond the window or is taken as a new sequence.
 
+A completion is checked against its domain's window as the window stands
+before the edge that ends the check's cycle. Sequence e+8, checked in the
+cycle in which e is granted, is beyond the window and waits one more cycle
+(counted in ``WAIT_CYCLES``). A copy of e checked up to and including the
+grant's cycle is a duplicate, and one checked after it is stale.
+
 Disable, enable and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Disabling a domain clears its slot-valid bits, so held descriptors are lost.
 A descriptor already granted to the release path before the disable takes
-effect still leaves. A completion of that domain that has passed the window
+effect still leaves, and so does one granted in the cycle in which the
+disable write acts, whose grant also advances the expected sequence. A completion of that domain that has passed the window
 check but is not yet written is cancelled and counted in ``DISABLED_COUNT``,
 and so is a completion that waits beyond the window at the slice input.
 Completions that arrive while the domain is disabled are discarded and

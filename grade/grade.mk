@@ -72,16 +72,18 @@ grade-path-budget:
 	python3 scripts/path_budget.py --external cpl=500 --external eg=722 $(BUDGET_OUT)/*.json
 
 # hand-off views, sign-off of both levels and the project's own checks of the grade, one at a time
+# the engine runs take revision 0x02's benches (make eco-rtl)
 GRADE_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_1ghz TOP_CONFIG=rob_top_1ghz SIGNOFF_DIR=$(BUILD)/signoff \
-  BUDGET_RUN=$(BUDGET_RUN) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+  BUDGET_RUN=$(BUDGET_RUN) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ENGINE_BENCH_DIR=$(abspath $(ECO)/tb)
 .PHONY: grade-handoff grade-own-checks grade-signoff grade-docs
 grade-handoff:
 	$(GRADE_MAKE) handoff HANDOFF=$(BUILD)/handoff_1ghz
-grade-own-checks:
+grade-own-checks: eco-rtl
 	$(GRADE_MAKE) $(GRADE_SIGNOFF_VARS) own-checks
-grade-signoff: grade-handoff
+grade-signoff: grade-handoff eco-rtl
 	$(GRADE_MAKE) $(GRADE_SIGNOFF_VARS) -j1 -k signoff-slice signoff-top own-checks; status=$$?; \
-	  $(MAKE) grade-path-budget || status=1; exit $$status
+	  $(MAKE) grade-path-budget || status=1; $(MAKE) grade-bench || status=1; $(MAKE) grade-bench-cases || status=1; \
+	  $(MAKE) grade-power || status=1; $(MAKE) grade-cells || status=1; exit $$status
 
 # generated documents of the grade, copied beside the release's
 grade-docs:
@@ -98,3 +100,13 @@ grade-bench-verilator: eco-rtl
 	tools/grade_bench.sh --verilator designs/rob_top_1ghz.json $(GRADE)/bench_verilator
 grade-bench-cases: eco-rtl
 	tools/grade_bench_cases.sh $(GRADE)/bench_cases
+
+# power at TT with the workload, the 900 MHz part (revision 0x02) first and the grade second,
+# and the placed cells of both by kind, hold cells among them
+.PHONY: grade-power grade-cells
+grade-power:
+	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top_eco $(BUILD)/signoff/rob_slice_eco \
+	  --after $(BUILD)/signoff/rob_top_1ghz $(BUILD)/signoff/rob_slice_1ghz
+grade-cells:
+	@for level in rob_slice rob_top; do \
+	  python3 scripts/cell_counts.py $$level $(BUILD)/$$level/5_eco.def $(GRADE)/$$level/5_eco.def || exit 1; done

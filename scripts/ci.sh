@@ -44,6 +44,11 @@ step change_bench make eco-bench
 step change_slice_function signoff run signoff/rob_slice_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_slice_eco
 step change_top_function signoff run signoff/rob_top_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_top_eco
 
+# the 1 GHz grade: its benches on its RTL, and its own bench against the 900 MHz RTL
+step grade_bench make grade-bench
+step grade_slice_function signoff run signoff/rob_slice_1ghz.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_slice_1ghz
+step grade_top_function signoff run signoff/rob_top_1ghz.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_top_1ghz
+
 # flow through global placement of the slice, and the netlist proved equal to the RTL
 step slice_flow make ci-flow THREADS="$threads"
 
