@@ -9,7 +9,8 @@ times, so the slice views are needed only for analysis of a slice on its own.
 database the view comes from. Release 1.2 rebuilt both levels as layout-8,
 with spare cells, and kept every pin of both levels where release 1.1 had it.
 Release 1.3 is revision 0x02 of the engine, a change of metal alone on layout-8
-(section Revision 0x02 below).
+(section Revision 0x02 below). Release 1.4 adds the 1 GHz grade of revision 0x02, a
+layout of its own on the same outlines and pins (section The 1 GHz grade below).
 
 Slice
 -----
@@ -73,6 +74,19 @@ abstract, timing,   ``build/eco/<level>/views``    ``eco-views-slice``,  release
 netlist, SPEF                                      ``eco-views-top``
 constraints         written by ``eco-handoff``     ``eco-handoff``       release-1.3
 ==================  =============================  ====================  ==============
+
+The 1 GHz grade
+---------------
+
+``make grade-handoff`` writes the views of the 1 GHz grade into
+``build/handoff_1ghz/rob_slice/`` and ``build/handoff_1ghz/rob_top/``, with the same
+file names and targets as above, run from the grade's build (``build/1ghz``). The
+grade is a layout of its own at both levels, so its GDS, netlists, parasitics,
+timing views and constraints are all new. Its constraints give ``core_clk`` a
+period of 1.000 ns in ``func`` and ``bist``. Its LEF abstracts are identical to
+layout-8's, byte for byte, since the grade keeps the outlines, pins and pin order.
+Views of the grade must not be mixed with those of the 900 MHz part: the grade's
+top was timed with the grade's slice views.
 
 Notes on the views
 ------------------

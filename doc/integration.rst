@@ -184,6 +184,47 @@ now holds ``CONFLICT`` and the changed logic captures other values; patterns are
 generated again from the changed netlists, whose chains are unchanged in length
 and order.
 
+The 1 GHz grade
+---------------
+
+Release 1.4 adds a 1 GHz grade of revision 0x02 for the chip's faster bin. It is a
+layout of its own at both levels on layout-8's outlines, pins and pin order, with the
+same ports, registers, function and cycle behaviour, so the chip's floorplan, routes to
+the block, software and performance model are those of the 900 MHz part. Both parts read
+``ID`` 0x524F_4202, so software tells them apart only by what the chip records of its
+bin.
+
+``core_clk`` runs at 1 GHz in ``func`` and ``bist``, ``reg_clk`` at 250 MHz, and both at
+100 MHz at most in shift. The port budgets are those of the 900 MHz part: 500 ps outside
+the block on the completion ports, 722 ps on the egress ports (so 278 ps of each cycle
+inside the block), 1.6 ns on the register port and 4.0 ns on the scan pins in shift.
+
+The grade's clock trees are shorter, so its insertion delays differ from the 900 MHz
+part's, and the chip's tree must be balanced to the grade's for the 1 GHz bin. The means
+at the port registers, measured as above on the flat grade of run release-1.4 without
+derates, with the range in parentheses:
+
+======  ========================  ========================  =======================
+Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
+======  ========================  ========================  =======================
+SS      403.5 (400.8 to 405.7)    411.0 (403.7 to 422.3)    143.8 (143.1 to 144.6)
+TT      299.5 (297.3 to 301.3)    304.9 (300.5 to 312.1)    106.0 (105.0 to 107.0)
+FF      239.5 (237.5 to 241.2)    243.7 (240.9 to 248.7)    84.4 (83.1 to 85.9)
+======  ========================  ========================  =======================
+
+The port budgets count from the mean arrival of all of the grade's core clock registers
+(402.9 ps at SS, 299.2 ps at TT and 239.4 ps at FF with the constraints' derates, against
+505.2, 357.4 and 271.7 ps in the 900 MHz part), and from 140.8, 104.0 and 83.1 ps on
+``reg_clk``. The completion capture registers are not led ahead of the mean in the grade,
+because a lead of one level would take a port register beyond the flow's limit of
+39.5 ps, inside the 50 ps window that sign-off allows at 1 GHz.
+
+Other differences from the 900 MHz part: the flip-flops and clock buffers are LVT, the
+grade has about twice the hold buffers, and it draws more power (runs/grade.rst gives
+the power at TT with the workload, the cells and the static drop). The supply, bumps,
+grid, memory models, test access and spare plan are the same. Scan patterns are
+generated from the grade's own netlists, whose chains were stitched anew by placement.
+
 Open items
 ----------
 

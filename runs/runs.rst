@@ -60,6 +60,12 @@ layout-8   rob_top    routing    18.6      0         15.0       0         0     
 layout-8   rob_top    ECO        48.0      0         15.2       n/a       0      3,869        25,750
 8 + 0x02   rob_slice  metal ECO  21.2      0         16.2       n/a       0      3,603        25,943
 8 + 0x02   rob_top    metal ECO  48.0      0         15.2       n/a       0      3,869        25,750
+g1ghz-1    rob_slice  ECO        6.0       0         14.8       n/a       0      3,578        25,437
+g1ghz-1    rob_top    ECO        -10.3     -583      2.3        n/a       0      3,860        26,027
+g1ghz-2    rob_slice  ECO        22.2      0         16.0       n/a       0      3,581        25,542
+g1ghz-2    rob_top    ECO        -0.7      -1        8.0        n/a       0      3,850        25,844
+g1ghz-3    rob_slice  ECO        20.4      0         11.6       n/a       0      3,647        26,244
+g1ghz-3    rob_top    ECO        7.5       0         5.1        n/a       0      3,933        27,185
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -86,7 +92,9 @@ like-for-like mean and the register inputs' hold reference, the top's pins from 
 and its ECO stage repairing setup to 50 ps (`spares`_, `cells`_). Its cell counts hold 420
 spare cells in the slice and 810 at the top. Revision 0x02 (release 1.3) is layout-8 with a
 change of metal alone on its spares, made by the metal-only stage from the release's
-databases; its rows are that stage's own timing (`eco change`_). The records are
+databases; its rows are that stage's own timing (`eco change`_). The rows g1ghz-1 to
+g1ghz-3    are        the        1         GHz       grade's    n/a       runs   (grade-1     to
+build of both levels at 1.000 ns on layout-8's outlines and pins. The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
@@ -94,6 +102,7 @@ databases; its rows are that stage's own timing (`eco change`_). The records are
 .. _cells: cells.rst
 .. _spares: spares.rst
 .. _eco change: eco_change.rst
+.. _grade: grade.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
