@@ -110,3 +110,11 @@ grade-power:
 grade-cells:
 	@for level in rob_slice rob_top; do \
 	  python3 scripts/cell_counts.py $$level $(BUILD)/$$level/5_eco.def $(GRADE)/$$level/5_eco.def || exit 1; done
+
+# pictures of the grade's routed levels
+.PHONY: grade-images
+grade-images: $(GRADE)/rob_slice/5_eco.odb $(GRADE)/rob_top/5_eco.odb
+	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(GRADE)/rob_slice/5_eco.def IMAGE_PNG=runs/rob_slice_1ghz.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+	FLOW_LEFS="$(LEFS) $(GRADE)/rob_slice/views/rob_slice.lef" IMAGE_DEF=$(GRADE)/rob_top/5_eco.def \
+	  IMAGE_PNG=runs/rob_top_1ghz.png IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl

@@ -27,6 +27,8 @@ slice-9 (layout-6)     9 min      PASS       release-1.1, rebuilt from unchanged
 slice-10 (layout-8)    9 min      PASS       release-1.2, with spare cells
 slice-11 (layout-8)    11 min     PASS       release-1.3, layout-8 rebuilt to the byte
 slice-eco-1 (0x02)     11 min     PASS       release-1.3, revision 0x02 (rob_slice_eco)
+slice-1ghz-1 (grade-3) 10 min     FAIL       record alone (no row yet); the 1 GHz grade
+                                             (rob_slice_1ghz), development run
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -142,6 +144,10 @@ top-8 (layout-8)       22 min     OPEN       ir open, on its ``tool:`` row alone
 top-9 (layout-8)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.3)
 top-eco-1 (0x02)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.3,
                                              revision 0x02, rob_top_eco)
+top-1ghz-1 (grade-3)   25 min     FAIL       ir (4.6539 % VSS, 2.5764 % VDD, the point load;
+                                             its pending row was written after this run),
+                                             levels (slice-1ghz-1 without a record row),
+                                             record; the 1 GHz grade, development run
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
