@@ -85,9 +85,10 @@ grade-signoff: grade-handoff eco-rtl
 	  $(MAKE) grade-path-budget || status=1; $(MAKE) grade-bench || status=1; $(MAKE) grade-bench-cases || status=1; \
 	  $(MAKE) grade-power || status=1; $(MAKE) grade-cells || status=1; exit $$status
 
-# generated documents of the grade, copied beside the release's
+# the grade's spare map, copied beside the release's; its budget tables stay in the build, since
+# doc/budgets.rst derives the 900 MHz part's budgets
 grade-docs:
-	@for name in budgets spares; do \
+	@for name in spares; do \
 	  if [ -f $(GRADE)/docs/$$name.rst ]; then cp $(GRADE)/docs/$$name.rst doc/$${name}_1ghz.rst; echo "doc/$${name}_1ghz.rst updated"; fi; done
 
 # the grade's own bench (grade/tb/rob_top_grade_tb.sv): every test on the grade's RTL and on the
