@@ -63,6 +63,24 @@ grade-3  rob_slice  53.5            32.6          20.4         11.6    26,244
 grade-3  rob_top    14.4            -10.9         7.5          5.1     27,185
 =======  =========  ==============  ============  ===========  ======  =========
 
+Each fix's cost in placed cells, by kind (``scripts/cell_counts.py`` on the routed
+layouts): the low-threshold trees cost nothing in cells, and the low-threshold
+flip-flops cost hold cells, since their shorter clock-to-output leaves less on the short
+paths.
+
+============================  ================  ================  ===========================
+Fix                           Slice cells       Top cells         Note
+============================  ================  ================  ===========================
+LVT clock trees (grade-2)     +105              -183              slice insertion 368 -> 279 ps
+LVT flip-flops (grade-3)      +702              +1,341            mostly hold cells
+grade-3 against layout-8      1,816 hold cells  2,224 hold cells  layout-8: 740 and 1,208
+============================  ================  ================  ===========================
+
+Power was measured on grade-3 alone, by its sign-off at TT with the workload at 1 GHz:
+65.1 mW a slice against 58.6 mW for the 900 MHz part at 900 MHz, and 309.2 mW for the
+engine against 277.9 mW. The clock alone scales the dynamic power and the specification's
+macro estimates by 1.11; the rest is the LVT cells' leakage and the hold cells.
+
 No unit was restructured. Every class of the slice met at placement in grade-1 with the
 RTL unchanged, and the top's remaining class (egress ready) is bounded by the clock tree
 and by the hold that the same path must keep at FF, which a shorter skid path would not
@@ -73,7 +91,16 @@ Sign-off of grade-3
 
 On grade-3, ``signoff run`` of ``rob_slice_1ghz`` passed every check but ``record`` (no
 row yet): setup 31.4 ps, hold 11.3 ps, 65.1 mW, 1,000 releases per 1,000 cycles, a march
-of 1,292 slice cycles. Flat timing across both levels passed in ``func`` and ``bist`` at
-SS and FF: setup 10.1 ps (``eg0_ready``), hold 6.8 ps at FF (``eg0_ready``). The engine
-runs on the grade's netlists passed: the march in 2,572 cycles, all 32 chains, the reset
-check.
+of 1,292 slice cycles. ``rob_top_1ghz`` passed 28 checks and failed ``ir`` (the point
+load, 4.6539 % on VSS and 2.5764 % on VDD), ``levels`` (the slice's report without a
+record row) and ``record``. Its pending row was written after that run.
+``make grade-own-checks`` then passed on grade-3: flat timing in every mode at SS and FF
+(worst setup 9.7 ps in ``bist`` at SS, worst hold 6.6 ps in ``shift`` at FF, both on
+``eg0_ready``), the flat drop (2.09 % on VDD, 2.29 % on VSS), the engine runs (the march in
+2,572 cycles, all 32 chains, the reset check), scan shift, spares, floorplan, outline and
+threshold checks, each with its bad cases.
+
+What failed on the way: grade-0's routing (the outline), grade-1's top (the tree), the
+first engine march on the grade's netlists, which took the released bench and read
+``STICKY`` bit 4 of revision 0x02 as an error (the grade's engine runs now take revision
+0x02's benches), and the top's ir check, as at 900 MHz.
