@@ -104,3 +104,32 @@ What failed on the way: grade-0's routing (the outline), grade-1's top (the tree
 first engine march on the grade's netlists, which took the released bench and read
 ``STICKY`` bit 4 of revision 0x02 as an error (the grade's engine runs now take revision
 0x02's benches), and the top's ir check, as at 900 MHz.
+
+Run release-1.4
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.4`` from a clean
+checkout of ``545cb0c`` built the grade after the 900 MHz part, and its ``5_eco.def`` files
+equal grade-3's, byte for byte, so every figure above repeats. ``rob_slice_1ghz`` gave
+SIGNOFF PASS (29 passed) and ``rob_top_1ghz`` SIGNOFF OPEN on its ir row alone (29 passed);
+with ``--release``, PASS (30 passed) and FAIL on ir alone (30 passed). The grade's checks
+in the same run:
+
+=================================  ==============================================================
+Check                              Result
+=================================  ==============================================================
+flat timing, every mode, SS, FF    worst setup 9.7 ps (``bist``, SS), hold 6.6 ps (``shift``, FF)
+flat drop                          2.09 % VDD, 2.29 % VSS; top grid 2.09 %; inside a slice 0.44 %
+engine                             march 2,572 cycles, 32 chains shift, reset known; bad cases fail
+spares                             slice 28 clusters (1.49 %), top 54 (2.78 %), worst 21.8 and
+                                   22.4 um; bad cases fail
+grade bench                        every run passes on both RTLs; one domain 1,000 and 1,000, slice
+                                   809 and 819, egress 2,000 and 2,000 (grade and 900 MHz RTL);
+                                   eight hand mutants caught
+power at TT, workload              engine 309.2 mW (900 MHz part 277.9), top's own cells 10.7 mW
+                                   (9.4), a slice 65.1 mW (58.6)
+cells                              slice 26,252 with 1,816 hold cells (900 MHz part 25,951, 740);
+                                   top 27,193 with 2,224 (25,758, 1,208), spares included
+threshold share                    SLVT 1.80 % of the engine's cells
+=================================  ==============================================================
+

@@ -13,6 +13,20 @@ rob_slice,setup_slack_ns,0.033962
 rob_slice,synth_cells,23029
 rob_slice,timed_endpoints,26193
 rob_slice,wire_length_um,225894
+rob_slice_1ghz,bench_slice_bist_cycles,1292
+rob_slice_1ghz,bench_slice_release_per_kcycle,1000
+rob_slice_1ghz,cell_area_um2,3647.23
+rob_slice_1ghz,core_area_um2,11592.3
+rob_slice_1ghz,die_area_um2,12602.4
+rob_slice_1ghz,excepted_endpoints,0
+rob_slice_1ghz,exceptions,4
+rob_slice_1ghz,hold_slack_ns,0.011261
+rob_slice_1ghz,period_ns,1
+rob_slice_1ghz,power_mw,65.1374
+rob_slice_1ghz,setup_slack_ns,0.031419
+rob_slice_1ghz,synth_cells,22379
+rob_slice_1ghz,timed_endpoints,26199
+rob_slice_1ghz,wire_length_um,224451
 rob_slice_eco,bench_slice_bist_cycles,1292
 rob_slice_eco,bench_slice_release_per_kcycle,1000
 rob_slice_eco,cell_area_um2,3602.63
@@ -43,6 +57,22 @@ rob_top,setup_slack_ns,0.05121
 rob_top,synth_cells,18568
 rob_top,timed_endpoints,32904
 rob_top,wire_length_um,241769
+rob_top_1ghz,bench_bist_cycles,2572
+rob_top_1ghz,bench_egress_per_kcycle,2000
+rob_top_1ghz,bench_latency_cycles,12
+rob_top_1ghz,cell_area_um2,3932.95
+rob_top_1ghz,core_area_um2,72015.8
+rob_top_1ghz,die_area_um2,74399.4
+rob_top_1ghz,excepted_endpoints,522
+rob_top_1ghz,exceptions,16
+rob_top_1ghz,hold_slack_ns,0.003874
+rob_top_1ghz,max_delays_ns,5
+rob_top_1ghz,period_ns,1
+rob_top_1ghz,power_mw,309.187
+rob_top_1ghz,setup_slack_ns,0.010106
+rob_top_1ghz,synth_cells,18636
+rob_top_1ghz,timed_endpoints,32904
+rob_top_1ghz,wire_length_um,241490
 rob_top_eco,bench_bist_cycles,2572
 rob_top_eco,bench_egress_per_kcycle,2000
 rob_top_eco,bench_latency_cycles,12

@@ -4,7 +4,7 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1, release-1.1, release-1.2 and release-1.3 are ``make signoff``
+(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3 and release-1.4 are ``make signoff``
 from a clean checkout.
 
 Slice
@@ -29,6 +29,10 @@ slice-11 (layout-8)    11 min     PASS       release-1.3, layout-8 rebuilt to th
 slice-eco-1 (0x02)     11 min     PASS       release-1.3, revision 0x02 (rob_slice_eco)
 slice-1ghz-1 (grade-3) 10 min     FAIL       record alone (no row yet); the 1 GHz grade
                                              (rob_slice_1ghz), development run
+slice-12 (layout-8)    11 min     PASS       release-1.4, layout-8 rebuilt to the byte
+slice-eco-2 (0x02)     11 min     PASS       release-1.4, revision 0x02 (rob_slice_eco)
+slice-1ghz-2 (grade)   15 min     PASS       release-1.4, the 1 GHz grade (rob_slice_1ghz),
+                                             29 passed
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -148,6 +152,11 @@ top-1ghz-1 (grade-3)   25 min     FAIL       ir (4.6539 % VSS, 2.5764 % VDD, the
                                              its pending row was written after this run),
                                              levels (slice-1ghz-1 without a record row),
                                              record; the 1 GHz grade, development run
+top-10 (layout-8)      25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.4)
+top-eco-2 (0x02)       25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.4,
+                                             revision 0x02, rob_top_eco)
+top-1ghz-2 (grade)     20 min     OPEN       ir open, on its ``tool:`` row alone (release-1.4,
+                                             the 1 GHz grade, rob_top_1ghz), 29 passed
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
@@ -474,3 +483,32 @@ The release bars were then applied to the change on the same build:
 
 The changed top fails the release bars on its one open item, the ir check's point load, as
 the released top does.
+
+Run release-1.4
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.4`` from a clean
+checkout of ``545cb0c`` into an empty build folder rebuilt layout-8 and the change of
+revision 0x02 to the byte (all four ``5_eco.def`` files equal run release-1.3's) and
+signed them off as slice-12, top-10, slice-eco-2 and top-eco-2, with the verdicts and
+figures of run release-1.3. It then built the 1 GHz grade of both levels from the sources
+(its DEFs equal development run grade-3's) and signed it off whole as slice-1ghz-2 and
+top-1ghz-2 with the grade's configurations (``runs/grade.rst``): SIGNOFF PASS for
+``rob_slice_1ghz`` (29 passed: setup 31.4 ps, hold 11.3 ps, 65.1 mW, 1,000 releases per
+1,000 cycles) and SIGNOFF OPEN for ``rob_top_1ghz`` (29 passed: setup 10.1 ps, hold 3.9 ps,
+309.2 mW, egress 2,000, latency 12, march 2,572; open ir on its ``tool:`` row, 4.6539 % VSS
+at ``u_slice1`` and 2.5764 % VDD at ``u_slice2``).
+
+The release bars were then applied to the grade on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice_1ghz.toml --release -j 7 --out build/signoff/release_rob_slice_1ghz
+   SIGNOFF PASS rob_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/rob_top_1ghz.toml --release -j 6 --out build/signoff/release_rob_top_1ghz
+   SIGNOFF FAIL rob_top_1ghz (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+
+The grade's top fails the release bars on its one open item, the ir check's point load,
+as the 900 MHz top does. The run took 165 minutes from the clean checkout, of which about
+80 for the grade.

@@ -6,7 +6,8 @@ with a 6-bit sequence number in one of 512 order domains. Four hardened
 reorder slices hold them in 8-slot windows of SRAM and release every domain's
 descriptors in sequence to two egress ports, each with a 512-entry release
 FIFO. Memory BIST and scan cover all 36 macros and every flip-flop. The design
-is built in ASAP7 for 900 MHz at the SS corner.
+is built in ASAP7 for 900 MHz at the SS corner, and as a 1 GHz grade on the
+same outlines and pins.
 
 ![Routed top level](runs/rob_top_routed.png)
 
@@ -14,42 +15,50 @@ The picture shows the routed top of layout-8: the four hardened slices around
 the central spine, completions entering west and the FIFO macros at the east
 end of the spine. The change of revision 0x02 is drawn in
 `runs/rob_top_eco.png` and `runs/rob_slice_eco.png` (its new nets around the
-spares that it uses).
+spares that it uses), and the 1 GHz grade's routed levels in
+`runs/rob_top_1ghz.png` and `runs/rob_slice_1ghz.png`.
 
 ## Status
 
-Release 1.3 is declared at the commit that carries this text. It is revision
-0x02 of the engine: a change of metal alone on the base layers of layout-8
-(release 1.2), made on the spare cells with the scripted ECO stage and signed
-off whole. Revision 0x02 makes each `PARITY_COUNT[i]` hold at 0xFFFF instead
-of wrapping, gives each slice's `STICKY` register bit 4 `CONFLICT`, set by
-every bank conflict, and reads `ID` 0x524F_4202 (`doc/interface.rst`,
-Revisions). The change files (`eco/rob_top.eco`, `eco/rob_slice.eco`) use 22
-spares in six clusters of the top and 8 in one cluster of the slice, which
-serves all four instances. Cells, pins, pin order, outline, clock tree and
-every shape from V3 up are as released (the frozen check, each count named).
-The record is `runs/eco_change.rst`; the review of the change is in
-`doc/design_review.rst` (M1 to M5, F1, O1).
+Release 1.4 is declared at the commit that carries this text. It holds two
+parts of revision 0x02 of the engine (`doc/interface.rst`, Revisions): the
+900 MHz part of release 1.3, and a 1 GHz grade of the same revision for the
+chip's faster bin. The 900 MHz part is layout-8 with the metal-only change of
+release 1.3, rebuilt to the byte and signed off as before. The 1 GHz grade is
+a layout of its own at both levels (`make grade-slice`, `make grade-top`, in
+`build/1ghz`), timed with `core_clk` at 1.000 ns, on layout-8's outlines, pins
+and pin order, with the same ports, registers, function and cycle behaviour,
+so it is a drop-in for the chip's floorplan, software and performance model.
+Its RTL is revision 0x02's: no unit needed a change for 1 GHz, and
+`grade/rtl` holds the two units that carry the change, written out. Synthesis
+for 1000 ps, LVT flip-flops and LVT clock trees closed every class of layout-8's
+failing paths (`doc/plan.rst`, The 1 GHz grade, and `runs/grade.rst`). Its chip
+clock insertion delays are lower than the 900 MHz part's, so the chip's tree
+is balanced to the grade's for the 1 GHz bin (`doc/integration.rst`). Both
+parts read `ID` 0x524F_4202.
 
-Release 1.3 is **not signed off**: the changed slice gives SIGNOFF PASS, and
-the changed top gives SIGNOFF OPEN with every check passed but one. That one
-is, as in every release, the sign-off command's static drop check, which
-feeds each hardened slice's whole current into a single point at its centre
-(4.18 % on VSS at `u_slice1` against 2.5 %, the same at the released top in
-the same run; tried again). It stands in `signoff/pending` under both top
-configurations as a fault of the command, and the project's own flat drop
-(`make flat-ir`, `make eco-flat-ir`), which solves both levels' grids
-together, stands in and passes. The release run of the command (`--release`)
-gives SIGNOFF PASS at the changed slice and SIGNOFF FAIL at the changed top,
-on that open item alone. Every figure below comes from run release-1.3, one
-`make signoff` from a clean checkout of commit `2e3141e`, which rebuilt
-layout-8 to the byte, signed it off as before and then made and signed off
-the change, unless the row names another run; later commits change only
-documents, records, the pending list, the list of generated documents that
-`make docs` copies, and a picture target (`make eco-images`) with its
-pictures, none of which the run reads. The released RTL, constraints and
-flow are those of release 1.2; the change's RTL, model and bench changes are
-patches in `eco/` applied to a copy, and the locked testbench is unchanged.
+Release 1.4 is **not signed off**: each slice gives SIGNOFF PASS, and each top
+gives SIGNOFF OPEN with every check passed but one. That one is, as in every
+release, the sign-off command's static drop check, which feeds each hardened
+slice's whole current into a single point at its centre (at the grade's top
+4.6539 % on VSS at `u_slice1` and 2.5764 % on VDD at `u_slice2` against 2.5 %,
+tried again; 4.1843 % on VSS at the 900 MHz top).
+It stands in `signoff/pending` under each top configuration as a fault of
+the command, and the project's own flat drop (`make flat-ir`, `make
+eco-flat-ir`, and for the grade `make grade-own-checks`), which solves both
+levels' grids together, stands in and passes. The release run of the command
+(`--release`) gives SIGNOFF PASS at each slice and SIGNOFF FAIL at each top,
+on that open item alone (the 900 MHz part's in run release-1.3 on the same
+DEFs, the grade's in run release-1.4).
+
+Every figure of the 1 GHz grade below comes from run release-1.4, one `make
+signoff` from a clean checkout of commit `545cb0c` into an empty build folder,
+which rebuilt layout-8 and the change of release 1.3 to the byte (every
+`5_eco.def` equal to run release-1.3's), signed them off as before, and then
+built the grade and signed it off whole. The grade's layouts equal those of
+its development run grade-3, byte for byte, on which the plan's figures were
+taken. Later commits change only documents, records, the pending list and the
+generated spare map of the grade, none of which the run reads.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
@@ -57,10 +66,53 @@ patches in `eco/` applied to a copy, and the locked testbench is unchanged.
 | 1.1 | `d0e3ff6` | layout-7 (slice as layout-6) | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.2 | `43da5c4` | layout-8 | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.3 (revision 0x02) | `2e3141e` | layout-8 base layers, metal change | SIGNOFF PASS (rob_slice_eco) | SIGNOFF OPEN (rob_top_eco; ir, a fault of the command) | slice PASS, top FAIL on ir |
+| 1.4 (revision 0x02, 900 MHz and 1 GHz) | `545cb0c` | layout-8 with the metal change, and the grade's own layout | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz; ir, a fault of the command) | slices PASS, tops FAIL on ir |
 
-In run release-1.3 the base layout-8 was signed off again beside the change:
-rob_slice SIGNOFF PASS (28 passed), rob_top SIGNOFF OPEN on ir alone (28
-passed), as in run release-1.2.
+In run release-1.4 the base layout-8 and the change were signed off again as
+in run release-1.3: rob_slice SIGNOFF PASS (28 passed), rob_top SIGNOFF OPEN
+on ir alone (28 passed), rob_slice_eco SIGNOFF PASS (29 passed), rob_top_eco
+SIGNOFF OPEN on ir alone (29 passed), with the same figures.
+
+### The 1 GHz grade beside the 900 MHz part
+
+| Target | Requirement | 1 GHz grade (run release-1.4) | 900 MHz part, revision 0x02 |
+|---|---|---|---|
+| Drop-in | outlines, pins, pin order and ports of layout-8 | frozen check passes at both levels against layout-8's DEFs; LEF abstracts identical to layout-8's, byte for byte | layout-8 |
+| Function | locked benches with the change's patches and benches, and the grade's own bench, pass on the grade's RTL | every run passes; the grade's bench covers each hazard of the grade in each slice, and its eight hand mutants are caught (`make grade-bench-cases`) | the same RTL |
+| Equivalence | each layout equal to its RTL's synthesis | PASS at both levels | PASS |
+| Core clock, each level | setup and hold at SS and FF in every mode at 1.000 ns | slice setup +31.4 ps, hold +11.3 ps; top +10.1 ps, +3.9 ps | at 1.111 ns: slice 33.9, 15.6; top 51.4, 14.3 |
+| Core clock, flat | the same across both levels | every mode passes; worst setup +9.7 ps (`bist`, SS), hold +6.6 ps (`shift`, FF), both on `eg0_ready` | 23.6, 15.2 |
+| Goals | egress >= 1,980 per 1,000 cycles, one release per cycle per slice, one busy domain no slower than the 900 MHz RTL, latency 12, march <= 4,000 cycles | 2,000; 1,000; 1,000 (900 MHz RTL 1,000); 12 cycles; 2,572 cycles | 2,000; 1,000; 1,000; 12; 2,572 |
+| Cells | under 46,000 (slice) and 30,000 (top); SLVT <= 28 % | 26,244 and 27,185 placed; SLVT 1.1 % and 4.5 % of each level's placed cells, 1.80 % of the engine's cells | 25,943 and 25,750; SLVT 1.18 % of the engine's cells |
+| Hold cells | reported | slice 1,816, top 2,224 | 740, 1,208 |
+| Slice utilization | reported, on the released outline | 56.8 % of the core | 56.4 % |
+| Power at TT, workload | reported, macros scaled to 1 GHz | 309.2 mW; a slice 65.1 mW | 277.9 mW; a slice 58.6 mW |
+| Static IR drop | 3 % per rail; 2.5 % top, 0.5 % slice | flat 2.09 % VDD, 2.29 % VSS; top grid at most 2.09 %; inside a slice at most 0.44 % | 1.85 %, 2.07 %; 0.40 % |
+| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles, 32 chains, reset passes (`make engine` on the grade's netlists) | 2,572 cycles |
+| Clock insertion | reported for the chip's tree | mean arrival 402.9, 299.2, 239.4 ps (SS, TT, FF) | 505.2, 357.4, 271.7 ps |
+| Spares | release 1.2's plan: at least 1 % of placed cells and 16 flops a level, 25 um | slice 28 clusters, 392 spares, 1.49 %, worst 21.8 um; top 54 clusters, 756 spares, 2.78 %, worst 22.4 um (`doc/spares_1ghz.rst`) | layout-8's |
+| Coverage and mutants | sign-off bars | slice lines 100 %, branches 99.5 %, mutants 30 of 30, control 19 of 20; top lines 100 %, branches 99.7 %, mutants 29 of 30 and control 19 of 20 (one more of each proved equivalent); survivors 97, 2 and 106 as in release 1.3 | the same |
+| DRC | no class beyond a stock block's | 0 judged markers in the sign-off draw of each level (slice 36 of 128 windows, top 157 of 782) | 0 |
+
+### The metal-only change of revision 0x02 (release 1.3)
+
+Revision 0x02 is a change of metal alone on the base layers of layout-8
+(release 1.2), made on the spare cells with the scripted ECO stage and signed
+off whole. It makes each `PARITY_COUNT[i]` hold at 0xFFFF instead of
+wrapping, gives each slice's `STICKY` register bit 4 `CONFLICT`, set by every
+bank conflict, and reads `ID` 0x524F_4202. The change files
+(`eco/rob_top.eco`, `eco/rob_slice.eco`) use 22 spares in six clusters of the
+top and 8 in one cluster of the slice, which serves all four instances.
+Cells, pins, pin order, outline, clock tree and every shape from V3 up are as
+released (the frozen check, each count named). The record is
+`runs/eco_change.rst`; the review of the change is in `doc/design_review.rst`
+(M1 to M5, F1, O1). The 900 MHz part's RTL and constraints are those of
+release 1.2, and its flow scripts, since given the grade's settings as
+options, rebuild its layouts to the byte. The change's RTL, model and bench
+changes are patches in `eco/` applied to a copy, and the locked testbench is
+unchanged. The figures
+of this table come from run release-1.3 (commit `2e3141e`), and run
+release-1.4 repeated them on the same DEFs.
 
 | Target | Requirement | Revision 0x02 (run release-1.3) | Base, layout-8 |
 |---|---|---|---|
@@ -79,7 +131,8 @@ passed), as in run release-1.2.
 | Slice and top size, outline, scan | unchanged by a metal change | 25,943 and 25,750 placed cells, outlines 158.76 x 79.38 and 331.99 x 224.10 um, chains as released | the same |
 
 Open items and their figures stand in `signoff/pending`. The records of the
-runs are in `runs/` (`runs/eco_change.rst` for release 1.3,
+runs are in `runs/` (`runs/grade.rst` for the grade of release 1.4,
+`runs/eco_change.rst` for release 1.3,
 `runs/spares.rst` and `runs/eco_rehearsal.rst` for release 1.2,
 `runs/cells.rst` for releases 1.1 and 1.2, `runs/closure.rst` for release
 1.0, `runs/signoff.rst` for every sign-off run), and the design review with
@@ -111,6 +164,21 @@ equivalent; and the slice constraints' budget derivation assumes a top
 register beside each slice pin, which the layout does not keep
 (`doc/budgets.rst`), though flat timing passes every group.
 
+The 1 GHz grade adds its own weaknesses, each in `runs/grade.rst` or
+`doc/design_review.rst` (The 1 GHz grade): its egress ready inputs are the
+closest pair of setup at SS and hold at FF (9.7 and 6.6 ps flat, 3.9 ps of
+hold at the top alone), because the 278 ps inside the block leave little
+beyond the derates on the clock tree, and the top's hold repair leaves some of
+those ends to sign-off (review finding G3); its clock insertion delays are
+about 100 ps lower than the 900 MHz part's, so the chip's tree must be
+balanced to the grade's for its bin (G1); its LVT flip-flops more than double
+the hold cells of each level; its completion capture registers are not led
+ahead of the mean arrival, since one level of lead would leave the port
+register window; the grade's bench measures a busy slice at 809 releases per
+1,000 cycles under its random traffic, a traffic figure beside the locked
+slice bench's 1,000 at full load; and two hand mutants of the output queue
+(seven or six credits) give the same port behaviour and are not caught (G7).
+
 ## Documents
 
 - `doc/plan.rst`: the specification's plan, with floorplan, clocking and the
@@ -126,6 +194,8 @@ register beside each slice pin, which the layout does not keep
 - `doc/budgets.rst`: the slice's partition budgets and the flat slack at
   each port group.
 - `doc/handoff.rst`: the hand-off views, their make targets and layout run.
+- `doc/spares_1ghz.rst`: the spare map of the 1 GHz grade.
+- `runs/grade.rst`: the 1 GHz grade's baseline, layout runs and sign-off.
 
 ## Building and testing
 
@@ -136,7 +206,9 @@ The test command, which continuous integration runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the revision 0x02 benches on the patched and on the
 released RTL (`make eco-bench`) with the lock, design, bench and coverage
-checks of both change configurations, synthesis and the flow through global placement of
+checks of both change configurations, the 1 GHz grade's own bench on its RTL
+and on the 900 MHz RTL (`make grade-bench`) with the lock, design and bench
+checks of both grade configurations, synthesis and the flow through global placement of
 the slice with an equivalence proof, the early constraint check of both
 levels, and the project's own spare check of the placed slice, floorplan
 (with the memory read-path rule), GDS merge, outline, threshold and reset
@@ -159,6 +231,15 @@ change configurations, the frozen counts named (`make eco-nets`), flat
 timing, the slack of every changed path, the flat drop, the engine runs and
 the hand-off views of the changed levels, and at the end the power before
 and after (`make eco-power`). The targets are listed in `doc/eco.rst`.
+Then it builds the 1 GHz grade of both levels in `build/1ghz` and signs it off
+whole (`make grade-signoff`, in `grade/grade.mk`): the grade's hand-off views
+(`make grade-handoff`), the sign-off of both grade configurations, the same
+project checks on the grade's layouts, the budget of each path class of the
+plan (`make grade-path-budget`), the grade's bench and its hand mutants
+(`make grade-bench`, `make grade-bench-cases`), and the power and cells of
+the grade beside the 900 MHz part (`make grade-power`, `make grade-cells`).
+`make grade-baseline` times revision 0x02 on layout-8 under the grade's
+constraints and classes the failing paths.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
 maps are written under `build/docs`, so that a run leaves the checkout as it
 was, and `make docs` takes them into `doc/`. `make buffer-groups` counts the
