@@ -57,8 +57,9 @@ which rebuilt layout-8 and the change of release 1.3 to the byte (every
 `5_eco.def` equal to run release-1.3's), signed them off as before, and then
 built the grade and signed it off whole. The grade's layouts equal those of
 its development run grade-3, byte for byte, on which the plan's figures were
-taken. Later commits change only documents, records, the pending list and the
-generated spare map of the grade, none of which the run reads.
+taken. Later commits change only documents, records, the generated maps and
+the wording of the grade's pending row (its key unchanged), none of which
+changes what the run built or judged.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
