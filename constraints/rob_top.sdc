@@ -56,15 +56,17 @@ set egress_inputs [get_ports eg*_ready]
 set egress_outputs [get_ports {eg*_valid eg*_data*}]
 set register_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
 set register_outputs [get_ports {csr_ack csr_rdata*}]
-# chain 31 holds the reg_clk flops, every other chain core_clk flops
+# the last chain (31, or 35 in the 512-domain derivative) holds the reg_clk flops, every other
+# chain core_clk flops
+set reg_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_inputs {}
 set scan_outputs {}
-for {set bit 0} {$bit < 31} {incr bit} {
+for {set bit 0} {$bit < $reg_chain} {incr bit} {
   lappend scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set reg_scan_input [get_ports {scan_in[31]}]
-set reg_scan_output [get_ports {scan_out[31]}]
+set reg_scan_input [get_ports "scan_in\[$reg_chain\]"]
+set reg_scan_output [get_ports "scan_out\[$reg_chain\]"]
 set resets [get_ports {core_rst_n reg_rst_n}]
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]

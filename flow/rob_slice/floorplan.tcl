@@ -38,7 +38,7 @@ set width [expr {2 * $height}]
 # a drop-in build keeps a released outline instead (FLOW_OUTLINE: width and height in um)
 if {[info exists ::env(FLOW_OUTLINE)]} {
   lassign $::env(FLOW_OUTLINE) width height
-  puts [format "slice: released outline kept, at %.1f %% of its core" \
+  puts [format "slice: outline given, at %.1f %% of its core" \
     [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
 }
 puts [format "slice: cells %.1f um2, banks %.1f um2, die %.2f x %.2f um" $cell_area $macro_area $width $height]

@@ -3,8 +3,12 @@
 # placed to leave at most 8 um to the west and east edges for VDD and 12 um to the north and
 # south edges for VSS. A bump is fed at three points along the M9 strap under its 16 um pad.
 # The list is written for the sign-off configuration as its power sources.
+# A build on another outline places its grids from its own die's edges by the same rule: the
+# first VDD row and the phase of the VDD columns (um) are settings, the released ones by default.
 set bump_pitch 40.0
 set pad 16.0
+set bump_first [expr {[info exists ::env(FLOW_BUMP_FIRST)] ? $::env(FLOW_BUMP_FIRST) : 32.0}]
+set bump_phase [expr {[info exists ::env(FLOW_BUMP_PHASE)] ? $::env(FLOW_BUMP_PHASE) : 8.16}]
 set sources [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set columns {}
@@ -15,8 +19,8 @@ foreach net {VDD VSS} {
       }
     }
   }
-  set first [expr {$net eq "VDD" ? 32.0 : 32.0 - $bump_pitch / 2}]
-  set phase [expr {$net eq "VDD" ? 8.16 : 8.16 + $bump_pitch / 2}]
+  set first [expr {$net eq "VDD" ? $bump_first : $bump_first - $bump_pitch / 2}]
+  set phase [expr {$net eq "VDD" ? $bump_phase : $bump_phase + $bump_pitch / 2}]
   set bump_columns {}
   foreach x [lsort -real -unique $columns] {
     set offset [expr {fmod($x - $phase + $bump_pitch, $bump_pitch)}]

@@ -83,8 +83,34 @@ foreach {port x y} [list 0 $eg0_x $north_y 1 $eg1_x $south_y] {
 # Pins: completions at the west end of the spine, egress at its east end, register port, scan,
 # clocks and resets on the south edge under the channel. The pin placer put them there for
 # release 1.0 from the netlist, which moved nearly all of them when the netlist changed, so
-# they now stand at those released places, which flow/rob_top/pins.txt holds.
-place_pins_from_file flow/rob_top/pins.txt
+# they now stand at those released places, which flow/rob_top/pins.txt holds. A build on
+# another outline names its own pin file (FLOW_PINS), which the pin placer writes under the
+# same rules when FLOW_PIN_RULES is set (make pin-rules-top).
+proc ports {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+if {[info exists ::env(FLOW_PIN_RULES)]} {
+  set low [expr {$spine_bottom + 1}]
+  set high [expr {$spine_top - 1}]
+  set middle [expr {($spine_bottom + $spine_top) / 2}]
+  set_io_pin_constraint -region left:$low-$high -pin_names [ports cpl*]
+  set_io_pin_constraint -region right:$middle-$high -pin_names [ports eg0_*]
+  set_io_pin_constraint -region right:$low-$middle -pin_names [ports eg1_*]
+  set centre [expr {$margin + $slice_width + $channel / 2}]
+  set_io_pin_constraint -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}] \
+    -pin_names [concat [ports csr_*] [ports scan_*] [ports test_mode] [ports *_clk] [ports *_rst_n]]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+} elseif {[info exists ::env(FLOW_PINS)]} {
+  place_pins_from_file $::env(FLOW_PINS)
+} else {
+  place_pins_from_file flow/rob_top/pins.txt
+}
 
 # taps, with rows cut around every macro as its keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

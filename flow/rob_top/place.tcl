@@ -69,13 +69,24 @@ odb::dbRegion_destroy $fence
 save_stage 2_1_global_place
 
 # Spares for metal-only changes. Each cluster holds one flop, and the seven core clock chains
-# share them, since chain 31 is the reg_clk chain.
+# share them, since the last chain is the reg_clk chain.
 set spare_radius 25
 set spare_flops 1
 source scripts/spares.tcl
 
-# the top's own chains, after those of the slices on bits 23 to 0
-set scan_plan {core_clk {24 25 26 27 28 29 30} reg_clk {31}}
+# the top's own eight chains on the last eight scan pins, after those of the slices (bits 0 to
+# 23 in the released top, 0 to 27 in the 512-domain derivative); the last is the reg_clk chain
+set scan_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    incr scan_pins
+  }
+}
+set scan_plan [list core_clk {} reg_clk [expr {$scan_pins - 1}]]
+for {set bit [expr {$scan_pins - 8}]} {$bit < $scan_pins - 1} {incr bit} {
+  dict lappend scan_plan core_clk $bit
+}
+puts "top chains: $scan_plan"
 source scripts/scan_stitch.tcl
 
 # a buffer at every port, then electrical repair and setup repair on the legal placement. The
