@@ -33,6 +33,14 @@ TOP_SDC := constraints/rob_top.sdc
 SLICE_OUTLINE :=
 SLICE_PINS :=
 SLICE_FLOORPLAN_ENV = $(if $(SLICE_OUTLINE),FLOW_OUTLINE="$(SLICE_OUTLINE)") $(if $(SLICE_PINS),FLOW_PINS=$(SLICE_PINS))
+# the top's pin file and the origin of its bump grids (first VDD row and VDD column phase, um);
+# a build on another outline names its own, the released ones by default
+TOP_PINS := flow/rob_top/pins.txt
+TOP_BUMP_FIRST :=
+TOP_BUMP_PHASE :=
+TOP_BUMPS := signoff/rob_top.bumps.toml
+TOP_FLOORPLAN_ENV = $(if $(filter-out flow/rob_top/pins.txt,$(TOP_PINS)),FLOW_PINS=$(TOP_PINS)) \
+  $(if $(TOP_BUMP_FIRST),FLOW_BUMP_FIRST=$(TOP_BUMP_FIRST)) $(if $(TOP_BUMP_PHASE),FLOW_BUMP_PHASE=$(TOP_BUMP_PHASE))
 
 export PLATFORM_DIR
 export FLOW_LEFS := $(LEFS)
@@ -175,11 +183,11 @@ $(S)/views/rob_slice_ss.lib: $(S)/stamps/views.sum
 export SLICE_VIEWS := $(S)/views
 floorplan-top: $(T)/1_floorplan.odb
 $(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v $(TOP_SDC) flow/common.tcl \
-  flow/rob_top/floorplan.tcl flow/rob_top/pins.txt flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
-	$(stamp)
+  flow/rob_top/floorplan.tcl $(TOP_PINS) flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
+	$(call stamp_libs,$(TOP_BUMP_FIRST) $(TOP_BUMP_PHASE))
 $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
-	  FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
+	  FLOW_SDC=$(TOP_SDC) $(TOP_FLOORPLAN_ENV) $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/1_floorplan.log
 
 place-top: $(T)/2_place.odb
@@ -347,7 +355,7 @@ FLAT_IR_TOP_DEF ?= $(T)/5_eco.def
 FLAT_IR_SLICE_DEF ?= $(S)/5_eco.def
 FLAT_IR_SLICE_POWER ?= $(SIGNOFF_DIR)/$(SLICE_CONFIG)/power/instances.tsv
 FLAT_IR_TOP_POWER ?= $(SIGNOFF_DIR)/$(TOP_CONFIG)/power/instances.tsv
-FLAT_IR_BUMPS ?= signoff/rob_top.bumps.toml
+FLAT_IR_BUMPS ?= $(TOP_BUMPS)
 FLAT_IR_OUT ?= $(BUILD)/flat_ir
 FLAT_IR_RUN = python3 scripts/flat_ir.py --top-def $(FLAT_IR_TOP_DEF) --slice-def $(FLAT_IR_SLICE_DEF) \
   --slice-power $(FLAT_IR_SLICE_POWER) --top-power $(FLAT_IR_TOP_POWER) \
@@ -375,7 +383,7 @@ ci-check: check-cases check-merge-case
 
 # the supply bumps of the top floorplan, as the sign-off configuration's power sources
 bumps: $(T)/1_floorplan.odb
-	cp $(T)/bumps.toml signoff/rob_top.bumps.toml
+	cp $(T)/bumps.toml $(TOP_BUMPS)
 
 # layout pictures
 images: $(S)/2_place.odb $(T)/2_place.odb $(S)/5_eco.odb $(T)/5_eco.odb
@@ -513,3 +521,6 @@ include eco/eco.mk
 
 # the 1 GHz grade
 include grade/grade.mk
+
+# the 512-domain derivative
+include d128/d128.mk
