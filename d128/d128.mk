@@ -8,11 +8,20 @@ D128 := $(BUILD)/d128
 d128_rtl = $(foreach file,$(1),$(firstword $(wildcard d128/rtl/$(notdir $(file)) grade/rtl/$(notdir $(file))) $(file)))
 D128_SLICE_RTL := $(call d128_rtl,$(SLICE_RTL))
 D128_TOP_RTL := $(call d128_rtl,$(TOP_RTL))
-# the slice's outline (width and height, um), chosen with the top's spine so that the top is 3:2
-# (doc/plan.rst, The 512-domain derivative); empty until the first synthesis sizes it
-D128_SLICE_OUTLINE ?=
+# the slice's outline (width and height, um), chosen with the top's spine from the first
+# synthesis so that the slice is 2:1 at about 54 % and the top 3:2 (doc/plan.rst, The 512-domain
+# derivative, Outlines)
+D128_SLICE_OUTLINE := 163.08 81.54
+# the top's pins from the pin placer under the released side rules on the derivative's floorplan
+# (make d128-pin-file), and its bump grids on the M9 columns of the released phase, with the VSS
+# rows as far from the north edge as from the south
+D128_TOP_PINS := d128/rob_top_pins.txt
+D128_BUMP_FIRST := 33.08
+D128_BUMP_PHASE := 8.16
+D128_BUMPS := signoff/rob_top_d128.bumps.toml
 D128_MAKE = $(MAKE) --no-print-directory BUILD=$(D128) SLICE_RTL="$(D128_SLICE_RTL)" TOP_RTL="$(D128_TOP_RTL)" \
-  THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)"
+  THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)" TOP_PINS=$(D128_TOP_PINS) \
+  TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMPS=$(D128_BUMPS)
 
 .PHONY: d128-slice d128-top d128-print
 d128-slice:
@@ -25,3 +34,62 @@ d128-print:
 # any stage target of the main make file on the derivative's build: make d128-do-place-slice
 d128-do-%:
 	$(D128_MAKE) $*
+
+# The top's pin file: the floorplan of the derivative's top netlist with the pin placer under the
+# released rules (completions west, egress east, the rest south under the channel), written out
+# by scripts/pin_file.py. Run once for the plan; the file is kept so that the pins stay put.
+D128_PIN_RULES := $(D128)/pin_rules
+.PHONY: d128-pin-file
+d128-pin-file:
+	$(D128_MAKE) synth-top
+	@rm -rf $(D128_PIN_RULES); mkdir -p $(D128_PIN_RULES)/logs
+	ln -s $(abspath $(D128)/rob_top/synth) $(D128_PIN_RULES)/synth
+	BUILD_DIR=$(D128_PIN_RULES) FLOW_LIBS="$(SS_LIBS) $(D128)/rob_slice/views/rob_slice_ss.lib" \
+	  FLOW_LEFS="$(LEFS) $(D128)/rob_slice/views/rob_slice.lef" FLOW_SDC=$(TOP_SDC) FLOW_PIN_RULES=1 \
+	  FLOW_BUMP_FIRST=$(D128_BUMP_FIRST) FLOW_BUMP_PHASE=$(D128_BUMP_PHASE) \
+	  $(PNR_RUN) -log $(D128_PIN_RULES)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
+	@$(MAKE) -s check-log LOG=$(D128_PIN_RULES)/logs/1_floorplan.log
+	python3 scripts/pin_file.py $(D128_PIN_RULES)/1_floorplan.def \
+	  "the pin placer under the released side rules on the derivative's top floorplan (make d128-pin-file)" $(D128_TOP_PINS)
+
+# the locked benches with revision 0x02's patches (make eco-rtl) and the derivative's own patch,
+# as a copy, with the derivative's own benches beside them
+D128_BENCH_PATCHES := d128/bench.patch
+D128_BENCHES := $(wildcard d128/tb/*.sv)
+.PHONY: d128-tb
+d128-tb: $(D128)/tb/patched
+$(D128)/tb/patched: $(ECO)/rtl/patched $(D128_BENCH_PATCHES) $(D128_BENCHES)
+	rm -rf $(D128)/tb
+	@mkdir -p $(D128)
+	cp -r $(ECO)/tb $(D128)/tb
+	for patch in $(D128_BENCH_PATCHES); do patch -d $(D128) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(if $(D128_BENCHES),cp $(D128_BENCHES) $(D128)/tb/)
+	@touch $@
+
+# the derivative's own bench targets
+-include d128/bench.mk
+
+# sign-off of both levels and the project's own checks of the derivative, one at a time; the
+# engine runs take the derivative's bench copy (make d128-tb)
+D128_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_d128 TOP_CONFIG=rob_top_d128 SIGNOFF_DIR=$(BUILD)/signoff \
+  BUDGET_RUN=$(BUDGET_RUN) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ENGINE_BENCH_DIR=$(abspath $(D128)/tb)
+.PHONY: d128-signoff-slice d128-signoff-top d128-own-checks d128-signoff
+d128-signoff-slice: d128-tb
+	$(D128_MAKE) $(D128_SIGNOFF_VARS) signoff-slice
+d128-signoff-top: d128-tb
+	$(D128_MAKE) $(D128_SIGNOFF_VARS) signoff-top
+d128-own-checks: d128-tb
+	$(D128_MAKE) $(D128_SIGNOFF_VARS) own-checks
+
+# the worst path of each class split into its budget, flat at SS on the derivative's views, with
+# the 900 MHz constraints and the classes of grade/path_classes.txt
+D128_BUDGET_OUT := $(D128)/path_budget
+.PHONY: d128-path-budget
+d128-path-budget:
+	@rm -rf $(D128_BUDGET_OUT); mkdir -p $(D128_BUDGET_OUT)
+	PATHS_MODE=func PATHS_LIBS="$(SS_LIBS)" PATHS_TOP=$(D128)/rob_top/views PATHS_SLICE=$(D128)/rob_slice/views \
+	  PATHS_SDC=constraints/rob_top.sdc PATHS_CLASSES=grade/path_classes.txt PATHS_OUT=$(D128_BUDGET_OUT) \
+	  sta -no_splash -exit -threads $(THREADS) scripts/path_budget.tcl > $(D128_BUDGET_OUT)/run.log 2>&1 \
+	  || { grep "budget error\|^Error" $(D128_BUDGET_OUT)/run.log; exit 1; }
+	@grep -q "^class paths written" $(D128_BUDGET_OUT)/run.log || { echo "path budget: the run did not finish"; exit 1; }
+	python3 scripts/path_budget.py --external cpl=500 --external eg=722 $(D128_BUDGET_OUT)/*.json

@@ -719,3 +719,135 @@ that the specification allows (1.1 % of the slice's and 4.5 % of the top's
 placed cells in grade-3). The outlines are layout-8's, so the slice's
 utilization rises with the grade's hold buffers, to 56.8 % of its core in
 grade-3 against 56.4 % in layout-8.
+
+The 512-domain derivative
+-------------------------
+
+The derivative implements every one of the 512 order domains: ``DOMAINS`` is
+128 in each slice, the top of its range, so local indices 104 to 127 are
+live and no completion is discarded as unimplemented. Everything else is
+revision 0x02, with the same functional ports, registers, ``ID``
+(0x524F_4202), cycle behaviour and 900 MHz constraints. Each slice's eight
+128x64 banks then use all 128 words, and the picker searches 128 domains.
+The derivative is laid out on outlines of its own under the released
+floorplan rules. It is its own build of both levels (``make d128-slice``,
+``make d128-top``, in ``build/d128``). Its sources are ``d128/rtl/rob_slice.v``
+(``DOMAINS`` 128, seven scan chains) and ``d128/rtl/rob_top.v`` (36 scan pin
+pairs), revision 0x02's ``rob_slice_regs`` and ``rob_top_regs`` from
+``grade/rtl``, and every other unit from ``rtl/``. The slice is instantiated
+without overrides.
+
+Software tells the two parts apart by a slice's ``DOMAIN_ENABLE[3]`` (local
+indices 96 to 127) read after reset and before any write: it reads
+0x0000_00FF in the released parts and 0xFFFF_FFFF in the derivative. Both
+read the same ``ID``. A probing write is no substitute, since enabling a
+domain restarts it.
+
+Sizes
+~~~~~
+
+The first synthesis of each level, against the released parts (revision
+0x02, layout-8). The slice's 385 added flip-flops are the 24 domains'
+enable, expected sequence, slot-valid and head bits (16 each). The cell area
+counts each flip-flop as its scan twin, as the floorplan does.
+
+==============  ===========  ===========  ==============  ==============
+Level           Cells        Flip-flops   Cell area       Macros
+==============  ===========  ===========  ==============  ==============
+slice, 104      23,037       3,998        3,299.7 um2     8 x 128x64
+slice, 128      26,911       4,383        3,772.3 um2     8 x 128x64
+top, released   18,576       4,934                        4 x 256x64
+top, derivative 18,613       4,934                        4 x 256x64
+==============  ===========  ===========  ==============  ==============
+
+The top's own logic does not depend on the number of domains. Its few
+added cells are the four added scan pin pairs' port buffers.
+
+Outlines
+~~~~~~~~
+
+The slice's outline and the top's spine are chosen together. The top's
+height is twice the slice's height plus the spine and the margins, and the
+spine is the smallest one of at least 58 um that puts the north slices'
+M6 straps on the 10.8 um pitch of the south ones, so it steps by 10.8 um as
+the slice grows. The width is four slice heights plus the channel (the
+narrowest of at least 10 um on the M5 pin grid) and the margins. A slice
+height is taken on the 0.54 um row pair grid, and among the heights that
+start the slice within a point of 54 % the one whose top is nearest 3:2 is
+chosen.
+
+=============  ===============  ===========  ========  =====================  ============
+Slice height   Slice            Start util.  Spine     Top                    Top aspect
+=============  ===============  ===========  ========  =====================  ============
+81.00 um       162.00 x 81.00   55.1 %       59.40     338.688 x 225.720      1.5005
+81.54 um       163.08 x 81.54   54.3 %       58.86     340.632 x 226.260      1.5055
+82.08 um       164.16 x 82.08   53.6 %       58.32     343.008 x 226.800      1.5124
+82.62 um       165.24 x 82.62   52.9 %       68.58     344.952 x 238.140      1.4485
+84.24 um       168.48 x 84.24   50.8 %       66.96     351.648 x 239.760      1.4667
+=============  ===============  ===========  ========  =====================  ============
+
+The slice is 163.08 x 81.54 um (13,297.5 um2, 54.3 % of its core at the
+start) and the top 340.632 x 226.260 um (77,071 um2), with a 10.152 um
+channel and a 58.86 um spine. The released parts are 158.76 x 79.38 um and
+331.992 x 224.100 um. The slice's utilization formula alone (82.08 um) would
+also pass, but one row pair more (82.62 um) adds a strap pitch to the spine
+and takes the top to 1.45:1, outside the floorplan check's 2 % of 3:2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan scripts are the released ones, with the derivative's outline,
+pin file and bump origin given as settings. The slice keeps its banks in two
+rows of four at the west end as facing pairs, its pins at the east end of the
+north edge, and its M6 straps symmetric about the middle of the die. The
+top keeps the slices 2x2 around the spine with the north pair mirrored, the
+FIFO pairs at the east end of the spine and the cluster port fence at its
+west end.
+
+The top's pins follow the released rules: completions on the west edge
+within the spine, ``eg0`` on the upper and ``eg1`` on the lower half of the
+spine's east edge, and the register port, scan, test mode, clocks and resets
+on the south edge within 40 um of the channel's centre. The pin placer
+places them under those rules once on the derivative's floorplan
+(``make d128-pin-file``), and ``d128/rob_top_pins.txt`` keeps those places,
+since the placer moves nearly every pin when the netlist changes. The
+slice's pins are placed by the pin placer at each build, as in the released
+slice before its pin file existed.
+
+The supply bumps keep the released pattern: each rail on a 40 um grid, VSS
+20 um from VDD in both directions, on every fifth M9 column of the rail, fed
+at three points along the strap under a 16 um pad. The VDD columns keep the
+released phase (8.16 um from the west edge), the best fit to the M9 columns
+on the wider die, and the first VDD row is 33.08 um from the south edge, so
+that the VSS rows stand 13.08 um from the south edge and 13.18 um from the
+north edge. The list is written to ``signoff/rob_top_d128.bumps.toml``.
+
+Scan
+~~~~
+
+A slice has 4,383 flip-flops and 29 spare flip-flops, 4,412 in all, which do
+not fit six chains of 700. The derivative's slice has seven chains of 630 or
+631, and the top 36 scan pin pairs: slice k on bits 7k to 7k+6, the top's
+own seven ``core_clk`` chains on bits 28 to 34 and its ``reg_clk`` chain on
+bit 35. The slice's and the top's scan plans and the top's constraints count
+the chains from the scan ports.
+
+Spares
+~~~~~~
+
+The spares follow release 1.2's plan unchanged. The larger dies take 29
+clusters in a slice (28 in the released slice) and 55 at the top (54).
+
+Pick loop
+~~~~~~~~~
+
+The released RTL already builds the picker at 128 ways and pads the missing
+requests, so the derivative's picker is the same search (two levels, 16
+groups of 8, from the domain after the last grant) with no padding left.
+On the first placement of the derivative's slice at SS, with scan flops,
+clock gates, derates and uncertainty in, the pick loop's worst end
+(``u_picker.grant_bank[1]``, the head bank of the winner) keeps 61.9 ps and
+the loop from the grant register back to the window's ``expected`` and
+``head`` bits 78.7 ps. The slice as a whole keeps 52.9 ps, on the event
+counters as in the released slice. Both are above the 50 ps that the plan
+asks at placement, so the picker is not restructured.

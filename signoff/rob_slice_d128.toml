@@ -1,0 +1,58 @@
+include = "signoff/rob_slice_d128.limits.toml"
+design = "designs/rob_slice_d128.json"
+
+# the 512-domain derivative of revision 0x02, built from the sources by make d128-slice
+[files]
+synth = "build/d128/rob_slice/synth/rob_slice.v"
+def = "build/d128/rob_slice/5_eco.def"
+gds = "build/d128/rob_slice/6_final.gds"
+
+# partition budgets, as the slice constraints derive them from the top floorplan
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# the specification's macro power estimates, added to each bank's own
+[power]
+macro_mw.fakeram7_128x64 = 4.0
+
+# revision 0x02: STICKY bit 4 CONFLICT at exact edges and under colliding traffic
+[[extra_bench]]
+top = "rob_slice_revision_tb"
+files = ["build/d128/tb/rob_model.sv", "build/d128/tb/rob_slice_revision_tb.sv"]
+plusargs = ["+test=edges", "+test=traffic"]
