@@ -396,7 +396,7 @@ def main():
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--level", action="append", default=[],
                         help="module to trace, blocks before the modules that hold them")
-    parser.add_argument("--json", help="write the chains of the last level to this file")
+    parser.add_argument("--json", help="write the last level's chains and every level's scan pin count to this file")
     parser.add_argument("-o", "--output", help="write the table to this file instead of the output")
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=DEF",
                         help="final layout of a level, for the pin table; every level needs one")
@@ -429,6 +429,7 @@ def main():
         chains, total = results[levels[-1]]
         with open(options.json, "w") as stream:
             json.dump({"level": levels[-1], "total": total,
+                       "pins": {name: len(traced) for name, (traced, _) in results.items()},
                        "faults": check(chains, total),
                        "chains": list(chains.values())},
                       stream, indent=1)
