@@ -55,11 +55,14 @@ case "$case_name" in
       grep -q "^BENCH FAIL" "$ENGINE_DIR/march/u_slice2.g_bank5.log" &&
       grep -q "^march: clean: passed" <<< "$output" && expected=1 ;;
   shift)
-    # the slice's chain is cut in all four instances, so one chain of each fails
+    # the slice's chain is cut in all four instances, so one chain of each fails, a slice's
+    # scan_in width apart
     pins=$(sed -n 's/^shift: FAIL scan_out\[\([0-9]*\)\] rob_top .*no pattern arrives.*/\1/p' <<< "$output" | sort -n | tr '\n' ' ')
     echo "bad_case: no pattern on scan_out pins $pins"
+    stride=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['pins']['rob_slice'])" "$ENGINE_DIR/shift/scanshift/chains.json")
     set -- $pins
-    if [ $# -eq 4 ] && [ "$1" -lt 6 ] && [ "$2" -eq $(($1 + 6)) ] && [ "$3" -eq $(($1 + 12)) ] && [ "$4" -eq $(($1 + 18)) ] &&
+    if [[ "$stride" =~ ^[1-9][0-9]*$ ]] && [ $# -eq 4 ] && [ "$1" -lt "$stride" ] && [ "$2" -eq $(($1 + stride)) ] &&
+       [ "$3" -eq $(($1 + 2 * stride)) ] && [ "$4" -eq $(($1 + 3 * stride)) ] &&
        grep -q "^scanshift: bench ended" "$ENGINE_DIR/shift/scanshift/sim.log"; then
       expected=1
     fi ;;

@@ -13,7 +13,6 @@ module fourstate_top;
   wire [63:0] eg1_data;
   wire        csr_ack;
   wire [31:0] csr_rdata;
-  wire [31:0] scan_out;
 
   // 900 MHz and 250 MHz
   always begin
@@ -53,8 +52,8 @@ module fourstate_top;
     .csr_rdata  (csr_rdata),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (32'd0),
-    .scan_out   (scan_out)
+    .scan_in    ('0),
+    .scan_out   ()
   );
 
   // edges since the last change of each reset pin
@@ -181,7 +180,6 @@ module fourstate_slice;
   wire [31:0] rb_rdata;
   wire        mb_done;
   wire [7:0]  mb_fail;
-  wire [5:0]  scan_out;
 
   always begin
     #0.556 core_clk = 1'b1;
@@ -209,8 +207,8 @@ module fourstate_slice;
     .mb_done   (mb_done),
     .mb_fail   (mb_fail),
     .scan_en   (1'b0),
-    .scan_in   (6'd0),
-    .scan_out  (scan_out)
+    .scan_in   ('0),
+    .scan_out  ()
   );
 
   integer core_edges = 0;

@@ -23,6 +23,8 @@ def read_pattern(pins, path):
 def read_samples(pins, path):
     with open(path) as stream:
         lines = [line.strip() for line in stream if line.strip()]
+    if any(len(line) != pins for line in lines):
+        return None
     return [[line[pins - 1 - pin] for line in lines] for pin in range(pins)]
 
 
@@ -43,6 +45,9 @@ def check(chains_path, pattern_path, samples_path):
     pins = len(chains)
     sent = read_pattern(pins, pattern_path)
     seen = read_samples(pins, samples_path)
+    if seen is None:
+        print(f"FAIL samples: {samples_path} has a line that is not {pins} bits wide")
+        return True
     failed = False
 
     for fault in traced["faults"]:

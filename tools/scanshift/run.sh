@@ -9,8 +9,8 @@ fail() {
 
 level=${1:-}
 case "$level" in
-  rob_top) levels="--level rob_slice --level rob_top"; define=+define+SCAN_TOP; pins=32 ;;
-  rob_slice) levels="--level rob_slice"; define=; pins=6 ;;
+  rob_top) levels="--level rob_slice --level rob_top"; define=+define+SCAN_TOP ;;
+  rob_slice) levels="--level rob_slice"; define= ;;
   *) fail "usage: tools/scanshift/run.sh rob_top|rob_slice NETLIST..." ;;
 esac
 shift
@@ -32,7 +32,9 @@ rm -f "$work/chains.json" "$work/samples.txt" "$work/sim.log"
 python3 "$root/scripts/scan_map.py" $levels --json "$work/chains.json" "${netlists[@]}" 2> "$work/trace.log"
 [ -s "$work/chains.json" ] || { cat "$work/trace.log"; fail "the netlist could not be traced"; }
 
-longest=$(python3 -c "import json, sys; print(max([700] + [c['flops'] for c in json.load(open(sys.argv[1]))['chains']]))" "$work/chains.json")
+# one pin pair per bit of the level's scan_in, as the netlist declares it
+read -r pins longest < <(python3 -c "import json, sys; chains = json.load(open(sys.argv[1]))['chains']; print(len(chains), max([700] + [c['flops'] for c in chains]))" "$work/chains.json")
+[[ "$pins" =~ ^[1-9][0-9]*$ ]] || fail "no scan pins in $work/chains.json"
 cycles=$((longest + 300))
 python3 "$root/tools/scanshift/check.py" pattern $pins $cycles "$work/pattern.hex" || fail "no pattern written"
 
@@ -61,7 +63,7 @@ files+=("$root"/models/*.v "$root/tools/scanshift/scanshift_tb.sv")
 printf '%s\n' "${files[@]}" > "$work/files.f"
 
 timeout 900 poppy sim -f "$work/files.f" --top scanshift_tb --timescale 1ns/1ps -nospecify --seed 1 \
-  --threads 3 --build-threads 3 $define +cycles=$cycles +pattern="$work/pattern.hex" +samples="$work/samples.txt" \
+  --threads 3 --build-threads 3 $define +define+SCAN_PINS=$pins +cycles=$cycles +pattern="$work/pattern.hex" +samples="$work/samples.txt" \
   > "$work/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q "^scanshift: bench ended" "$work/sim.log"; then

@@ -2,11 +2,8 @@
 
 module scanshift_tb;
 
-`ifdef SCAN_TOP
-  localparam int PINS = 32;
-`else
-  localparam int PINS = 6;
-`endif
+  // the width of scan_in, given by run.sh from the netlist
+  localparam int PINS = `SCAN_PINS;
   localparam int MAX_CYCLES = 4096;
 
   logic core_clk = 1'b0;
