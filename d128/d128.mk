@@ -93,3 +93,16 @@ d128-path-budget:
 	  || { grep "budget error\|^Error" $(D128_BUDGET_OUT)/run.log; exit 1; }
 	@grep -q "^class paths written" $(D128_BUDGET_OUT)/run.log || { echo "path budget: the run did not finish"; exit 1; }
 	python3 scripts/path_budget.py --external cpl=500 --external eg=722 $(D128_BUDGET_OUT)/*.json
+
+# the floorplan check on the derivative's placed levels, and on a bad case of each that it must fail
+.PHONY: d128-check-cases
+d128-check-cases:
+	@for level in rob_slice rob_top; do \
+	  lefs="$(LEFS)"; [ $$level = rob_top ] && lefs="$(LEFS) $(D128)/rob_slice/views/rob_slice.lef"; \
+	  case=tests/cases/bad_floorplan_d128_$${level#rob_}.tcl; log=$(D128)/$$level/logs/check_case.log; \
+	  if CHECK_LEVEL=$$level CHECK_DEF=$(D128)/$$level/2_place.def CHECK_CASE=$$case FLOW_LEFS="$$lefs" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "the check passed $$case"; exit 1; fi; \
+	  grep "^MISS" $$log; grep -q "^CHECK FAIL" $$log || { echo "$$case: the check did not finish"; exit 1; }; \
+	  echo "$$case: failed as it must"; done
+	$(D128_MAKE) check-slice check-top

@@ -311,15 +311,34 @@ proc scan_successor {net} {
   return ""
 }
 set longest 0
+set scan_pins 0
+set empty {}
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  if {![string match scan_in* [$bterm getName]]} {
     continue
   }
+  incr scan_pins
   set length 0
-  set inst [scan_successor [$bterm getNet]]
-  while {$inst ne "" && $length <= $flops} {
-    incr length
-    set inst [scan_successor [[$inst findITerm QN] getNet]]
+  if {[$bterm getNet] ne "NULL"} {
+    set inst [scan_successor [$bterm getNet]]
+    while {$inst ne "" && $length <= $flops} {
+      incr length
+      set inst [scan_successor [[$inst findITerm QN] getNet]]
+    }
+  }
+  # at the top a slice's chain starts inside the slice
+  set into_block 0
+  if {$length == 0 && [$bterm getNet] ne "NULL"} {
+    foreach reached [buffered [$bterm getNet]] {
+      foreach iterm [$reached getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set into_block 1
+        }
+      }
+    }
+  }
+  if {$length == 0 && !$into_block} {
+    lappend empty [$bterm getName]
   }
   set longest [expr {max($longest, $length)}]
 }
@@ -327,8 +346,10 @@ if {$longest == 0} {
   pass "$flops scan flops with SE on scan_en, chains not stitched yet"
 } elseif {$longest > 700} {
   miss "a chain holds $longest flops, over 700"
+} elseif {[llength $empty]} {
+  miss "[llength $empty] of $scan_pins scan inputs start no chain, such as [lindex $empty 0]"
 } else {
-  pass "$flops scan flops, longest chain $longest"
+  pass "$flops scan flops on $scan_pins chains, longest chain $longest"
 }
 
 # routing layers of the flow's settings
