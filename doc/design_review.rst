@@ -488,3 +488,84 @@ its findings. G5 to G7 were found while the grade's own bench was written.
        one-domain rate to 833 per 1,000 cycles, which the grade bench's
        runner catches against the 900 MHz RTL's 1,000.
      - ``make grade-bench-cases`` (eight hand mutants, each caught).
+
+The 512-domain derivative
+-------------------------
+
+The plan of the 512-domain derivative (plan document, The 512-domain
+derivative) was reviewed before it was carried out. D1 to D5 and the two
+lesser points are the faults found then. The findings of a reviewer who had no
+part in the plan, given the requirements, the plan and the derivative's RTL
+and settings, follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The locked slice bench's window run sends sequence 0 to local 127
+       without the guard of the line before it, as a domain that is not
+       implemented. At 128 domains local 127 is live with its expected
+       sequence near 16, so the completion waits beyond the window and the
+       run ends not idle.
+     - high
+     - The derivative's bench patch (``d128/bench.patch``) puts that line
+       under the same guard. The patch touches nothing else that a local
+       index above 103 would break.
+     - The locked slice bench on the derivative's RTL, in the sign-off of
+       ``rob_slice_d128``.
+   * - D2
+     - About 4,410 flip-flops a slice do not fit 6 chains of 700.
+     - high
+     - Seven slice chains and 36 scan pin pairs at the top (4 x 7 + 8) on the
+       south edge, in the derivative's own ``rob_slice`` and ``rob_top``.
+       The scan plans, the top's constraints and the shift checks count the
+       chains from the scan ports.
+     - Floorplan check of both levels (4,412 slice flip-flops on 7 chains of
+       at most 631; 36 chains at the top), engine shift of all 36 chains.
+   * - D3
+     - The top floorplan always read the released pin file, so on a larger
+       die the egress pins would land inside the east edge and some
+       completion pins face a slice.
+     - high
+     - The top's pin file is a setting whose default is the released file.
+       The derivative's is placed by the pin placer under the released side
+       rules and kept in ``d128/rob_top_pins.txt``.
+     - Floorplan check of the derivative's top (pin sides and layers), the
+       released parts rebuilt to the byte.
+   * - D4
+     - The spine snaps to the 10.8 um strap pitch, so a slice about 84 um
+       tall gives a 1.467:1 top, outside the floorplan check's 2 % of 3:2.
+     - medium
+     - The slice height and the spine are chosen together: 81.54 um gives a
+       2:1 slice at 54.3 % and a 1.5055:1 top.
+     - Floorplan check of both levels (2.000:1 and 1.505:1).
+   * - D5
+     - Without an outline goal the derivative's sign-off passes at any die
+       area.
+     - medium
+     - The RTL and both outlines are frozen at the end of the first full
+       pass and recorded in the plan (163.08 x 81.54 um and 340.632 x
+       226.260 um), so that they join the limits as ``die_area_um2`` goals
+       before closure.
+     - Plan document, The 512-domain derivative; the derivative's run record.
+   * - D6
+     - Every released top configuration includes the released bump file, so
+       the derivative's sign-off would feed its grid at the old die's bumps.
+     - low
+     - The derivative has its own bump file, with its grids placed from the
+       new die's edges by the released rule.
+     - Sign-off of ``rob_top_d128`` (ir) and the flat drop of the derivative.
+   * - D7
+     - Both parts read the same ``ID``, and a probing write restarts a
+       domain, so software cannot count the domains by writing.
+     - low
+     - Software counts domains from ``DOMAIN_ENABLE[3]`` read after reset
+       and before any write (interface, The 512-domain derivative).
+     - The derivative's bench reads ``DOMAIN_ENABLE[3]`` after reset in every
+       slice.

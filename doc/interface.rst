@@ -294,6 +294,26 @@ patterns made for revision 0x01 do not apply to 0x02, since a spare flip-flop of
 slice now holds ``CONFLICT`` and the changed read and enable logic captures other
 values; patterns are generated again from the changed netlists.
 
+The 512-domain derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-domain derivative is revision 0x02 with 128 domains in each slice, so
+that every local index 0 to 127 is implemented. It reads the same ``ID``
+(0x524F_4202) and differs from the released parts at the ports and registers
+in these points alone:
+
+* Completions for local indices 104 to 127 are checked and released like any
+  other, and ``UNIMPL_COUNT`` and ``STICKY`` bit 2 ``UNIMPLEMENTED`` never
+  count or set.
+* ``DOMAIN_CTRL`` 0x068 to 0x07F and bits 8 to 31 of ``DOMAIN_ENABLE[3]`` are
+  read and written like those of the lower domains. After reset
+  ``DOMAIN_ENABLE[3]`` reads 0xFFFF_FFFF (0x0000_00FF in the released parts).
+* ``scan_in`` and ``scan_out`` are 36 bits wide (slice ``k`` on bits ``7k`` to
+  ``7k+6``, the top's own chains on bits 28 to 35).
+
+Software tells the derivative from the released parts by ``DOMAIN_ENABLE[3]``
+of any slice, read after reset and before any write to it.
+
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
