@@ -501,14 +501,14 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 
 # Every level from the sources to GDS, the sign-off of each and the project's own checks,
 # and beside them the metal-only change of revision 0x02 with its own sign-off, then the
-# 1 GHz grade built and signed off whole. A failing level does not stop the rest, but the
-# target fails at the end.
+# 1 GHz grade and the 512-domain derivative, each built and signed off whole. A failing
+# level does not stop the rest, but the target fails at the end.
 .PHONY: signoff release-signoff
 release-signoff:
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
 signoff: handoff
 	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
-	  $(MAKE) -j1 grade-signoff || status=1; exit $$status
+	  $(MAKE) -j1 grade-signoff || status=1; $(MAKE) -j1 d128-signoff || status=1; exit $$status
 
 # whole-engine netlist runs
 include tools/engine.mk

@@ -746,22 +746,29 @@ domain restarts it.
 Sizes
 ~~~~~
 
-The first synthesis of each level, against the released parts (revision
-0x02, layout-8). The slice's 385 added flip-flops are the 24 domains'
-enable, expected sequence, slot-valid and head bits (16 each). The cell area
-counts each flip-flop as its scan twin, as the floorplan does.
+The first synthesis of each level, against revision 0x02 at 104 domains (the
+patched RTL that the metal change of release 1.3 was proved against). The
+slice adds 384 flip-flops, 16 for each of the 24 domains (enable, expected
+sequence, slot-valid and head bits). Cell area leaves out the macros.
 
-==============  ===========  ===========  ==============  ==============
-Level           Cells        Flip-flops   Cell area       Macros
-==============  ===========  ===========  ==============  ==============
-slice, 104      23,037       3,998        3,299.7 um2     8 x 128x64
-slice, 128      26,911       4,383        3,772.3 um2     8 x 128x64
-top, released   18,576       4,934                        4 x 256x64
-top, derivative 18,613       4,934                        4 x 256x64
-==============  ===========  ===========  ==============  ==============
+======================  ===========  ===========  ==============  ==============
+Level                   Cells        Flip-flops   Cell area       Macros
+======================  ===========  ===========  ==============  ==============
+slice, 0x02, 104        23,282       3,999        3,020.1 um2     8 x 128x64
+slice, derivative       26,911       4,383        3,452.8 um2     8 x 128x64
+top, 0x02               18,572       4,934        2,821.1 um2     4 x 256x64
+top, derivative         18,613       4,934        2,821.2 um2     4 x 256x64
+======================  ===========  ===========  ==============  ==============
 
-The top's own logic does not depend on the number of domains. Its few
-added cells are the four added scan pin pairs' port buffers.
+The top's own logic does not depend on the number of domains. Its 41 more
+cells come from a different mapping against the derivative's slice views.
+With every flip-flop counted as its scan twin, as the floorplan counts them,
+the derivative's slice holds 3,772.3 um2 of cells (3,299.7 um2 in layout-8).
+
+Each slice keeps the unimplemented-domain counter and its sticky bit, which at
+128 domains never count: 34 flip-flops a slice that hold their reset value.
+They stay, because the units are revision 0x02's and ``UNIMPL_COUNT`` stays in
+the register map with its reset and write behaviour.
 
 Outlines
 ~~~~~~~~

@@ -66,6 +66,16 @@ g1ghz-2    rob_slice  ECO        22.2      0         16.0       n/a       0     
 g1ghz-2    rob_top    ECO        -0.7      -1        8.0        n/a       0      3,850        25,844
 g1ghz-3    rob_slice  ECO        20.4      0         11.6       n/a       0      3,647        26,244
 g1ghz-3    rob_top    ECO        7.5       0         5.1        n/a       0      3,933        27,185
+d128-1     rob_slice  synthesis  1         0         n/a        n/a       n/a    3,453        26,911
+d128-1     rob_top    synthesis  -7        n/a       n/a        n/a       n/a    2,821        18,613
+d128-1     rob_slice  placement  52.9      0         27.5       n/a       n/a    3,996        29,420
+d128-1     rob_slice  clock      42.5      0         10.0       n/a       n/a    4,079        29,855
+d128-1     rob_slice  routing    33.3      0         12.3       0         0      4,112        30,145
+d128-1     rob_slice  ECO        40.3      0         16.3       n/a       0      4,128        30,336
+d128-1     rob_top    placement  79.2      0         25.5       n/a       n/a    3,871        25,928
+d128-1     rob_top    clock      36.0      0         9.2        n/a       n/a    3,832        25,514
+d128-1     rob_top    routing    37.5      0         9.3        0         0      3,833        25,545
+d128-1     rob_top    ECO        51.7      0         12.5       n/a       0      3,846        25,725
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -93,8 +103,9 @@ and its ECO stage repairing setup to 50 ps (`spares`_, `cells`_). Its cell count
 spare cells in the slice and 810 at the top. Revision 0x02 (release 1.3) is layout-8 with a
 change of metal alone on its spares, made by the metal-only stage from the release's
 databases; its rows are that stage's own timing (`eco change`_). The rows g1ghz-1 to
-g1ghz-3    are        the        1         GHz       grade's    n/a       runs   (grade-1     to
-build of both levels at 1.000 ns on layout-8's outlines and pins. The records are
+g1ghz-3 are the 1 GHz grade's runs (grade-1 to grade-3 in `grade`_), a
+build of both levels at 1.000 ns on layout-8's outlines and pins. The rows d128-1 are the
+512-domain derivative's first full pass on its own outlines (`derivative`_). The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
@@ -103,6 +114,7 @@ build of both levels at 1.000 ns on layout-8's outlines and pins. The records ar
 .. _spares: spares.rst
 .. _eco change: eco_change.rst
 .. _grade: grade.rst
+.. _derivative: d128.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
