@@ -67,7 +67,7 @@ $(D128)/tb/patched: $(ECO)/rtl/patched $(D128_BENCH_PATCHES) $(D128_BENCHES)
 	@touch $@
 
 # the derivative's own bench targets
--include d128/bench.mk
+include d128/bench.mk
 
 # sign-off of both levels and the project's own checks of the derivative, one at a time; the
 # engine runs take the derivative's bench copy (make d128-tb)

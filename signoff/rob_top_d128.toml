@@ -98,4 +98,4 @@ plusargs = ["+test=id", "+test=conflict", "+test=parity"]
 [[extra_bench]]
 top = "rob_top_d128_tb"
 files = ["build/d128/tb/rob_model.sv", "build/d128/tb/rob_top_d128_tb.sv"]
-plusargs = []
+plusargs = ["+test=upper_locals", "+test=fairness", "+test=wrap", "+test=no_unimpl", "+test=rates"]
