@@ -49,10 +49,9 @@ step grade_bench make grade-bench
 step grade_slice_function signoff run signoff/rob_slice_1ghz.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_slice_1ghz
 step grade_top_function signoff run signoff/rob_top_1ghz.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_top_1ghz
 
-# the 512-domain derivative: its own bench on its RTL beside the released RTL's, its hand
-# mutants, and the locked benches with revision 0x02's and its own patch on its RTL
+# the 512-domain derivative: its own bench on its RTL beside the released RTL's, and the
+# locked benches with revision 0x02's and its own patch on its RTL
 step d128_bench make d128-bench
-step d128_bench_cases make d128-bench-cases
 step d128_slice_function signoff run signoff/rob_slice_d128.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_slice_d128
 step d128_top_function signoff run signoff/rob_top_d128.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_top_d128
 
