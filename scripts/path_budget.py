@@ -6,10 +6,24 @@ starts at the clock's reference arrival plus the external delay, which is given 
 import argparse
 import json
 import pathlib
+import re
+
+
+def read_checks(path):
+    # the timer's warnings land in the redirected report ahead of the JSON; any other line fails
+    lines = path.read_text().splitlines(keepends=True)
+    start = next((index for index, line in enumerate(lines) if line.startswith("{")), None)
+    if start is None:
+        raise SystemExit(f"{path}: no JSON report")
+    for line in lines[:start]:
+        if not re.match(r"Warning \d+: ", line):
+            raise SystemExit(f"{path}: unparsed line ahead of the report: {line.strip()}")
+        print(f"note: {path.name}: {line.strip()}")
+    return json.loads("".join(lines[start:]))["checks"]
 
 
 def budget(path, uncertainty, external):
-    checks = json.loads(path.read_text())["checks"]
+    checks = read_checks(path)
     if not checks:
         raise SystemExit(f"{path}: no path")
     check = checks[0]
