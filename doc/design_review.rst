@@ -511,14 +511,18 @@ and settings, follow them.
      - The locked slice bench's window run sends sequence 0 to local 127
        without the guard of the line before it, as a domain that is not
        implemented. At 128 domains local 127 is live with its expected
-       sequence near 16, so the completion waits beyond the window and the
-       run ends not idle.
+       sequence near 16, so the completion waits beyond the window. In the
+       simulator the run still passed, since the model counts the completion
+       as waiting too, but the slice input stayed blocked to the end, and the
+       run's closing traffic released nothing (1,821 releases before and
+       after it), so that check tested nothing.
      - high
      - The derivative's bench patch (``d128/bench.patch``) puts that line
-       under the same guard. The patch touches nothing else that a local
-       index above 103 would break.
+       under the same guard. Every locked bench run passes on the
+       derivative's RTL with the patch (28 runs), and no other failure came
+       from a local index taken as unimplemented.
      - The locked slice bench on the derivative's RTL, in the sign-off of
-       ``rob_slice_d128``.
+       ``rob_slice_d128`` and ``make d128-locked-bench``.
    * - D2
      - About 4,410 flip-flops a slice do not fit 6 chains of 700.
      - high

@@ -828,6 +828,13 @@ released phase (8.16 um from the west edge), the best fit to the M9 columns
 on the wider die, and the first VDD row is 33.08 um from the south edge, so
 that the VSS rows stand 13.08 um from the south edge and 13.18 um from the
 north edge. The list is written to ``signoff/rob_top_d128.bumps.toml``.
+The released rule's edge distances cannot all hold on the wider die: nine VDD
+columns span 320 um of 340.632 um and may stand only at 8.16 um plus
+multiples of 8 um, so the VDD columns leave 12.47 um to the east edge (8 um in
+the rule), and six VSS rows span 200 um of 226.26 um, so they leave about
+13.1 um to each edge (12 um). The last VSS column stands 32.47 um from the
+east edge, over the banks of ``u_slice1`` and ``u_slice3``. The flat drop
+judges the result (Budgets).
 
 Scan
 ~~~~
@@ -858,3 +865,73 @@ the loop from the grant register back to the window's ``expected`` and
 ``head`` bits 78.7 ps. The slice as a whole keeps 52.9 ps, on the event
 counters as in the released slice. Both are above the 50 ps that the plan
 asks at placement, so the picker is not restructured.
+
+After routing, flat at SS (``make d128-path-budget``, the classes of the 1 GHz
+grade at 1.111 ns), the pick loop's worst path runs from a window ``head``
+bit through the search into ``u_picker.last_group[0]`` and keeps 60 ps, so it
+lost about 2 ps from placement. Its budget in ps:
+
+=========  ======  =====  =====  ====  ====  =====
+Period     Clock   Flop   Logic  Wire  Unc.  Slack
+=========  ======  =====  =====  ====  ====  =====
+1,111      -18     148    835    16    33    60
+=========  ======  =====  =====  ====  ====  =====
+
+Budgets
+~~~~~~~
+
+The slice's port budgets are those of the released slice, 500 ps outside on
+every functional port, since the top floorplan keeps the same arrangement
+around the spine. Flat timing of the first full pass confirms them: the worst
+slack through any slice port group is 84.8 ps of setup at SS (the release
+outputs of ``u_slice2``) and 52.9 ps of hold at FF (``scan_in`` of
+``u_slice2``). The worst paths of the other classes after routing, flat at SS:
+
+==================  ======  =====  =====  ====  ====  =======  =====
+Class               Clock   Flop   Logic  Wire  Unc.  Outside  Slack
+==================  ======  =====  =====  ====  ====  =======  =====
+event counters      -12     151    870    3     33    0        42
+register writes     -30     107    848    32    33    0        60
+pick loop           -18     148    835    16    33    0        60
+window check        -28     173    794    21    33    0        63
+crossbar            -29     132    838    17    33    0        63
+top registers       -5      146    854    3     33    0        70
+completion parity   -78     21     404    4     33    500      71
+egress ready        -71     33     169    4     33    722      80
+queue to FIFO       -47     166    764    16    33    0        85
+==================  ======  =====  =====  ====  ====  =======  =====
+
+The static drop of both levels together, with the macros at 4 and 6 mW,
+reads 1.78 % on VDD and 2.48 % on VSS at worst (a bank of ``u_slice1`` at
+the east edge), 2.18 % at the slices' pins against the top's share of 2.5 %,
+and 0.46 % inside a slice against its 0.5 %. The east edge, with the VSS grid
+32.47 um short of it, is the tightest point of the grid.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in the released parts. The larger slice's tree is
+deeper: the mean arrival at the registers, with the constraints' derates, is
+549.6 ps at SS and 389.1 ps at TT (505.2 and 357.4 ps in layout-8), and the
+chip's tree is balanced to these figures. The top's completion capture
+registers take no lead in the first pass, because one level would have put a
+port register 61.1 ps from the mean against the 45 ps that the lead allows,
+so their hold rests on the delay cells and hold repair.
+
+Freeze
+~~~~~~
+
+After the first full pass (run d128-1) the derivative's RTL and outlines are
+frozen. Later changes need a reason from a report, a review or a failing
+test.
+
+=========  ====================  ==============  ==================  =================
+Level      Outline (um)          Area (um2)      Start utilization   Final utilization
+=========  ====================  ==============  ==================  =================
+slice      163.080 x 81.540      13,297.5        54.3 %              57.7 %
+top        340.632 x 226.260     77,071.4        80.4 % (placed)     80.3 %
+=========  ====================  ==============  ==================  =================
+
+The slice's utilization counts its cells and banks over its core, the top's
+its cells, FIFO macros and slices over its core. These areas are the
+derivative's ``die_area_um2`` goals.
