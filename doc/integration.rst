@@ -225,6 +225,37 @@ the power at TT with the workload, the cells and the static drop). The supply, b
 grid, memory models, test access and spare plan are the same. Scan patterns are
 generated from the grade's own netlists, whose chains were stitched anew by placement.
 
+The 512-domain derivative
+-------------------------
+
+The derivative (plan document, The 512-domain derivative) is a block of its
+own, ``rob_top`` of 340.632 x 226.260 um, with every one of the 512 domains
+implemented. It is not a drop-in for the released parts: its outline, pin
+places and bumps differ, and it has 36 scan pin pairs (slice ``k`` on bits
+``7k`` to ``7k+6``, the top's own chains on bits 28 to 35, ``reg_clk``'s on
+bit 35). The pins keep the released sides and layers: completions on the west
+edge within the spine, ``eg0`` on the upper and ``eg1`` on the lower half of
+the spine's east edge, and the register port, scan, test pins, clocks and
+resets on the south edge under the channel. Their places are those of
+``d128/rob_top_pins.txt``.
+
+=====  =====  ==================================  ==========================
+Net    Bumps  Columns x (um)                      Rows y (um)
+=====  =====  ==================================  ==========================
+VDD    45     8.16 to 328.16, 40 um apart         33.08 to 193.08, 40 um apart
+VSS    48     28.16 to 308.16, 40 um apart        13.08 to 213.08, 40 um apart
+=====  =====  ==================================  ==========================
+
+The mean arrival of the block's core clock registers, with the constraints'
+derates, is 549.6 ps at SS, 389.1 ps at TT and 295.9 ps at FF (505.2, 357.4
+and 271.7 ps in the released part), and 164.6, 115.7 and 87.3 ps on
+``reg_clk``, so the chip's tree is balanced to the derivative's figures. Both
+parts read the same ``ID``. Software tells them apart by a slice's
+``DOMAIN_ENABLE[3]`` read after reset and before any write to it
+(interface document, The 512-domain derivative). The derivative's hand-off
+views are not written yet, and its figures come from its first full pass
+(``runs/d128.rst``).
+
 Open items
 ----------
 
