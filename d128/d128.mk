@@ -73,7 +73,7 @@ include d128/bench.mk
 # engine runs take the derivative's bench copy (make d128-tb)
 D128_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_d128 TOP_CONFIG=rob_top_d128 SIGNOFF_DIR=$(BUILD)/signoff \
   BUDGET_RUN=$(BUDGET_RUN) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ENGINE_BENCH_DIR=$(abspath $(D128)/tb)
-.PHONY: d128-signoff-slice d128-signoff-top d128-own-checks d128-signoff
+.PHONY: d128-signoff-slice d128-signoff-top d128-own-checks d128-signoff d128-handoff
 d128-signoff-slice: d128-tb
 	$(D128_MAKE) $(D128_SIGNOFF_VARS) signoff-slice
 d128-signoff-top: d128-tb
@@ -83,8 +83,11 @@ d128-own-checks: d128-tb
 
 # both levels to GDS with their views, the sign-off of each and every own check of the
 # derivative; a failing level does not stop the rest, but the target fails at the end
+d128-handoff:
+	$(D128_MAKE) handoff HANDOFF=$(BUILD)/handoff_d128
 d128-signoff: d128-tb
 	$(D128_MAKE) slice top views-top
+	$(MAKE) d128-handoff
 	$(D128_MAKE) $(D128_SIGNOFF_VARS) -j1 -k signoff-slice signoff-top own-checks; status=$$?; \
 	  $(MAKE) d128-check-cases || status=1; $(MAKE) d128-path-budget || status=1; \
 	  $(MAKE) d128-bench || status=1; $(MAKE) d128-bench-cases || status=1; exit $$status

@@ -252,9 +252,9 @@ and 271.7 ps in the released part), and 164.6, 115.7 and 87.3 ps on
 ``reg_clk``, so the chip's tree is balanced to the derivative's figures. Both
 parts read the same ``ID``. Software tells them apart by a slice's
 ``DOMAIN_ENABLE[3]`` read after reset and before any write to it
-(interface document, The 512-domain derivative). The derivative's hand-off
-views are not written yet, and its figures come from its first full pass
-(``runs/d128.rst``).
+(interface document, The 512-domain derivative). Its hand-off views are
+written by ``make d128-handoff``, and its figures come from its first full
+pass (``runs/d128.rst``).
 
 Open items
 ----------

@@ -912,8 +912,8 @@ Clock trees
 
 The trees are built as in the released parts. The larger slice's tree is
 deeper: the mean arrival at the registers, with the constraints' derates, is
-549.6 ps at SS and 389.1 ps at TT (505.2 and 357.4 ps in layout-8), and the
-chip's tree is balanced to these figures. The top's completion capture
+549.6 ps at SS, 389.1 ps at TT and 295.9 ps at FF (505.2, 357.4 and 271.7 ps
+in layout-8), and the chip's tree is balanced to these figures. The top's completion capture
 registers take no lead in the first pass, because one level would have put a
 port register 61.1 ps from the mean against the 45 ps that the lead allows,
 so their hold rests on the delay cells and hold repair.
