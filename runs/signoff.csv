@@ -27,6 +27,20 @@ rob_slice_1ghz,setup_slack_ns,0.031419
 rob_slice_1ghz,synth_cells,22379
 rob_slice_1ghz,timed_endpoints,26199
 rob_slice_1ghz,wire_length_um,224451
+rob_slice_d128,bench_slice_bist_cycles,1292
+rob_slice_d128,bench_slice_release_per_kcycle,1000
+rob_slice_d128,cell_area_um2,4127.55
+rob_slice_d128,core_area_um2,12259.4
+rob_slice_d128,die_area_um2,13297.5
+rob_slice_d128,excepted_endpoints,0
+rob_slice_d128,exceptions,4
+rob_slice_d128,hold_slack_ns,0.015649
+rob_slice_d128,period_ns,1.111
+rob_slice_d128,power_mw,59.1918
+rob_slice_d128,setup_slack_ns,0.049392
+rob_slice_d128,synth_cells,26903
+rob_slice_d128,timed_endpoints,28503
+rob_slice_d128,wire_length_um,265664
 rob_slice_eco,bench_slice_bist_cycles,1292
 rob_slice_eco,bench_slice_release_per_kcycle,1000
 rob_slice_eco,cell_area_um2,3602.63
@@ -73,6 +87,22 @@ rob_top_1ghz,setup_slack_ns,0.010106
 rob_top_1ghz,synth_cells,18636
 rob_top_1ghz,timed_endpoints,32904
 rob_top_1ghz,wire_length_um,241490
+rob_top_d128,bench_bist_cycles,2572
+rob_top_d128,bench_egress_per_kcycle,2000
+rob_top_d128,bench_latency_cycles,12
+rob_top_d128,cell_area_um2,3845.72
+rob_top_d128,core_area_um2,74641.1
+rob_top_d128,die_area_um2,77071.4
+rob_top_d128,excepted_endpoints,522
+rob_top_d128,exceptions,16
+rob_top_d128,hold_slack_ns,0.007863
+rob_top_d128,max_delays_ns,5.111
+rob_top_d128,period_ns,1.111
+rob_top_d128,power_mw,280.366
+rob_top_d128,setup_slack_ns,0.061798
+rob_top_d128,synth_cells,18605
+rob_top_d128,timed_endpoints,32931
+rob_top_d128,wire_length_um,241203
 rob_top_eco,bench_bist_cycles,2572
 rob_top_eco,bench_egress_per_kcycle,2000
 rob_top_eco,bench_latency_cycles,12

@@ -33,6 +33,10 @@ slice-12 (layout-8)    11 min     PASS       release-1.4, layout-8 rebuilt to th
 slice-eco-2 (0x02)     11 min     PASS       release-1.4, revision 0x02 (rob_slice_eco)
 slice-1ghz-2 (grade)   15 min     PASS       release-1.4, the 1 GHz grade (rob_slice_1ghz),
                                              29 passed
+slice-d128-1 (d128-1)  11 min     FAIL       record alone (no row yet); the 512-domain
+                                             derivative (rob_slice_d128), development run
+slice-d128-2 (d128-1)  11 min     PASS       the 512-domain derivative, 28 passed, figures
+                                             recorded (``runs/d128.rst``)
 =====================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -157,6 +161,14 @@ top-eco-2 (0x02)       25 min     OPEN       ir open, on its ``tool:`` row alone
                                              revision 0x02, rob_top_eco)
 top-1ghz-2 (grade)     20 min     OPEN       ir open, on its ``tool:`` row alone (release-1.4,
                                              the 1 GHz grade, rob_top_1ghz), 29 passed
+top-d128-1 (d128-1)    25 min     FAIL       ir (3.5599 % VSS, 3.4714 % VDD, the point load),
+                                             coverage and mutants (its own bench not yet
+                                             written), levels, record; the 512-domain
+                                             derivative (rob_top_d128), development run
+top-d128-2 (d128-1)    20 min     FAIL       ir alone, before its pending row; 28 passed,
+                                             figures recorded
+top-d128-3 (d128-1)    28 min     OPEN       ir open, on its ``tool:`` row alone; 28 passed,
+                                             figures recorded (``runs/d128.rst``)
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL

@@ -6,8 +6,8 @@ with a 6-bit sequence number in one of 512 order domains. Four hardened
 reorder slices hold them in 8-slot windows of SRAM and release every domain's
 descriptors in sequence to two egress ports, each with a 512-entry release
 FIFO. Memory BIST and scan cover all 36 macros and every flip-flop. The design
-is built in ASAP7 for 900 MHz at the SS corner, and as a 1 GHz grade on the
-same outlines and pins.
+is built in ASAP7 for 900 MHz at the SS corner, as a 1 GHz grade on the
+same outlines and pins, and as a 512-domain derivative on outlines of its own.
 
 ![Routed top level](runs/rob_top_routed.png)
 
@@ -15,12 +15,13 @@ The picture shows the routed top of layout-8: the four hardened slices around
 the central spine, completions entering west and the FIFO macros at the east
 end of the spine. The change of revision 0x02 is drawn in
 `runs/rob_top_eco.png` and `runs/rob_slice_eco.png` (its new nets around the
-spares that it uses), and the 1 GHz grade's routed levels in
-`runs/rob_top_1ghz.png` and `runs/rob_slice_1ghz.png`.
+spares that it uses), the 1 GHz grade's routed levels in
+`runs/rob_top_1ghz.png` and `runs/rob_slice_1ghz.png`, and the 512-domain
+derivative's in `runs/rob_top_d128.png` and `runs/rob_slice_d128.png`.
 
 ## Status
 
-Release 1.4 is declared at the commit that carries this text. It holds two
+Release 1.4 is declared at commit `545cb0c` and its records. It holds two
 parts of revision 0x02 of the engine (`doc/interface.rst`, Revisions): the
 900 MHz part of release 1.3, and a 1 GHz grade of the same revision for the
 chip's faster bin. The 900 MHz part is layout-8 with the metal-only change of
@@ -57,9 +58,26 @@ which rebuilt layout-8 and the change of release 1.3 to the byte (every
 `5_eco.def` equal to run release-1.3's), signed them off as before, and then
 built the grade and signed it off whole. The grade's layouts equal those of
 its development run grade-3, byte for byte, on which the plan's figures were
-taken. Later commits change only documents, records, the generated maps and
-the wording of the grade's pending row (its key unchanged), none of which
-changes what the run built or judged.
+taken. The commits after it up to the derivative's changed only documents,
+records, the generated maps and the wording of the grade's pending row. The
+derivative's commits gave the flow scripts settings whose defaults are the
+released values, and a clean build of commit `348fe56` rebuilt layout-8, the
+change of release 1.3 and the grade with all six `5_eco.def` equal to run
+release-1.4's (`runs/d128.rst`).
+
+The 512-domain derivative (`doc/plan.rst`, The 512-domain derivative) is
+revision 0x02 with `DOMAINS` at 128 in each slice, so that all 512 order
+domains are implemented, with the same ports (but 36 scan pin pairs),
+registers, `ID` and cycle behaviour at 900 MHz, on outlines of its own. It
+has been through its first full pass (run d128-1), and its RTL and both
+outlines are frozen: slice 163.080 x 81.540 um, top 340.632 x 226.260 um.
+It is not part of a release. Its closure and release 1.5 follow once the
+frozen outlines have joined its locked limits. In run d128-1 the slice gives
+SIGNOFF PASS and the top SIGNOFF OPEN on the command's drop check alone, as
+at every released top, with the project's flat drop standing in and passing.
+Its figures below come from run d128-1, made in the development build: both
+levels were laid out from the inputs of commit `71d10cb`, which later commits
+leave unchanged, and signed off from the commit that adds its record.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
@@ -94,6 +112,42 @@ SIGNOFF OPEN on ir alone (29 passed), with the same figures.
 | Spares | release 1.2's plan: at least 1 % of placed cells and 16 flops a level, 25 um | slice 28 clusters, 392 spares, 1.49 %, worst 21.8 um; top 54 clusters, 756 spares, 2.78 %, worst 22.4 um (`doc/spares_1ghz.rst`) | layout-8's |
 | Coverage and mutants | sign-off bars | slice lines 100 %, branches 99.5 %, mutants 30 of 30, control 19 of 20; top lines 100 %, branches 99.7 %, mutants 29 of 30 and control 19 of 20 (one more of each proved equivalent); survivors 97, 2 and 106 as in release 1.3 | the same |
 | DRC | no class beyond a stock block's | 0 judged markers in the sign-off draw of each level (slice 36 of 128 windows, top 157 of 782) | 0 |
+
+### The 512-domain derivative, first full pass
+
+| Target | Requirement | Derivative (run d128-1) | Released 900 MHz part, revision 0x02 |
+|---|---|---|---|
+| Released parts | rebuilt to the byte by the changed flow scripts | all six `5_eco.def` (layout-8, the change, the grade) equal to run release-1.4's, from a clean build of `348fe56` | |
+| Function | locked benches with revision 0x02's patches and the derivative's one patch pass; its own bench covers local indices 104 to 127, fairness over 128 busy domains, the wrap from 127 to 0, no `UNIMPL_COUNT` | 28 locked runs pass (`make d128-locked-bench`); 5 own tests pass in every slice and 4 of them fail on the released RTL (`make d128-bench`); 12 hand mutants caught (`make d128-bench-cases`) | |
+| Equivalence | each layout equal to its RTL's synthesis | PASS at both levels | PASS |
+| Core clock, each level | setup and hold at SS and FF in every mode | slice setup +49.4 ps, hold +15.6 ps; top +61.8 ps, +7.9 ps (`eg0_ready`, FF) | slice 33.9, 15.6; top 51.4, 14.3 |
+| Core clock, flat | the same across both levels | every mode passes; worst setup +41.7 ps (SS), hold +9.5 ps (FF) | 23.6, 15.2 |
+| Placed slice | at least 50 ps at SS with scan flops, clock gates, derates and uncertainty, the pick loop first | 52.9 ps (event counter); pick loop 61.9 ps at placement, 60 ps flat after routing; no restructure needed | layout-8: 54.7 ps, pick loop 60.6 ps |
+| Goals | slice >= 990 releases per 1,000 cycles; egress >= 1,980; latency <= 14; march <= 4,000 cycles | 1,000; 2,000; 12; 2,572 | the same |
+| Outlines | slice 2:1 at about 54 %, top 3:2 with slices 2x2, channels at most 12 um | slice 163.080 x 81.540 um (13,297.5 um2), 54.3 % at the start, 2.000:1; top 340.632 x 226.260 um (77,071.4 um2), 1.505:1, channel 10.152 um; frozen | 158.76 x 79.38, 331.99 x 224.10 um |
+| Cells | under 46,000 (slice) and 30,000 (top) | 30,336 and 25,725 placed | 25,943 and 25,750 |
+| Scan | every flop scanned, at most 700 a chain | slice 7 chains of 630 or 631 (4,412 flops), top 36 chains, longest 699; all 36 shift through both netlists | 6 and 32 chains |
+| Static IR drop | 3 % per rail; 2.5 % top, 0.5 % slice | flat 1.78 % VDD, 2.48 % VSS; top grid at the slices' pins at most 2.18 %; inside a slice at most 0.46 % | 1.85 %, 2.07 %; 0.40 % |
+| Power at TT, workload | reported | 280.4 mW; a slice 59.2 mW | 277.9 mW; a slice 58.6 mW |
+| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles, 36 chains, reset passes (`make engine` on the derivative's netlists) | 2,572 cycles, 32 chains |
+| Clock insertion | reported for the chip's tree | mean arrival 549.6, 389.1 and 295.9 ps (SS, TT, FF) | 505.2, 357.4, 271.7 ps |
+| Spares | release 1.2's plan | slice 29 clusters, 1.34 %, worst 21.6 um; top 55 clusters, 2.99 %, worst 22.2 um (`doc/spares_d128.rst`) | 28 and 54 clusters |
+| Coverage and mutants | sign-off bars | slice lines 99.5 %, branches 99.0 %, mutants 30 of 30, control 19 of 20; top 99.7 %, 99.5 %, 29 of 30, 19 of 20 | slice 100 %, 99.5 % |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels | 0 |
+
+The derivative's open items: the top's drop check of the command (its
+pending row `rob_top_d128:ir:drop/*`, 3.56 % on VSS at `u_slice0` with the
+slice's whole current at one point), for which the flat drop stands in and
+passes; the outline goals, which join the locked limits before closure; the
+released bump rule's edge distances, which the wider die cannot keep (the
+worst VSS point, 2.48 % against 3 %, lies at the east edge, review finding
+R4); the top's hold of 7.9 ps at FF on `eg0_ready`, the closest end of the
+pass; the completion capture registers without a clock lead (R8); the 34
+flip-flops a slice of the unimplemented-domain counter, which cannot count at
+128 domains (R9); scan patterns not generated (the hand-off views are
+written by `make d128-handoff`); and the slice's pins, placed by the pin placer at each build rather than kept in a
+pin file. The record is `runs/d128.rst`, the review `doc/design_review.rst`
+(D1 to D7, R1 to R9).
 
 ### The metal-only change of revision 0x02 (release 1.3)
 
@@ -197,6 +251,9 @@ slice bench's 1,000 at full load; and two hand mutants of the output queue
 - `doc/handoff.rst`: the hand-off views, their make targets and layout run.
 - `doc/spares_1ghz.rst`: the spare map of the 1 GHz grade.
 - `runs/grade.rst`: the 1 GHz grade's baseline, layout runs and sign-off.
+- `doc/scan_d128.rst` and `doc/spares_d128.rst`: the scan pin map and spare
+  map of the 512-domain derivative.
+- `runs/d128.rst`: the derivative's first full pass.
 
 ## Building and testing
 
@@ -209,7 +266,9 @@ checks at both levels, the revision 0x02 benches on the patched and on the
 released RTL (`make eco-bench`) with the lock, design, bench and coverage
 checks of both change configurations, the 1 GHz grade's own bench on its RTL
 and on the 900 MHz RTL (`make grade-bench`) with the lock, design and bench
-checks of both grade configurations, synthesis and the flow through global placement of
+checks of both grade configurations, the 512-domain derivative's own bench on its
+RTL and on the released RTL (`make d128-bench`) with the lock, design and bench
+checks of both derivative configurations, synthesis and the flow through global placement of
 the slice with an equivalence proof, the early constraint check of both
 levels, and the project's own spare check of the placed slice, floorplan
 (with the memory read-path rule), GDS merge, outline, threshold and reset
@@ -240,7 +299,15 @@ plan (`make grade-path-budget`), the grade's bench and its hand mutants
 (`make grade-bench`, `make grade-bench-cases`), and the power and cells of
 the grade beside the 900 MHz part (`make grade-power`, `make grade-cells`).
 `make grade-baseline` times revision 0x02 on layout-8 under the grade's
-constraints and classes the failing paths.
+constraints and classes the failing paths. Last it builds the 512-domain
+derivative in `build/d128` and signs it off whole (`make d128-signoff`, in
+`d128/d128.mk`): both levels with the derivative's outline, pin file and bump
+file as settings, the sign-off of both derivative configurations, the same
+project checks on its layouts, its floorplan check with two bad cases (`make
+d128-check-cases`), the budget of each path class (`make d128-path-budget`),
+and its bench and hand mutants (`make d128-bench`, `make d128-bench-cases`).
+`make d128-pin-file` places the derivative's top pins under the released side
+rules, and `make d128-docs` writes its spare and scan maps into `doc/`.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
 maps are written under `build/docs`, so that a run leaves the checkout as it
 was, and `make docs` takes them into `doc/`. `make buffer-groups` counts the
@@ -250,6 +317,6 @@ which should be a link to a folder outside the checkout.
 
 The project needs the installed `signoff` command (the sign-off; only
 SIGNOFF PASS signs off), the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Verilator, KLayout, Yosys and rumur, and four tools
+`$FLOW_HOME`, OpenROAD, Verilator, KLayout and rumur, and four tools
 for synthesis, place and route, simulation and equivalence, whose versions
 and uses are listed in `tools/README.rst`.
