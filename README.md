@@ -75,9 +75,11 @@ It is not part of a release. Its closure and release 1.5 follow once the
 frozen outlines have joined its locked limits. In run d128-1 the slice gives
 SIGNOFF PASS and the top SIGNOFF OPEN on the command's drop check alone, as
 at every released top, with the project's flat drop standing in and passing.
-Its figures below come from run d128-1, made in the development build: both
-levels were laid out from the inputs of commit `71d10cb`, which later commits
-leave unchanged, and signed off from the commit that adds its record.
+Its figures below come from run d128-1, made in the development build with 8
+threads: both levels were laid out from the inputs of commit `71d10cb`, which
+later commits leave unchanged, and signed off (runs slice-d128-2 and
+top-d128-3) from the inputs of commit `f714e98`; the bench and CI figures
+come from CI on a clean clone of `f714e98` (22 of 22 steps passed).
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
