@@ -29,6 +29,11 @@ eco rob_top 5_eco      b1c4d880        b1c4d880        yes
 1ghz rob_top 5_eco     2810d7ba        2810d7ba        yes
 =====================  ==============  ==============  ======
 
+The derivative rebuilds from committed files alone: a clean clone of commit
+``a1dca1b`` built into an empty folder (``make d128-slice d128-top``, 8
+threads, 4 min 43 s) gave both ``5_eco.def`` equal to run d128-1's, byte for
+byte (slice ``2c8aa3c8``, top ``1e7e81fd``).
+
 Counts that assumed the released part
 -------------------------------------
 

@@ -79,7 +79,9 @@ Its figures below come from run d128-1, made in the development build with 8
 threads: both levels were laid out from the inputs of commit `71d10cb`, which
 later commits leave unchanged, and signed off (runs slice-d128-2 and
 top-d128-3) from the inputs of commit `f714e98`; the bench and CI figures
-come from CI on a clean clone of `f714e98` (22 of 22 steps passed).
+come from CI on a clean clone of `f714e98` (22 of 22 steps passed). A clean
+build of commit `a1dca1b` rebuilt both derivative layouts equal to run
+d128-1's, byte for byte.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
