@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.033]
 [[goal]]
 figure = "bench_slice_release_per_kcycle"
 min = 990
+
+# frozen outline of the 512-domain slice: 163.080 x 81.540 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13300

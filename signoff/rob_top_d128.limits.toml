@@ -78,3 +78,8 @@ max = 14
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4000
+
+# frozen outline of the 512-domain top: 340.632 x 226.260 um, 3:2, slices 2x2 around the spine, plain channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 77100
