@@ -33,14 +33,17 @@ TOP_SDC := constraints/rob_top.sdc
 SLICE_OUTLINE :=
 SLICE_PINS :=
 SLICE_FLOORPLAN_ENV = $(if $(SLICE_OUTLINE),FLOW_OUTLINE="$(SLICE_OUTLINE)") $(if $(SLICE_PINS),FLOW_PINS=$(SLICE_PINS))
-# the top's pin file and the origin of its bump grids (first VDD row and VDD column phase, um);
-# a build on another outline names its own, the released ones by default
+# the top's pin file and the origin of its bump grids (first VDD row and VDD column phase, um,
+# and a VSS column at the east edge); a build on another outline names its own, the released
+# ones by default
 TOP_PINS := flow/rob_top/pins.txt
 TOP_BUMP_FIRST :=
 TOP_BUMP_PHASE :=
+TOP_BUMP_EAST_VSS :=
 TOP_BUMPS := signoff/rob_top.bumps.toml
 TOP_FLOORPLAN_ENV = $(if $(filter-out flow/rob_top/pins.txt,$(TOP_PINS)),FLOW_PINS=$(TOP_PINS)) \
-  $(if $(TOP_BUMP_FIRST),FLOW_BUMP_FIRST=$(TOP_BUMP_FIRST)) $(if $(TOP_BUMP_PHASE),FLOW_BUMP_PHASE=$(TOP_BUMP_PHASE))
+  $(if $(TOP_BUMP_FIRST),FLOW_BUMP_FIRST=$(TOP_BUMP_FIRST)) $(if $(TOP_BUMP_PHASE),FLOW_BUMP_PHASE=$(TOP_BUMP_PHASE)) \
+  $(if $(TOP_BUMP_EAST_VSS),FLOW_BUMP_EAST_VSS=$(TOP_BUMP_EAST_VSS))
 
 export PLATFORM_DIR
 export FLOW_LEFS := $(LEFS)
@@ -184,7 +187,7 @@ export SLICE_VIEWS := $(S)/views
 floorplan-top: $(T)/1_floorplan.odb
 $(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v $(TOP_SDC) flow/common.tcl \
   flow/rob_top/floorplan.tcl $(TOP_PINS) flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
-	$(call stamp_libs,$(TOP_BUMP_FIRST) $(TOP_BUMP_PHASE))
+	$(call stamp_libs,$(TOP_BUMP_FIRST) $(TOP_BUMP_PHASE)$(if $(TOP_BUMP_EAST_VSS), east VSS))
 $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
 	  FLOW_SDC=$(TOP_SDC) $(TOP_FLOORPLAN_ENV) $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null

@@ -12,16 +12,21 @@ D128_TOP_RTL := $(call d128_rtl,$(TOP_RTL))
 # synthesis so that the slice is 2:1 at about 54 % and the top 3:2 (doc/plan.rst, The 512-domain
 # derivative, Outlines)
 D128_SLICE_OUTLINE := 163.08 81.54
+# the slice's pins as the pin placer put them in run d128-1 (make d128-slice-pin-file), so that a
+# later slice netlist keeps every pin that the top is routed to
+D128_SLICE_PINS := d128/rob_slice_pins.txt
 # the top's pins from the pin placer under the released side rules on the derivative's floorplan
 # (make d128-pin-file), and its bump grids on the M9 columns of the released phase, with the VSS
-# rows as far from the north edge as from the south
+# rows as far from the north edge as from the south and one more VSS column at the east edge
 D128_TOP_PINS := d128/rob_top_pins.txt
 D128_BUMP_FIRST := 33.08
 D128_BUMP_PHASE := 8.16
+D128_BUMP_EAST_VSS := 1
 D128_BUMPS := signoff/rob_top_d128.bumps.toml
 D128_MAKE = $(MAKE) --no-print-directory BUILD=$(D128) SLICE_RTL="$(D128_SLICE_RTL)" TOP_RTL="$(D128_TOP_RTL)" \
-  THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)" TOP_PINS=$(D128_TOP_PINS) \
-  TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMPS=$(D128_BUMPS)
+  THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)" SLICE_PINS=$(D128_SLICE_PINS) TOP_PINS=$(D128_TOP_PINS) \
+  TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMP_EAST_VSS=$(D128_BUMP_EAST_VSS) \
+  TOP_BUMPS=$(D128_BUMPS)
 
 .PHONY: d128-slice d128-top d128-print
 d128-slice:
@@ -51,6 +56,13 @@ d128-pin-file:
 	@$(MAKE) -s check-log LOG=$(D128_PIN_RULES)/logs/1_floorplan.log
 	python3 scripts/pin_file.py $(D128_PIN_RULES)/1_floorplan.def \
 	  "the pin placer under the released side rules on the derivative's top floorplan (make d128-pin-file)" $(D128_TOP_PINS)
+
+# The slice's pin file, written from the routed slice of run d128-1, whose pins the pin placer
+# had placed on the north edge; a slice built from the file keeps them
+.PHONY: d128-slice-pin-file
+d128-slice-pin-file:
+	python3 scripts/pin_file.py $(D128)/rob_slice/5_eco.def \
+	  "the derivative's slice of run d128-1, placed by the pin placer (make d128-slice-pin-file)" $(D128_SLICE_PINS)
 
 # the locked benches with revision 0x02's patches (make eco-rtl) and the derivative's own patch,
 # as a copy, with the derivative's own benches beside them
