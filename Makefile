@@ -162,8 +162,11 @@ $(S)/5_eco.odb: $(S)/stamps/eco.sum
 	@$(MAKE) -s check-log LOG=$(S)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/5_eco.summary
 
-# the layout stream, merged from the final DEF and the cells' layouts
-GDS_RUN = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
+# the layout stream, merged from the final DEF and the cells' layouts; a build may leave out the
+# DEF's placement blockages, which the released streams carry on a layer outside the kit's map
+GDS_PLACEMENT_BLOCKAGES := 1
+GDS_RUN = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd placement_blockages=$(GDS_PLACEMENT_BLOCKAGES)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-slice: $(S)/6_final.gds
 $(S)/6_final.gds: $(S)/5_eco.odb scripts/gds_merge.py
@@ -504,14 +507,14 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 
 # Every level from the sources to GDS, the sign-off of each and the project's own checks,
 # and beside them the metal-only change of revision 0x02 with its own sign-off, then the
-# 1 GHz grade and the 512-domain derivative, each built and signed off whole. A failing
-# level does not stop the rest, but the target fails at the end.
+# 1 GHz grade and beside it the 512-domain derivative, each built and signed off whole. A
+# failing level does not stop the rest, but the target fails at the end.
 .PHONY: signoff release-signoff
 release-signoff:
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
 signoff: handoff
 	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
-	  $(MAKE) -j1 grade-signoff || status=1; $(MAKE) -j1 d128-signoff || status=1; exit $$status
+	  $(MAKE) -k -j2 grade-signoff d128-signoff || status=1; exit $$status
 
 # whole-engine netlist runs
 include tools/engine.mk

@@ -26,7 +26,7 @@ D128_BUMPS := signoff/rob_top_d128.bumps.toml
 D128_MAKE = $(MAKE) --no-print-directory BUILD=$(D128) SLICE_RTL="$(D128_SLICE_RTL)" TOP_RTL="$(D128_TOP_RTL)" \
   THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)" SLICE_PINS=$(D128_SLICE_PINS) TOP_PINS=$(D128_TOP_PINS) \
   TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMP_EAST_VSS=$(D128_BUMP_EAST_VSS) \
-  TOP_BUMPS=$(D128_BUMPS)
+  TOP_BUMPS=$(D128_BUMPS) GDS_PLACEMENT_BLOCKAGES=0
 
 .PHONY: d128-slice d128-top d128-print
 d128-slice:
@@ -101,6 +101,7 @@ d128-signoff: d128-tb
 	$(D128_MAKE) slice top views-top
 	$(MAKE) d128-handoff
 	$(D128_MAKE) $(D128_SIGNOFF_VARS) -j1 -k signoff-slice signoff-top own-checks; status=$$?; \
+	  $(MAKE) d128-read-views || status=1; $(MAKE) d128-read-views-cases || status=1; \
 	  $(MAKE) d128-check-cases || status=1; $(MAKE) d128-path-budget || status=1; \
 	  $(MAKE) d128-bench || status=1; $(MAKE) d128-bench-cases || status=1; exit $$status
 
@@ -152,3 +153,44 @@ d128-docs:
 .PHONY: d128-do-docs
 d128-do-docs:
 	@echo "make d128-docs writes the derivative's own maps; the released documents are not touched"; exit 1
+
+# the release bars of both levels, each run in a folder of its own beside the plain runs, after
+# make d128-signoff (the top reads the slice's plain report); the top fails there on its pending
+# drop row, which the release bars do not accept
+.PHONY: d128-release-signoff
+d128-release-signoff:
+	signoff run signoff/rob_slice_d128.toml --release --out $(BUILD)/signoff/release_rob_slice_d128 -j $(THREADS); \
+	  status=$$?; signoff run signoff/rob_top_d128.toml --release --out $(BUILD)/signoff/release_rob_top_d128 \
+	  -j $(THREADS) || status=1; exit $$status
+
+# The hand-off views read once each by the tool that consumes them: Liberty, netlist, parasitics
+# and constraints by the timer, the abstracts by the placer, the layouts by KLayout. The netlists
+# are compared with the ones that sign-off wrote from the DEFs and read (its layout/final.v).
+# D128_VIEWS may name a released hand-off folder instead of the build's.
+D128_VIEWS ?= $(BUILD)/handoff_d128
+D128_VIEWS_LAYOUT ?= $(D128)
+D128_VIEWS_SIGNOFF ?= $(BUILD)/signoff
+D128_VIEWS_OUT ?= $(D128)/read_views
+READ_VIEWS = python3 scripts/read_views.py \
+  --slice-signoff $(D128_VIEWS_SIGNOFF)/rob_slice_d128 --top-signoff $(D128_VIEWS_SIGNOFF)/rob_top_d128 \
+  --platform $(PLATFORM_DIR) --ss-libs "$(SS_LIBS)" --tt-libs "$(TT_LIBS)" --ff-libs "$(FF_LIBS)" --threads $(THREADS)
+.PHONY: d128-read-views d128-read-views-cases
+d128-read-views:
+	@$(READ_VIEWS) --views $(D128_VIEWS) --layout $(D128_VIEWS_LAYOUT) --out $(D128_VIEWS_OUT)
+
+# each case is the real views with one fault (tests/cases/views_bad.py), and the check must
+# fail on it with the line that names the fault
+D128_VIEW_CASES := liberty_direction liberty_related liberty_corner lef_pin def_orientation gds_three_slices \
+  sdc_unmatched netlist_pin missing_spef
+D128_VIEW_CASES_OUT := $(D128)/read_views_cases
+d128-read-views-cases:
+	@for case in $(D128_VIEW_CASES); do \
+	  out=$(D128_VIEW_CASES_OUT)/$$case; rm -rf $$out; \
+	  python3 tests/cases/views_bad.py $$case $(D128_VIEWS) $(D128_VIEWS_LAYOUT) $$out || exit 1; \
+	  if $(READ_VIEWS) --views $$out/views --layout $$out/layout --out $$out/read > $$out/read.log 2>&1; then \
+	    echo "the check passed the case $$case"; exit 1; fi; \
+	  grep -q "^read views: " $$out/read.log || { echo "$$case: the check did not finish"; exit 1; }; \
+	  while read -r pattern; do \
+	    grep -E "$$pattern" $$out/read.log || { echo "$$case: no line matches $$pattern"; exit 1; }; \
+	  done < $$out/expected; \
+	  echo "$$case: failed as it must"; done

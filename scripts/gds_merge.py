@@ -21,6 +21,14 @@ technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+
+# The technology's reader draws the DEF's placement blockages on a layer that the kit's layer
+# map lacks (31/0). A build may leave them out; the released builds keep them.
+try:
+    keep_blockages = placement_blockages != "0"
+except NameError:
+    keep_blockages = True
+options.lefdef_config.produce_placement_blockages = keep_blockages
 os.chdir(os.path.dirname(def_file))
 
 errors = 0

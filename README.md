@@ -312,6 +312,12 @@ d128-check-cases`), the budget of each path class (`make d128-path-budget`),
 and its bench and hand mutants (`make d128-bench`, `make d128-bench-cases`).
 `make d128-pin-file` places the derivative's top pins under the released side
 rules, and `make d128-docs` writes its spare and scan maps into `doc/`.
+`make d128-slice-pin-file` writes the slice's pin file from the routed slice.
+`make d128-read-views` reads each of the derivative's hand-off views once with
+the tool that takes it at integration (the timer, the placer, KLayout) and
+compares the netlists with the ones sign-off read. `D128_VIEWS` points it at
+another hand-off folder, and `make d128-read-views-cases` runs it on nine bad
+copies of the views, each of which it must fail.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
 maps are written under `build/docs`, so that a run leaves the checkout as it
 was, and `make docs` takes them into `doc/`. `make buffer-groups` counts the
