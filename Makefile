@@ -206,10 +206,17 @@ $(T)/2_place.odb: $(T)/stamps/place.sum
 	@grep -E "^(setup|hold|cells|utilization)" $(T)/reports/2_place.summary
 
 TOP_FAST = FLOW_FAST_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib"
-TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef"
+TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
+  $(if $(TOP_LEAD_TOPMOST),FLOW_LEAD_TOPMOST=1) $(if $(TOP_REFERENCE_EXTRACTED),FLOW_REFERENCE_EXTRACTED=1)
+# the port registers led from the highest branch of each path alone, and the port budgets'
+# reference register picked again on each stage's parasitics; off in the released builds
+TOP_LEAD_TOPMOST :=
+TOP_REFERENCE_EXTRACTED :=
+TOP_STAGE_SETTINGS = $(if $(TOP_LEAD_TOPMOST),lead topmost) $(if $(TOP_REFERENCE_EXTRACTED),reference extracted)
+stamp_top_stage = $(if $(strip $(TOP_STAGE_SETTINGS)),$(call stamp_libs,$(TOP_STAGE_SETTINGS)),$(stamp))
 clock-top: $(T)/3_clock.odb
 $(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
-	$(stamp)
+	$(stamp_top_stage)
 $(T)/3_clock.odb: $(T)/stamps/clock.sum
 	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/3_clock.log flow/rob_top/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/3_clock.log
@@ -217,7 +224,7 @@ $(T)/3_clock.odb: $(T)/stamps/clock.sum
 
 route-top: $(T)/4_route.odb
 $(T)/stamps/route.sum: $(T)/3_clock.odb flow/common.tcl flow/rob_top/route.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
-	$(stamp)
+	$(stamp_top_stage)
 $(T)/4_route.odb: $(T)/stamps/route.sum
 	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/4_route.log flow/rob_top/route.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/4_route.log
@@ -225,7 +232,7 @@ $(T)/4_route.odb: $(T)/stamps/route.sum
 
 eco-top: $(T)/5_eco.odb
 $(T)/stamps/eco.sum: $(T)/4_route.odb flow/common.tcl flow/rob_top/eco.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
-	$(stamp)
+	$(stamp_top_stage)
 $(T)/5_eco.odb: $(T)/stamps/eco.sum
 	$(TOP_FAST) $(TOP_ENV) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) -log $(T)/logs/5_eco.log flow/rob_top/eco.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(T)/logs/5_eco.log

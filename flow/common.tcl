@@ -305,6 +305,19 @@ proc attach_spare_clocks {detached} {
   puts "spare flops on leaf nets: [llength $detached]"
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. Read before the wires are extracted, they can pick one
+# that stands well off the mean once extracted (18.6 ps at SS on the derivative's top), so a
+# build may read them again on the stage's parasitics (FLOW_REFERENCE_EXTRACTED).
+proc reference_on_parasitics {design} {
+  if {![info exists ::env(FLOW_REFERENCE_EXTRACTED)] || !$::env(FLOW_REFERENCE_EXTRACTED)} {
+    return
+  }
+  read_sdc [flow_sdc $design]
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+}
+
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

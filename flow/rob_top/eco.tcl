@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # within 5 ps of the last one's (54.3 ps in release 1.1); with 5 ps the egress ready paths
 # ended at 30.9 ps at sign-off on one candidate.
 extract_for_timing
+reference_on_parasitics rob_top
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin [expr {[port_window] - 5.5}]

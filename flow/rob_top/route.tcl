@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
+reference_on_parasitics rob_top
 
 # repair on global routes, with only the touched nets routed again
 global_route -start_incremental
