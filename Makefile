@@ -512,16 +512,20 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 	python3 scripts/check_outline.py rob_slice $(S)/1_floorplan.def $(LEFS)
 	python3 scripts/check_outline.py rob_top $(T)/5_eco.def $(LEFS) $(S)/views/rob_slice.lef
 
-# Every level from the sources to GDS, the sign-off of each and the project's own checks,
-# and beside them the metal-only change of revision 0x02 with its own sign-off, then the
-# 1 GHz grade and beside it the 512-domain derivative, each built and signed off whole. A
-# failing level does not stop the rest, but the target fails at the end.
-.PHONY: signoff release-signoff
+# Every level from the sources to GDS, the sign-off of each and the project's own checks, in
+# two streams side by side, so that no more than two sign-off runs share the memory: the
+# release with the metal-only change of revision 0x02, then the 512-domain derivative with the
+# 1 GHz grade. Each part is built and signed off whole. A failing level does not stop the
+# rest, but the target fails at the end.
+.PHONY: signoff release-signoff signoff-release-stream signoff-derivative-stream
 release-signoff:
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
-signoff: handoff
-	$(MAKE) -k -j2 release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
-	  $(MAKE) -k -j2 grade-signoff d128-signoff || status=1; exit $$status
+signoff: handoff eco-rtl
+	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream
+signoff-release-stream:
+	$(MAKE) -j1 -k release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; exit $$status
+signoff-derivative-stream:
+	$(MAKE) -j1 d128-signoff; status=$$?; $(MAKE) -j1 grade-signoff || status=1; exit $$status
 
 # whole-engine netlist runs
 include tools/engine.mk
