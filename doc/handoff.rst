@@ -88,6 +88,42 @@ layout-8's, byte for byte, since the grade keeps the outlines, pins and pin orde
 Views of the grade must not be mixed with those of the 900 MHz part: the grade's
 top was timed with the grade's slice views.
 
+The 512-domain derivative
+-------------------------
+
+``make d128-handoff`` writes the derivative's views into
+``build/handoff_d128/rob_slice/`` and ``build/handoff_d128/rob_top/``, with the
+same file names as above, from the derivative's build (``build/d128``). Both
+levels are layouts of their own on new outlines, with 36 scan pin pairs at the
+top and seven at each slice, so every view is new, the LEF abstracts included.
+Views of the derivative must not be mixed with those of the released parts.
+Its layout streams leave out the DEF's placement blockages, which the released
+streams carry on layer 31/0, a layer outside the kit's layer map.
+
+=================  =======================  ========================  ===========
+View               Source                   Make target               Run
+=================  =======================  ========================  ===========
+layout             ``build/d128/<level>/``  ``d128-do-gds-slice``,    release-1.5
+                   ``6_final.gds``          ``d128-do-gds-top``
+abstract, timing,  ``build/d128/<level>/``  ``d128-do-views-slice``,  release-1.5
+netlist, SPEF      ``views``                ``d128-do-views-top``
+constraints        written by               ``d128-handoff``          release-1.5
+                   ``d128-handoff``
+=================  =======================  ========================  ===========
+
+``make d128-read-views`` reads each of these views once with the tool that
+takes it at integration and fails on any difference. The timer reads every
+Liberty file, whose pins and directions must equal the ports of the level's
+netlist and whose three corners must hold the same arcs, both netlists, the
+SPEF of each corner and the SDC of each mode, with no message left
+unexplained. The placer reads both LEFs after the kit's technology LEF, and
+their pins and outlines must equal the DEFs'. KLayout opens both GDS files,
+whose layers must all be in the kit's layer map, and finds the slice placed
+four times in the top at the DEF's places and orientations, equal to the
+slice's own GDS. The netlists must equal, statement for statement, the ones
+that sign-off wrote from the same DEFs and read. Timing through the views,
+the parasitic values and LEF obstructions are not compared.
+
 Notes on the views
 ------------------
 

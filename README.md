@@ -295,7 +295,9 @@ change configurations, the frozen counts named (`make eco-nets`), flat
 timing, the slack of every changed path, the flat drop, the engine runs and
 the hand-off views of the changed levels, and at the end the power before
 and after (`make eco-power`). The targets are listed in `doc/eco.rst`.
-Then it builds the 1 GHz grade of both levels in `build/1ghz` and signs it off
+In a second stream beside these, so that at most two sign-off runs share the
+memory, it builds the 512-domain derivative and then the 1 GHz grade (below).
+It builds the 1 GHz grade of both levels in `build/1ghz` and signs it off
 whole (`make grade-signoff`, in `grade/grade.mk`): the grade's hand-off views
 (`make grade-handoff`), the sign-off of both grade configurations, the same
 project checks on the grade's layouts, the budget of each path class of the
@@ -303,16 +305,19 @@ plan (`make grade-path-budget`), the grade's bench and its hand mutants
 (`make grade-bench`, `make grade-bench-cases`), and the power and cells of
 the grade beside the 900 MHz part (`make grade-power`, `make grade-cells`).
 `make grade-baseline` times revision 0x02 on layout-8 under the grade's
-constraints and classes the failing paths. Last it builds the 512-domain
+constraints and classes the failing paths. It builds the 512-domain
 derivative in `build/d128` and signs it off whole (`make d128-signoff`, in
-`d128/d128.mk`): both levels with the derivative's outline, pin file and bump
-file as settings, the sign-off of both derivative configurations, the same
-project checks on its layouts, its floorplan check with two bad cases (`make
+`d128/d128.mk`): both levels with the derivative's outline, pin files, bump
+file and closure settings, the sign-off of both derivative configurations, the same
+project checks on its layouts, the reading of its hand-off views with their
+bad cases (below), its floorplan check with two bad cases (`make
 d128-check-cases`), the budget of each path class (`make d128-path-budget`),
 and its bench and hand mutants (`make d128-bench`, `make d128-bench-cases`).
 `make d128-pin-file` places the derivative's top pins under the released side
 rules, and `make d128-docs` writes its spare and scan maps into `doc/`.
-`make d128-slice-pin-file` writes the slice's pin file from the routed slice.
+`make d128-slice-pin-file` writes the slice's pin file from the routed slice,
+and `make d128-release-signoff` runs the release bars of both derivative
+levels after `make d128-signoff`.
 `make d128-read-views` reads each of the derivative's hand-off views once with
 the tool that takes it at integration (the timer, the placer, KLayout) and
 compares the netlists with the ones sign-off read. `D128_VIEWS` points it at
