@@ -33,17 +33,14 @@ TOP_SDC := constraints/rob_top.sdc
 SLICE_OUTLINE :=
 SLICE_PINS :=
 SLICE_FLOORPLAN_ENV = $(if $(SLICE_OUTLINE),FLOW_OUTLINE="$(SLICE_OUTLINE)") $(if $(SLICE_PINS),FLOW_PINS=$(SLICE_PINS))
-# the top's pin file and the origin of its bump grids (first VDD row and VDD column phase, um,
-# and a VSS column at the east edge); a build on another outline names its own, the released
-# ones by default
+# the top's pin file and the origin of its bump grids (first VDD row and VDD column phase, um);
+# a build on another outline names its own, the released ones by default
 TOP_PINS := flow/rob_top/pins.txt
 TOP_BUMP_FIRST :=
 TOP_BUMP_PHASE :=
-TOP_BUMP_EAST_VSS :=
 TOP_BUMPS := signoff/rob_top.bumps.toml
 TOP_FLOORPLAN_ENV = $(if $(filter-out flow/rob_top/pins.txt,$(TOP_PINS)),FLOW_PINS=$(TOP_PINS)) \
-  $(if $(TOP_BUMP_FIRST),FLOW_BUMP_FIRST=$(TOP_BUMP_FIRST)) $(if $(TOP_BUMP_PHASE),FLOW_BUMP_PHASE=$(TOP_BUMP_PHASE)) \
-  $(if $(TOP_BUMP_EAST_VSS),FLOW_BUMP_EAST_VSS=$(TOP_BUMP_EAST_VSS))
+  $(if $(TOP_BUMP_FIRST),FLOW_BUMP_FIRST=$(TOP_BUMP_FIRST)) $(if $(TOP_BUMP_PHASE),FLOW_BUMP_PHASE=$(TOP_BUMP_PHASE))
 
 export PLATFORM_DIR
 export FLOW_LEFS := $(LEFS)
@@ -59,6 +56,13 @@ T := $(BUILD)/rob_top
 define stamp
 @mkdir -p $(@D)
 @cat $(filter-out FORCE,$^) | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a setting alone, for a target whose other inputs go by date
+define stamp_setting
+@mkdir -p $(@D)
+@echo "$(1)" | md5sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -169,7 +173,9 @@ GDS_RUN = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/a
   -rd placement_blockages=$(GDS_PLACEMENT_BLOCKAGES)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-slice: $(S)/6_final.gds
-$(S)/6_final.gds: $(S)/5_eco.odb scripts/gds_merge.py
+$(S)/stamps/gds.sum: FORCE
+	$(call stamp_setting,placement blockages $(GDS_PLACEMENT_BLOCKAGES))
+$(S)/6_final.gds: $(S)/5_eco.odb scripts/gds_merge.py $(S)/stamps/gds.sum
 	$(GDS_RUN) -rd design=rob_slice -rd def_path=$(S)/5_eco.def -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
 	  -rd allow_empty="fakeram.*" -rd output=$@ > $(S)/logs/6_gds.log 2>&1 || (tail -20 $(S)/logs/6_gds.log; exit 1)
 	@tail -1 $(S)/logs/6_gds.log
@@ -190,7 +196,7 @@ export SLICE_VIEWS := $(S)/views
 floorplan-top: $(T)/1_floorplan.odb
 $(T)/stamps/floorplan.sum: $(T)/synth/rob_top.v $(TOP_SDC) flow/common.tcl \
   flow/rob_top/floorplan.tcl $(TOP_PINS) flow/rob_top/pdn.tcl flow/rob_top/bumps.tcl scripts/scan_swap.tcl FORCE
-	$(call stamp_libs,$(TOP_BUMP_FIRST) $(TOP_BUMP_PHASE)$(if $(TOP_BUMP_EAST_VSS), east VSS))
+	$(call stamp_libs,$(TOP_BUMP_FIRST) $(TOP_BUMP_PHASE))
 $(T)/1_floorplan.odb: $(T)/stamps/floorplan.sum
 	BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
 	  FLOW_SDC=$(TOP_SDC) $(TOP_FLOORPLAN_ENV) $(PNR_RUN) -log $(T)/logs/1_floorplan.log flow/rob_top/floorplan.tcl > /dev/null
@@ -207,12 +213,11 @@ $(T)/2_place.odb: $(T)/stamps/place.sum
 
 TOP_FAST = FLOW_FAST_LIBS="$(FF_LIBS) $(S)/views/rob_slice_ff.lib"
 TOP_ENV = BUILD_DIR=$(T) FLOW_LIBS="$(SS_LIBS) $(S)/views/rob_slice_ss.lib" FLOW_LEFS="$(LEFS) $(S)/views/rob_slice.lef" \
-  $(if $(TOP_LEAD_TOPMOST),FLOW_LEAD_TOPMOST=1) $(if $(TOP_REFERENCE_EXTRACTED),FLOW_REFERENCE_EXTRACTED=1)
-# the port registers led from the highest branch of each path alone, and the port budgets'
-# reference register picked again on each stage's parasitics; off in the released builds
-TOP_LEAD_TOPMOST :=
+  $(if $(TOP_REFERENCE_EXTRACTED),FLOW_REFERENCE_EXTRACTED=1)
+# the port budgets' reference register picked again on each stage's parasitics; off in the
+# released builds
 TOP_REFERENCE_EXTRACTED :=
-TOP_STAGE_SETTINGS = $(if $(TOP_LEAD_TOPMOST),lead topmost) $(if $(TOP_REFERENCE_EXTRACTED),reference extracted)
+TOP_STAGE_SETTINGS = $(if $(TOP_REFERENCE_EXTRACTED),reference extracted)
 stamp_top_stage = $(if $(strip $(TOP_STAGE_SETTINGS)),$(call stamp_libs,$(TOP_STAGE_SETTINGS)),$(stamp))
 clock-top: $(T)/3_clock.odb
 $(T)/stamps/clock.sum: $(T)/2_place.odb flow/common.tcl flow/rob_top/clock.tcl flow/rob_top/hold.tcl tools/pnr_hooks.tcl FORCE
@@ -239,7 +244,9 @@ $(T)/5_eco.odb: $(T)/stamps/eco.sum
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(T)/reports/5_eco.summary
 
 gds-top: $(T)/6_final.gds
-$(T)/6_final.gds: $(T)/5_eco.odb $(S)/6_final.gds scripts/gds_merge.py
+$(T)/stamps/gds.sum: FORCE
+	$(call stamp_setting,placement blockages $(GDS_PLACEMENT_BLOCKAGES))
+$(T)/6_final.gds: $(T)/5_eco.odb $(S)/6_final.gds scripts/gds_merge.py $(T)/stamps/gds.sum
 	$(GDS_RUN) -rd design=rob_top -rd def_path=$(T)/5_eco.def -rd lefs="$(LEFS) $(S)/views/rob_slice.lef" \
 	  -rd cells="$(CELL_GDS) $(S)/6_final.gds" -rd allow_empty="fakeram.*" -rd output=$@ \
 	  > $(T)/logs/6_gds.log 2>&1 || (tail -20 $(T)/logs/6_gds.log; exit 1)
@@ -431,10 +438,11 @@ model:
 
 # the project's own checks on the final netlists and layouts
 .PHONY: own-checks scan-shift clock-report
+# each build shifts in a folder of its own, since make signoff runs builds side by side
 scan-shift: $(S)/views/rob_slice.v $(T)/views/rob_top_ss.lib
-	tools/scanshift/run.sh rob_slice $(S)/views/rob_slice.v
-	tools/scanshift/run.sh rob_top $(T)/views/rob_top.v $(S)/views/rob_slice.v
-	tools/scanshift/bad_case.sh
+	SCANSHIFT_DIR=$(BUILD)/scanshift/rob_slice tools/scanshift/run.sh rob_slice $(S)/views/rob_slice.v
+	SCANSHIFT_DIR=$(BUILD)/scanshift/rob_top tools/scanshift/run.sh rob_top $(T)/views/rob_top.v $(S)/views/rob_slice.v
+	SCANSHIFT_DIR=$(BUILD)/scanshift/bad_case tools/scanshift/bad_case.sh $(S)/views/rob_slice.v
 
 clock-report: $(T)/views/rob_top_ss.lib
 	@for corner in ss tt ff; do \

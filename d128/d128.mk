@@ -17,22 +17,18 @@ D128_SLICE_OUTLINE := 163.08 81.54
 D128_SLICE_PINS := d128/rob_slice_pins.txt
 # the top's pins from the pin placer under the released side rules on the derivative's floorplan
 # (make d128-pin-file), and its bump grids on the M9 columns of the released phase, with the VSS
-# rows as far from the north edge as from the south and one more VSS column at the east edge
+# rows as far from the north edge as from the south
 D128_TOP_PINS := d128/rob_top_pins.txt
 D128_BUMP_FIRST := 33.08
 D128_BUMP_PHASE := 8.16
-D128_BUMP_EAST_VSS := 1
-# the top's port budgets' reference register picked on each stage's parasitics; the port leads
-# from the highest branch of each path alone (with FLOW_LEAD_LEVELS in the environment as their
-# limit) were tried and are not used (runs/d128.rst, Closure)
-D128_LEAD_TOPMOST :=
+# the top's port budgets' reference register picked on each stage's parasitics, since one picked
+# before the wires are extracted can stand far off the mean
 D128_REFERENCE_EXTRACTED := 1
 D128_BUMPS := signoff/rob_top_d128.bumps.toml
 D128_MAKE = $(MAKE) --no-print-directory BUILD=$(D128) SLICE_RTL="$(D128_SLICE_RTL)" TOP_RTL="$(D128_TOP_RTL)" \
   THREADS=$(THREADS) SLICE_OUTLINE="$(D128_SLICE_OUTLINE)" SLICE_PINS=$(D128_SLICE_PINS) TOP_PINS=$(D128_TOP_PINS) \
-  TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMP_EAST_VSS=$(D128_BUMP_EAST_VSS) \
-  TOP_BUMPS=$(D128_BUMPS) GDS_PLACEMENT_BLOCKAGES=0 TOP_LEAD_TOPMOST=$(D128_LEAD_TOPMOST) \
-  TOP_REFERENCE_EXTRACTED=$(D128_REFERENCE_EXTRACTED)
+  TOP_BUMP_FIRST=$(D128_BUMP_FIRST) TOP_BUMP_PHASE=$(D128_BUMP_PHASE) TOP_BUMPS=$(D128_BUMPS) \
+  GDS_PLACEMENT_BLOCKAGES=0 TOP_REFERENCE_EXTRACTED=$(D128_REFERENCE_EXTRACTED)
 
 .PHONY: d128-slice d128-top d128-print
 d128-slice:

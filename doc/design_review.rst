@@ -630,7 +630,8 @@ finding arrived, the fix column says so.
        fit. The flat drop passes with the grid as it is: 2.48 % on VSS at a
        bank of ``u_slice1`` against 3 %, 2.18 % at its pins against the
        top's 2.5 %, 0.46 % inside a slice against 0.5 %. A further VSS
-       column at the east edge is left to closure.
+       column at the east edge was tried at closure and not kept, since it
+       breaks the rail's 40 um grid (finding C1).
      - The derivative's flat drop (``make d128-own-checks``).
    * - R5
      - The interface and scan documents did not describe the derivative: 32
@@ -677,3 +678,102 @@ finding arrived, the fix column says so.
        units are revision 0x02's, and ``UNIMPL_COUNT`` keeps its place, reset
        and write behaviour in the register map (plan, Sizes).
      - ``make -n d128-do-docs``; coverage of the derivative in its sign-off.
+
+Closure of the derivative
+-------------------------
+
+A reviewer with no part in the closure read the grid change, the slice pin
+file, the layout stream setting, the reference register and lead changes, the
+two sign-off streams and the view reading check against the requirements and
+the plan, before the release run, and ran small checks of its own on the
+development build and the trial layouts. Findings C1 to C10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The added VSS bump column at 332.16 um stood 20.4 um from the VDD bump
+       at 328.16 um (28.3 um everywhere else, 4.4 um between round pads)
+       and 24 um from the VSS column west of it, off the rail's 40 um grid.
+     - medium
+     - The column is removed with its setting. The run record gives its
+       flat drop as a trial (2.16 % against 2.48 %) and the pitches that
+       forbid it.
+     - The derivative's flat drop in run release-1.5.
+   * - C2
+     - With the grade and the derivative signed off side by side, both
+       shifted their chains in ``build/scanshift``, so either check could
+       read the other's samples.
+     - high
+     - Each build shifts in ``$(BUILD)/scanshift``, and the bad case cuts
+       the build's own slice netlist.
+     - ``make signoff`` of run release-1.5 (one folder a build).
+   * - C3
+     - The flow picks one reference register for both corners, where
+       sign-off picks one at each corner, so port slacks differ by a few ps
+       (``eg0_ready`` hold 15.2 ps by the flow's pick, 13.9 to 16.2 ps by
+       sign-off's candidates). The chosen top had not been signed off.
+     - medium
+     - Not changed: the re-read removes the 18.6 ps error of a pick on an
+       unextracted tree, and sign-off judges the ports with its own picks.
+       The chosen top was signed off in the development build before the
+       release run.
+     - Development sign-off of the closure layout, run release-1.5.
+   * - C4
+     - The view reading check passed an empty mode SDC, a top SDC at a
+       2.000 ns period and a slow Liberty view that held the typical data.
+     - medium
+     - The check requires each mode's clocks with their periods and
+       constrained ports, and each Liberty view's voltage and temperature
+       equal to the kit's library of its corner, with three more bad cases.
+     - ``make d128-read-views-cases``.
+   * - C5
+     - The netlist item compared sign-off's DEF by the path sign-off named,
+       which is the build's live file, so a DEF changed after sign-off
+       still passed.
+     - low
+     - The build's DEF is compared with sign-off's own copy.
+     - ``make d128-read-views``.
+   * - C6
+     - Plan, review, record and README still gave the first pass's pins,
+       bumps and figures, and a make file comment cited a record section that
+       did not exist.
+     - medium
+     - Brought up to the closure and run release-1.5.
+     - This document, the plan, the run record and the README.
+   * - C7
+     - Two lead settings were kept though no build used them, one read
+       from the environment outside any stage checksum, and the walk up
+       the tree treated any qualifying buffer above as led.
+     - low
+     - Both settings are removed. The run record gives the trials and the
+       commit that rebuilds them (``bceec1c``).
+     - Released DEFs rebuilt to the byte.
+   * - C8
+     - A slice netlist that adds or removes a port stops the slice
+       floorplan against the pin file, and the file is written from a
+       routed slice that cannot then be built.
+     - low
+     - Stated: such a change takes new pins through the pin placer first,
+       as the top's pin file does, and is a new outline release.
+     - Open.
+   * - C9
+     - The layout stream setting was no input of the GDS rule, so a stream
+       written with another setting stayed. The released streams keep layer
+       31/0.
+     - low
+     - The setting is a stamped input of both streams. The released hand-off
+       notes and the README name 31/0 as an open item of the released parts.
+     - ``make d128-read-views``.
+   * - C10
+     - The view reading check read the LEFs with the open placer rather
+       than the team's.
+     - low
+     - The check reads them with the placer command of the flow.
+     - ``make d128-read-views``.

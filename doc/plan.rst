@@ -685,19 +685,19 @@ credit. The flop column is the clock-to-output and the setup, logic is the
 cells' delay and wire the nets' own delay. An input port's path counts from
 the reference register plus its external delay.
 
-==================  ======  =====  ====  =====  ====  ===========  ========  =====
-Class               Clock   Flop   Logic Wire   Unc.  Outside      Slack     Start
-==================  ======  =====  ====  =====  ====  ===========  ========  =====
-pick loop           -32     91     796   24     33    0            24        picker
-window check        -23     86     805   30     33    0            23        input skid
-register writes     -29     91     776   33     33    0            38        ``u_regs``
-event counters      0       114    818   4      33    0            30        ``u_regs``
-egress ready        -55     27     149   4      33    722          10        ``eg0_ready``
-completion parity   -57     17     371   5      33    500          17        ``cpl0_data``
-crossbar            -35     86     734   22     33    0            89        port skid
-queue to FIFO       -27     143    740   21     33    0            37        slice queue
-top registers       -5      96     761   4      33    0            101       counter
-==================  ======  =====  ====  =====  ====  ===========  ========  =====
+=================  =====  ====  =====  ====  ====  =======  =====  =============
+Class              Clock  Flop  Logic  Wire  Unc.  Outside  Slack  Start
+=================  =====  ====  =====  ====  ====  =======  =====  =============
+pick loop          -32    91    796    24    33    0        24     picker
+window check       -23    86    805    30    33    0        23     input skid
+register writes    -29    91    776    33    33    0        38     ``u_regs``
+event counters     0      114   818    4     33    0        30     ``u_regs``
+egress ready       -55    27    149    4     33    722      10     ``eg0_ready``
+completion parity  -57    17    371    5     33    500      17     ``cpl0_data``
+crossbar           -35    86    734    22    33    0        89     port skid
+queue to FIFO      -27    143   740    21    33    0        37     slice queue
+top registers      -5     96    761    4     33    0        101    counter
+=================  =====  ====  =====  ====  ====  =======  =====  =============
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -818,8 +818,9 @@ on the south edge within 40 um of the channel's centre. The pin placer
 places them under those rules once on the derivative's floorplan
 (``make d128-pin-file``), and ``d128/rob_top_pins.txt`` keeps those places,
 since the placer moves nearly every pin when the netlist changes. The
-slice's pins are placed by the pin placer at each build, as in the released
-slice before its pin file existed.
+slice's pins were placed by the pin placer in the first pass, and
+``d128/rob_slice_pins.txt`` keeps them from closure on, so that the top's
+routes to them stay put.
 
 The supply bumps keep the released pattern: each rail on a 40 um grid, VSS
 20 um from VDD in both directions, on every fifth M9 column of the rail, fed
@@ -833,8 +834,11 @@ columns span 320 um of 340.632 um and may stand only at 8.16 um plus
 multiples of 8 um, so the VDD columns leave 12.47 um to the east edge (8 um in
 the rule), and six VSS rows span 200 um of 226.26 um, so they leave about
 13.1 um to each edge (12 um). The last VSS column stands 32.47 um from the
-east edge, over the banks of ``u_slice1`` and ``u_slice3``. The flat drop
-judges the result (Budgets).
+east edge, over the banks of ``u_slice1`` and ``u_slice3``. No VSS column
+can stand nearer to it: every VSS M9 column lies 4 um from a VDD column, so a
+bump east of 308.16 um would stand 20.4 um from a VDD bump, against 28.3 um in
+the pattern, and 24 um from its own rail's last column, off its 40 um grid.
+The flat drop judges the result (Budgets).
 
 Scan
 ~~~~
@@ -905,7 +909,8 @@ The static drop of both levels together, with the macros at 4 and 6 mW,
 reads 1.78 % on VDD and 2.48 % on VSS at worst (a bank of ``u_slice1`` at
 the east edge), 2.18 % at the slices' pins against the top's share of 2.5 %,
 and 0.46 % inside a slice against its 0.5 %. The east edge, with the VSS grid
-32.47 um short of it, is the tightest point of the grid.
+32.47 um short of it, is the tightest point of the grid, and the bump pitches
+allow no column there (Floorplan).
 
 Clock trees
 ~~~~~~~~~~~
@@ -914,9 +919,19 @@ The trees are built as in the released parts. The larger slice's tree is
 deeper: the mean arrival at the registers, with the constraints' derates, is
 549.6 ps at SS, 389.1 ps at TT and 295.9 ps at FF (505.2, 357.4 and 271.7 ps
 in layout-8), and the chip's tree is balanced to these figures. The top's completion capture
-registers take no lead in the first pass, because one level would have put a
-port register 61.1 ps from the mean against the 45 ps that the lead allows,
-so their hold rests on the delay cells and hold repair.
+registers take no lead. In the first pass one level would have put a port
+register 61.1 ps from the mean against the 45 ps that the lead allows, because
+the lead procedure also led leaves that hang below buffers it led, so 193
+registers took two levels at once. Led from the highest buffer of each path
+alone, one or two levels fit the window but cost the egress ready inputs
+their hold margin (7.8 and 6.2 ps at the flow), so their hold rests on the
+delay cells and hold repair, as in the first pass.
+
+The port budgets count from the register nearest the mean arrival. The
+derivative's route and ECO stages pick it again once their wires are
+estimated or extracted, since the pick on an unextracted tree stood 18.6 ps
+late at SS and left ``eg0_ready``'s hold unrepaired (7.9 ps in the first
+pass).
 
 Freeze
 ~~~~~~

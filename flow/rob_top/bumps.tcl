@@ -5,13 +5,10 @@
 # The list is written for the sign-off configuration as its power sources.
 # A build on another outline places its grids from its own die's edges by the same rule: the
 # first VDD row and the phase of the VDD columns (um) are settings, the released ones by default.
-# On a die wider than the VDD grid's span the last VSS column ends far from the east edge, so a
-# build may add one VSS column on the rail's M9 column nearest that edge whose pad stays on the die.
 set bump_pitch 40.0
 set pad 16.0
 set bump_first [expr {[info exists ::env(FLOW_BUMP_FIRST)] ? $::env(FLOW_BUMP_FIRST) : 32.0}]
 set bump_phase [expr {[info exists ::env(FLOW_BUMP_PHASE)] ? $::env(FLOW_BUMP_PHASE) : 8.16}]
-set bump_east_vss [expr {[info exists ::env(FLOW_BUMP_EAST_VSS)] ? $::env(FLOW_BUMP_EAST_VSS) : 0}]
 set sources [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set columns {}
@@ -29,18 +26,6 @@ foreach net {VDD VSS} {
     set offset [expr {fmod($x - $phase + $bump_pitch, $bump_pitch)}]
     if {$offset < 0.01 || $offset > $bump_pitch - 0.01} {
       lappend bump_columns $x
-    }
-  }
-  if {$net eq "VSS" && $bump_east_vss} {
-    set east {}
-    foreach x [lsort -real -unique $columns] {
-      if {$x + $pad / 2 <= $width} {
-        set east $x
-      }
-    }
-    if {$east ne "" && $east > [lindex $bump_columns end] + 0.01} {
-      lappend bump_columns $east
-      puts [format "bumps: VSS column added at %.3f um, %.3f um from the east edge" $east [expr {$width - $east}]]
     }
   }
   foreach x $bump_columns {

@@ -71,9 +71,6 @@ proc lead_steps {} {
     if {$above eq "" || [dict exists $roots [$above getName]] || ![regexp {^BUF} [[$above getMaster] getName]]} {
       continue
     }
-    if {[led_from_above $above $roots]} {
-      continue
-    }
     set next [[$above findITerm A] getNet]
     if {[llength [clock_loads $feed]] == 1} {
       lappend steps [list bypass $above $input $next $feed {}]
@@ -82,23 +79,6 @@ proc lead_steps {} {
     }
   }
   return $steps
-}
-
-# A branch whose parent is not led may still hang below a led buffer further up, and leading
-# both takes its registers two levels at once (61.1 ps from the mean on the derivative's top).
-# A build may lead only the highest such buffer of each path (FLOW_LEAD_TOPMOST).
-proc led_from_above {buffer roots} {
-  if {![info exists ::env(FLOW_LEAD_TOPMOST)] || !$::env(FLOW_LEAD_TOPMOST)} {
-    return 0
-  }
-  set net [[$buffer findITerm A] getNet]
-  while {$net ne "NULL" && [set driver [clock_driver $net]] ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    if {[dict exists $roots [$driver getName]]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
 }
 
 # A branch that climbs loads the net above with its input, so that net's driver becomes a
@@ -181,8 +161,7 @@ proc lead_port_registers {} {
   puts [format "port lead 0: input setup %.1f ps, capture registers %.1f ps from the mean, port register gap %.1f ps" \
     $setup $capture $gap]
   set levels 0
-  set most_levels [expr {[info exists ::env(FLOW_LEAD_LEVELS)] ? $::env(FLOW_LEAD_LEVELS) : 1000}]
-  while {$capture > -20 && $levels < $most_levels} {
+  while {$capture > -20} {
     set steps [lead_steps]
     if {![llength $steps]} {
       break
