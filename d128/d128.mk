@@ -105,7 +105,16 @@ d128-signoff: d128-tb
 	$(D128_MAKE) $(D128_SIGNOFF_VARS) -j1 -k signoff-slice signoff-top own-checks; status=$$?; \
 	  $(MAKE) d128-read-views || status=1; $(MAKE) d128-read-views-cases || status=1; \
 	  $(MAKE) d128-check-cases || status=1; $(MAKE) d128-path-budget || status=1; \
-	  $(MAKE) d128-bench || status=1; $(MAKE) d128-bench-cases || status=1; exit $$status
+	  $(MAKE) d128-bench || status=1; $(MAKE) d128-bench-cases || status=1; $(MAKE) d128-cells || status=1; \
+	  exit $$status
+
+# the placed cells of each level by kind, hold and repair cells among them, and the SLVT share
+# of the stage's cells, the released 900 MHz part first and the derivative second
+.PHONY: d128-cells
+d128-cells:
+	@for level in rob_slice rob_top; do \
+	  python3 scripts/cell_counts.py $$level $(BUILD)/$$level/5_eco.def $(D128)/$$level/5_eco.def || exit 1; \
+	  grep -H "slvt" $(BUILD)/$$level/reports/5_eco.summary $(D128)/$$level/reports/5_eco.summary || exit 1; done
 
 # the worst path of each class split into its budget, flat at SS on the derivative's views, with
 # the 900 MHz constraints and the classes of grade/path_classes.txt
