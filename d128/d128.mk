@@ -176,7 +176,10 @@ d128-release-signoff:
 
 # The hand-off views read once each by the tool that consumes them: Liberty, netlist, parasitics
 # and constraints by the timer, the abstracts by the placer, the layouts by KLayout. The netlists
-# are compared with the ones that sign-off wrote from the DEFs and read (its layout/final.v).
+# are compared with the ones that sign-off wrote from the DEFs and read (its layout/final.v), and
+# sign-off's own copy of each DEF (layout/final.def) with the build's. Each mode's clocks and port
+# delays are compared with the project's constraints that the sign-off configuration names, and
+# each Liberty's conditions with the kit's cell libraries of its corner.
 # D128_VIEWS may name a released hand-off folder instead of the build's.
 D128_VIEWS ?= $(BUILD)/handoff_d128
 D128_VIEWS_LAYOUT ?= $(D128)
@@ -184,6 +187,7 @@ D128_VIEWS_SIGNOFF ?= $(BUILD)/signoff
 D128_VIEWS_OUT ?= $(D128)/read_views
 READ_VIEWS = python3 scripts/read_views.py \
   --slice-signoff $(D128_VIEWS_SIGNOFF)/rob_slice_d128 --top-signoff $(D128_VIEWS_SIGNOFF)/rob_top_d128 \
+  --slice-config signoff/rob_slice_d128.toml --top-config signoff/rob_top_d128.toml --placer "$(PNR_RUN)" \
   --platform $(PLATFORM_DIR) --ss-libs "$(SS_LIBS)" --tt-libs "$(TT_LIBS)" --ff-libs "$(FF_LIBS)" --threads $(THREADS)
 .PHONY: d128-read-views d128-read-views-cases
 d128-read-views:
@@ -192,7 +196,7 @@ d128-read-views:
 # each case is the real views with one fault (tests/cases/views_bad.py), and the check must
 # fail on it with the line that names the fault
 D128_VIEW_CASES := liberty_direction liberty_related liberty_corner lef_pin def_orientation gds_three_slices \
-  sdc_unmatched netlist_pin missing_spef
+  sdc_unmatched netlist_pin missing_spef sdc_empty sdc_period liberty_wrong_corner
 D128_VIEW_CASES_OUT := $(D128)/read_views_cases
 d128-read-views-cases:
 	@for case in $(D128_VIEW_CASES); do \

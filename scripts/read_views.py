@@ -2,10 +2,13 @@
 
 import argparse
 import filecmp
+import gzip
 import os
 import re
+import shlex
 import subprocess
 import sys
+import tomllib
 
 LEVELS = ["rob_slice", "rob_top"]
 CORNERS = ["ss", "tt", "ff"]
@@ -23,8 +26,10 @@ def expected_items():
     items = []
     for level in LEVELS:
         items += [f"liberty {level}_{corner}.lib" for corner in CORNERS]
+        items += [f"liberty {level}_{corner}.lib conditions" for corner in CORNERS]
         items += [f"liberty {level} corners", f"netlist {level}.v read"]
         items += [f"sdc {level}_{mode}.sdc" for mode in MODES]
+        items += [f"sdc {level}_{mode}.sdc ports" for mode in MODES]
         items += [f"spef {level}_{corner}.spef" for corner in CORNERS]
         items += [f"lef {level}.lef", f"netlist {level}.v sign-off", f"gds {level}.gds layers"]
     items += ["gds rob_top.gds slice placements", "gds rob_top.gds slice copy"]
@@ -246,18 +251,14 @@ def statements(path):
 def compare_netlist(level, out, layout, signoff):
     written = os.path.join(out, f"{level}.timer.v")
     reference = os.path.join(signoff, "layout", "final.v")
-    script = os.path.join(signoff, "layout", "export.tcl")
+    # sign-off keeps its own copy of the DEF that it read, and the path that its script names
+    # may since have been rebuilt, so the copy is compared
+    read = os.path.join(signoff, "layout", "final.def")
     def_path = os.path.join(layout, level, "5_eco.def")
-    for path, what in ((written, "the timer's netlist"), (reference, "sign-off's netlist"), (script, "sign-off's export script")):
+    for path, what in ((written, "the timer's netlist"), (reference, "sign-off's netlist"), (read, "sign-off's DEF"),
+                       (def_path, "the build's DEF")):
         if not os.path.exists(path):
             return "FAIL", f"missing {what} {path}"
-    with open(script) as stream:
-        match = re.search(r'^set ::so::def "(.*)"$', stream.read(), re.M)
-    if not match:
-        return "FAIL", f"{script} names no DEF"
-    read = match.group(1)
-    if not os.path.exists(read) or not os.path.exists(def_path):
-        return "FAIL", f"sign-off read {read}, and {def_path} is to be compared with it: one is missing"
     if not filecmp.cmp(read, def_path, shallow=False):
         return "FAIL", f"sign-off read {read}, which differs from {def_path}"
     try:
@@ -271,8 +272,127 @@ def compare_netlist(level, out, layout, signoff):
         example = (only_ours or only_theirs or ["a repeated statement"])[0][:160]
         return "FAIL", (f"{len(only_ours)} statements of the hand-off netlist and {len(only_theirs)} of sign-off's "
                         f"final.v differ, first {example}")
-    return "PASS", (f"{len(ours)} statements equal sign-off's final.v (written from {os.path.basename(os.path.dirname(read))}"
-                    f"/{os.path.basename(read)}) after sorting, without the pinless cells")
+    return "PASS", (f"{len(ours)} statements equal sign-off's final.v after sorting, without the pinless cells, "
+                    f"and its layout/final.def equals {def_path} byte for byte")
+
+
+LIBERTY_CONDITIONS = re.compile(r"^\s*(nom_process|nom_temperature|nom_voltage|default_operating_conditions)\s*:\s*([^;]+);")
+OPERATING = re.compile(r"operating_conditions\s*\(\s*\"?([^)\"]+)\"?\s*\)\s*\{([^}]*)\}")
+
+
+def liberty_conditions(path):
+    # the library-level nominal process, voltage and temperature and the operating conditions,
+    # read from the header up to the first cell
+    opener = gzip.open if path.endswith(".gz") else open
+    header = []
+    with opener(path, "rt") as stream:
+        for line in stream:
+            if re.match(r"^\s*cell\s*\(", line):
+                break
+            header.append(line)
+    values = {}
+    for line in header:
+        match = LIBERTY_CONDITIONS.match(line)
+        if match:
+            values[match.group(1)] = match.group(2).strip().strip('"')
+    for key in ("nom_process", "nom_temperature", "nom_voltage"):
+        if key not in values:
+            raise ValueError(f"{path}: no {key}")
+        values[key] = float(values[key])
+    conditions = {}
+    for name, body in OPERATING.findall("".join(header)):
+        group = dict(re.findall(r"(process|temperature|voltage)\s*:\s*([-\d.eE+]+)\s*;", body))
+        if set(group) != {"process", "temperature", "voltage"}:
+            raise ValueError(f"{path}: operating conditions {name} lack process, temperature or voltage")
+        conditions[name] = (float(group["process"]), float(group["voltage"]), float(group["temperature"]))
+    default = values.get("default_operating_conditions")
+    if default is not None and default not in conditions:
+        raise ValueError(f"{path}: default operating conditions {default} are not defined")
+    return (values["nom_process"], values["nom_voltage"], values["nom_temperature"]), conditions, default
+
+
+def compare_conditions(level, corner, views, kit_libs):
+    # a view's corner against the kit's standard cell libraries of the same corner
+    kit = {}
+    for path in kit_libs:
+        if os.path.basename(path).startswith("asap7sc7p5t_"):
+            try:
+                nominal, conditions, default = liberty_conditions(path)
+            except (OSError, ValueError) as error:
+                return "FAIL", str(error)
+            kit[nominal] = (conditions.get(default), default, path)
+    if len(kit) != 1:
+        return "FAIL", f"the kit's {corner.upper()} libraries give {len(kit)} nominal conditions, not one"
+    (nominal, (operating, default, kit_path)), = kit.items()
+    if operating is not None and operating != nominal:
+        return "FAIL", f"{kit_path}: {default} differs from its own nominal conditions"
+    path = os.path.join(views, level, f"{level}_{corner}.lib")
+    if not os.path.exists(path):
+        return "FAIL", f"missing {path}"
+    try:
+        view, conditions, view_default = liberty_conditions(path)
+    except (OSError, ValueError) as error:
+        return "FAIL", str(error)
+    text = "process {:g}, {:g} V, {:g} C"
+    if view != nominal:
+        return "FAIL", f"nominal {text.format(*view)}, the kit's {corner.upper()} cells are at {text.format(*nominal)}"
+    misses = [name for name, value in conditions.items() if value != nominal]
+    if misses:
+        return "FAIL", f"operating conditions {', '.join(misses)} are not at the kit's {text.format(*nominal)}"
+    kept = f"operating conditions {view_default}" if view_default else "no operating conditions of its own"
+    return "PASS", f"nominal {text.format(*nominal)} as the kit's {corner.upper()} cells ({default}), {kept}"
+
+
+PORT_DELAY = re.compile(r"^set_(input|output)_delay .*-(min|max) .*\[get_ports \{(.+?)\}\]$")
+
+
+def port_delays(path):
+    # every port with its input or output delay sides, from a file that the timer wrote
+    delays = {}
+    with open(path) as stream:
+        for line in stream:
+            match = PORT_DELAY.match(line.strip())
+            if match:
+                direction, side, port = match.groups()
+                delays.setdefault((direction, port), set()).add(side)
+    return delays
+
+
+def compare_ports(level, mode, out, views, project):
+    written = os.path.join(out, f"{level}_project_{mode}.sdc")
+    path = os.path.join(views, level, f"{level}_{mode}.sdc")
+    if not os.path.exists(written):
+        return "FAIL", f"the timer wrote no constraints of {project} in mode {mode}"
+    if not os.path.exists(path):
+        return "FAIL", f"missing {path}"
+    expected = port_delays(written)
+    found = port_delays(path)
+    if not expected:
+        return "FAIL", f"{project} gives no port a delay in mode {mode}"
+    misses = []
+    for (direction, port), sides in sorted(expected.items()):
+        missing = sides - found.get((direction, port), set())
+        if missing:
+            misses.append(f"{port} has no {direction} delay ({'/'.join(sorted(missing))})")
+    for key in sorted(set(found) - set(expected)):
+        misses.append(f"{key[1]} has an {key[0]} delay that {project} does not give")
+    if misses:
+        return "FAIL", f"{len(misses)} ports differ from {project}, first {misses[0]}"
+    inputs = sum(direction == "input" for direction, _ in expected)
+    return "PASS", f"{inputs} input and {len(expected) - inputs} output ports with min and max delays as {project} gives"
+
+
+def mode_constraints(config):
+    # the constraint file of each mode, from the level's sign-off configuration
+    with open(config, "rb") as stream:
+        modes = {mode["name"]: mode.get("sdc", []) for mode in tomllib.load(stream).get("mode", [])}
+    result = {}
+    for mode in MODES:
+        files = modes.get(mode, [])
+        if len(files) != 1:
+            raise ValueError(f"{config}: mode {mode} names {len(files)} constraint files, not one")
+        result[mode] = files[0]
+    return result
 
 
 def main():
@@ -285,34 +405,59 @@ def main():
     parser.add_argument("--platform", required=True)
     for corner in CORNERS:
         parser.add_argument(f"--{corner}-libs", required=True, help=f"kit libraries at {corner.upper()}")
+    parser.add_argument("--slice-config", required=True, help="sign-off configuration of the slice, naming its constraints")
+    parser.add_argument("--top-config", required=True, help="sign-off configuration of the top")
+    parser.add_argument("--placer", required=True, help="command line that runs the placer on a Tcl script")
     parser.add_argument("--threads", type=int, default=1)
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
     for level in LEVELS:
-        for suffix in ("ports", "timer.v", "lef.pins"):
-            path = os.path.join(options.out, f"{level}.{suffix}")
+        stale = [f"{level}.{suffix}" for suffix in ("ports", "timer.v", "lef.pins")]
+        stale += [f"{level}_project_{mode}.sdc" for mode in MODES]
+        for name in stale:
+            path = os.path.join(options.out, name)
             if os.path.exists(path):
                 os.remove(path)
     here = os.path.dirname(os.path.abspath(__file__))
     lines = []
+    constraints = {}
+    for level, config in (("rob_slice", options.slice_config), ("rob_top", options.top_config)):
+        try:
+            constraints[level] = mode_constraints(config)
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL {level} constraints: {error}")
+            print(f"read views: 1 items, 0 passed, 1 failed ({options.views})")
+            return 1
 
     # the timer, the slice first, since the top's run compares the slice's Liberty with its ports
     for level in LEVELS:
         env = dict(os.environ, VIEWS_LEVEL=level, VIEWS_DIR=options.views, VIEWS_OUT=options.out)
         for corner in CORNERS:
             env[f"VIEWS_{corner.upper()}_LIBS"] = getattr(options, f"{corner}_libs")
+        for mode, path in constraints[level].items():
+            env[f"VIEWS_SDC_{mode.upper()}"] = path
         found, status = run(["sta", "-no_splash", "-exit", "-threads", str(options.threads),
                              os.path.join(here, "read_views.tcl")], os.path.join(options.out, f"{level}_timer.log"), env)
         lines += found
         if status:
             lines.append(("FAIL", f"timer {level}", f"exit {status}, see {options.out}/{level}_timer.log"))
+        for mode, path in constraints[level].items():
+            status, text = compare_ports(level, mode, options.out, options.views, path)
+            lines.append((status, f"sdc {level}_{mode}.sdc ports", text))
+        for corner in CORNERS:
+            status, text = compare_conditions(level, corner, options.views, getattr(options, f"{corner}_libs").split())
+            lines.append((status, f"liberty {level}_{corner}.lib conditions", text))
 
     # the placer
     env = dict(os.environ, VIEWS_DIR=options.views, VIEWS_OUT=options.out,
                VIEWS_TECH_LEF=os.path.join(options.platform, "lef", "asap7_tech_1x_201209.lef"))
-    found, status = run(["openroad", "-no_splash", "-exit", "-threads", str(options.threads),
-                         os.path.join(here, "read_views_lef.tcl")], os.path.join(options.out, "placer.log"), env)
+    # the command line may begin with settings of the environment, as a make variable does
+    placer = shlex.split(options.placer)
+    while placer and re.match(r"^[A-Za-z_]\w*=", placer[0]):
+        name, value = placer.pop(0).split("=", 1)
+        env[name] = value
+    found, status = run(placer + [os.path.join(here, "read_views_lef.tcl")], os.path.join(options.out, "placer.log"), env)
     lines += found
     if status:
         lines.append(("FAIL", "placer", f"exit {status}, see {options.out}/placer.log"))

@@ -265,7 +265,27 @@ if {$level eq "rob_top"} {
   read_level_liberty rob_top $ports
 }
 
-# constraints of each mode
+# constraints of each mode, against the project's own constraints of that mode
+# The timer keeps the mode of the last read_sdc as the current one whatever set_mode says, so
+# the clocks of each file are taken right after it is read.
+proc clock_list {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    set sources [lsort [lmap pin [get_property $clock sources] {get_full_name $pin}]]
+    set waveform [lmap edge [$clock waveform] {format %.3f [expr {$edge * 1e9}]}]
+    dict set clocks [get_name $clock] [list [format %.3f [expr {[$clock period] * 1e9}]] $waveform $sources]
+  }
+  return $clocks
+}
+
+# The constraints' helper refuses a second input delay with a reference pin on a port, and it
+# keeps the ports of every mode read before, so its record is cleared ahead of each file.
+proc forget_references {} {
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+}
+
 foreach mode $modes {
   set file ${level}_$mode.sdc
   set path $views/$level/$file
@@ -273,14 +293,51 @@ foreach mode $modes {
     result FAIL "sdc $file" "missing $path"
     continue
   }
+  forget_references
   set problems [caught {read_sdc -mode $mode $path}]
   if {[llength $problems]} {
     result FAIL "sdc $file" [summary $problems]
     continue
   }
-  set_mode $mode
-  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  result PASS "sdc $file" "read in mode $mode with no message, clocks [join $clocks {, }]"
+  set clocks [clock_list]
+
+  set project $::env(VIEWS_SDC_[string toupper $mode])
+  set ::env(SIGNOFF_MODE) $mode
+  forget_references
+  set problems [caught {read_sdc -mode project_$mode $project}]
+  if {[llength $problems]} {
+    result FAIL "sdc $file" "$project does not read in mode $mode: [summary $problems]"
+    continue
+  }
+  set expected [clock_list]
+  write_sdc -no_timestamp $out/${level}_project_$mode.sdc
+
+  set misses {}
+  dict for {name clock} $expected {
+    lassign $clock period waveform sources
+    if {![dict exists $clocks $name]} {
+      lappend misses "no clock $name ($period ns in $project)"
+      continue
+    }
+    lassign [dict get $clocks $name] view_period view_waveform view_sources
+    if {$view_period ne $period || $view_waveform ne $waveform} {
+      lappend misses "$name period $view_period ns, edges $view_waveform, $project gives $period ns, edges $waveform"
+    }
+    if {$view_sources ne $sources} {
+      lappend misses "$name on $view_sources, $project puts it on $sources"
+    }
+  }
+  dict for {name clock} $clocks {
+    if {![dict exists $expected $name]} {
+      lappend misses "clock $name is not in $project"
+    }
+  }
+  if {[llength $misses]} {
+    result FAIL "sdc $file" [summary $misses]
+    continue
+  }
+  set text [lmap {name clock} $clocks {format "%s %s ns" $name [lindex $clock 0]}]
+  result PASS "sdc $file" "read in mode $mode with no message, clocks [join $text {, }] as $project gives them"
 }
 
 # parasitics of each corner, and a scene for every mode at every corner

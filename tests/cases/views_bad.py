@@ -89,6 +89,25 @@ def main():
     elif case == "missing_spef":
         os.remove(f"{views}/rob_top/rob_top_ss.spef")
         expected = [r"^FAIL spef rob_top_ss\.spef: missing"]
+    elif case == "sdc_empty":
+        path = f"{views}/rob_slice/rob_slice_bist.sdc"
+        os.remove(path)
+        open(path, "w").close()
+        expected = [r"^FAIL sdc rob_slice_bist\.sdc: no clock core_clk \(1\.111 ns",
+                    r"^FAIL sdc rob_slice_bist\.sdc ports: [0-9]+ ports differ .* has no (input|output) delay"]
+    elif case == "sdc_period":
+        edit(f"{views}/rob_top/rob_top_func.sdc", r"(create_clock -name core_clk -period )1111\.0000", r"\g<1>2000.0000")
+        expected = [r"^FAIL sdc rob_top_func\.sdc: core_clk period 2\.000 ns, .* gives 1\.111 ns"]
+    elif case == "liberty_wrong_corner":
+        # the typical data under the slow corner's name
+        path = f"{views}/rob_slice/rob_slice_ss.lib"
+        with open(os.path.join(options.views, "rob_slice", "rob_slice_tt.lib")) as stream:
+            text = stream.read()
+        os.remove(path)
+        with open(path, "w") as stream:
+            stream.write(text.replace("rob_slice_tt", "rob_slice_ss"))
+        expected = [r"^FAIL liberty rob_slice_ss\.lib conditions: nominal process 1, 0\.7 V, 25 C, "
+                    r"the kit's SS cells are at process 1, 0\.63 V, 100 C"]
     else:
         sys.exit(f"views_bad: no case {case}")
 

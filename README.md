@@ -321,7 +321,7 @@ levels after `make d128-signoff`.
 `make d128-read-views` reads each of the derivative's hand-off views once with
 the tool that takes it at integration (the timer, the placer, KLayout) and
 compares the netlists with the ones sign-off read. `D128_VIEWS` points it at
-another hand-off folder, and `make d128-read-views-cases` runs it on nine bad
+another hand-off folder, and `make d128-read-views-cases` runs it on twelve bad
 copies of the views, each of which it must fail.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
 maps are written under `build/docs`, so that a run leaves the checkout as it
