@@ -114,18 +114,28 @@ constraints        written by               ``d128-handoff``          release-1.
 ``make d128-read-views`` reads each of these views once with the tool that
 takes it at integration and fails on any difference. The timer reads every
 Liberty file, whose pins and directions must equal the ports of the level's
-netlist and whose three corners must hold the same arcs, both netlists, the
-SPEF of each corner and the SDC of each mode, with no message left
-unexplained. The placer reads both LEFs after the kit's technology LEF, and
-their pins and outlines must equal the DEFs'. KLayout opens both GDS files,
-whose layers must all be in the kit's layer map, and finds the slice placed
-four times in the top at the DEF's places and orientations, equal to the
-slice's own GDS. The netlists must equal, statement for statement, the ones
-that sign-off wrote from the same DEFs and read. Timing through the views,
-the parasitic values and LEF obstructions are not compared.
+netlist, whose three corners must hold the same arcs, and whose process,
+voltage and temperature must be those of the kit's cell libraries of its
+corner. It reads both netlists, the SPEF of each corner and the SDC of each
+mode, with no message left unexplained, and each mode's clocks, periods and
+port delays must equal those of the constraints that the sign-off
+configuration names. The flow's placer reads both LEFs after the kit's
+technology LEF, and their pins and outlines must equal the DEFs'. KLayout
+opens both GDS files, whose layers must all be in the kit's layer map, and
+finds the slice placed four times in the top at the DEF's places and
+orientations, equal to the slice's own GDS. The netlists must equal,
+statement for statement, the ones that sign-off wrote and read, and
+sign-off's own copy of each DEF must equal the build's. Timing through the
+views, the parasitic values and LEF obstructions are not compared.
 
 Notes on the views
 ------------------
+
+The layout streams of layout-8, of revision 0x02 and of the 1 GHz grade carry
+the DEF's placement blockages (8 shapes in the slice, 36 in the top) on layer
+31/0, which the kit's layer map does not name. They are kept as signed off, and
+a receiving flow that rejects unmapped layers must drop that layer. The
+derivative's streams leave them out.
 
 The timing views are abstracts written at each corner from the routed
 layout, with their arcs counted from the clock pin and no driving cell on

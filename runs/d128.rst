@@ -40,30 +40,30 @@ Counts that assumed the released part
 Every unit, bench helper, flow and check script and document was searched for
 a figure that assumed 104 or 416 domains, 6 slice chains or 32 scan pairs.
 
-====================================  =========================================  ===============================================
-Place                                 Assumption                                 Change
-====================================  =========================================  ===============================================
-``rtl/rob_slice.v``                   ``DOMAINS`` 104, ``scan_in[5:0]``          ``d128/rtl/rob_slice.v``: 128, ``scan_in[6:0]``
-``rtl/rob_top.v``                     32 scan pairs, slice k on 6k to 6k+5       ``d128/rtl/rob_top.v``: 36 pairs, 7k to 7k+6
-``rtl/rob_slice_picker.v``,           already 128 wide, pad below 128            none
+======================================  =========================================  ===============================================
+Place                                   Assumption                                 Change
+======================================  =========================================  ===============================================
+``rtl/rob_slice.v``                     ``DOMAINS`` 104, ``scan_in[5:0]``          ``d128/rtl/rob_slice.v``: 128, ``scan_in[6:0]``
+``rtl/rob_top.v``                       32 scan pairs, slice k on 6k to 6k+5       ``d128/rtl/rob_top.v``: 36 pairs, 7k to 7k+6
+``rtl/rob_slice_picker.v``,             already 128 wide, pad below 128            none
 ``rob_slice_window.v``,
 ``rob_slice_regs.v``
-``flow/rob_slice/place.tcl``          six chains                                 counted from the scan ports
-``flow/rob_top/place.tcl``            own chains on 24 to 31                     the last eight scan pins
-``constraints/rob_top.sdc``           ``reg_clk`` chain on pin 31                the last scan pin
-``flow/rob_top/floorplan.tcl``        released pin file                          pin file as a setting (D3)
-``flow/rob_top/bumps.tcl``            released bump origin                       origin as a setting
-``tools/scanshift``, ``tools/engine``  6 and 32 pins, slice stride 6            counted from the netlists' ``scan_in``
-``tools/fourstate``                   32- and 6-bit scan ties                    tied by width
-``scripts/check_floorplan.tcl``       no chain count                             every scan input must start a chain
-``tb/rob_slice_tb.sv`` (locked)       local 127 not implemented                  ``d128/bench.patch`` (D1)
-``tb/*.sv`` (locked)                  32- and 6-bit ``scan_in`` wires            none: functional runs hold scan off, and the
-                                                                                 simulator extends the narrower wire
-``constraints/rob_top_1ghz.sdc``      ``reg_clk`` chain on pin 31                none: the grade keeps 32 pairs
-``doc/scan.rst``, ``doc/plan.rst``,   6 and 32 chains, 104 domains               stated for the released parts; the
-``doc/interface.rst``,                                                           derivative's own in ``doc/scan_d128.rst``, the
-``doc/budgets.rst``                                                              plan and the interface's derivative section
-====================================  =========================================  ===============================================
+``flow/rob_slice/place.tcl``            six chains                                 counted from the scan ports
+``flow/rob_top/place.tcl``              own chains on 24 to 31                     the last eight scan pins
+``constraints/rob_top.sdc``             ``reg_clk`` chain on pin 31                the last scan pin
+``flow/rob_top/floorplan.tcl``          released pin file                          pin file as a setting (D3)
+``flow/rob_top/bumps.tcl``              released bump origin                       origin as a setting
+``tools/scanshift``, ``tools/engine``   6 and 32 pins, slice stride 6              counted from the netlists' ``scan_in``
+``tools/fourstate``                     32- and 6-bit scan ties                    tied by width
+``scripts/check_floorplan.tcl``         no chain count                             every scan input must start a chain
+``tb/rob_slice_tb.sv`` (locked)         local 127 not implemented                  ``d128/bench.patch`` (D1)
+``tb/*.sv`` (locked)                    32- and 6-bit ``scan_in`` wires            none: functional runs hold scan off, and the
+                                                                                   simulator extends the narrower wire
+``constraints/rob_top_1ghz.sdc``        ``reg_clk`` chain on pin 31                none: the grade keeps 32 pairs
+``doc/scan.rst``, ``doc/plan.rst``,     6 and 32 chains, 104 domains               stated for the released parts; the
+``doc/interface.rst``,                                                             derivative's own in ``doc/scan_d128.rst``, the
+``doc/budgets.rst``                                                                plan and the interface's derivative section
+======================================  =========================================  ===============================================
 
 First synthesis
 ---------------
@@ -178,22 +178,22 @@ The project's flat drop, which places the slices' cells and grids in the top,
 stands in for it and passes (below). The row ``rob_top_d128:ir:drop/*`` in
 ``signoff/pending`` holds it as a fault of the command.
 
-===========================  ==================  ==================  =======================
-Figure                       Slice               Top                 Released (0x02)
-===========================  ==================  ==================  =======================
-setup, worst mode and corner 49.4 ps             61.8 ps             33.9, 51.4 ps
-hold, worst mode and corner  15.6 ps             7.9 ps              15.6, 14.3 ps
-worst hold end               a scan hop in       ``eg0_ready`` into
-                             ``u_window``        ``u_egress0``
-equivalence                  4,410 registers     4,974 registers     PASS
-coverage, lines/branches     99.5 % / 99.0 %     99.7 % / 99.5 %     100 % / 99.5 %
-mutants, all / control       30 of 30, 19 of 20  29 of 30, 19 of 20  the same
-power at TT, workload        59.2 mW             280.4 mW            58.6, 277.9 mW
-DRC                          0 judged markers    0 judged markers    0
-goals                        1,000 releases      egress 2,000,       the same
-                             per kcycle          latency 12, march
-                                                 2,572
-===========================  ==================  ==================  =======================
+=============================  ==================  ==================  =======================
+Figure                         Slice               Top                 Released (0x02)
+=============================  ==================  ==================  =======================
+setup, worst mode and corner   49.4 ps             61.8 ps             33.9, 51.4 ps
+hold, worst mode and corner    15.6 ps             7.9 ps              15.6, 14.3 ps
+worst hold end                 a scan hop in       ``eg0_ready`` into
+                               ``u_window``        ``u_egress0``
+equivalence                    4,410 registers     4,974 registers     PASS
+coverage, lines/branches       99.5 % / 99.0 %     99.7 % / 99.5 %     100 % / 99.5 %
+mutants, all / control         30 of 30, 19 of 20  29 of 30, 19 of 20  the same
+power at TT, workload          59.2 mW             280.4 mW            58.6, 277.9 mW
+DRC                            0 judged markers    0 judged markers    0
+goals                          1,000 releases      egress 2,000,       the same
+                               per kcycle          latency 12, march
+                                                   2,572
+=============================  ==================  ==================  =======================
 
 The two uncovered lines and one of the uncovered branches are the
 unimplemented-domain count in ``rob_slice_regs`` (lines 225 and 226), which
@@ -271,3 +271,160 @@ placer at each build rather than from a pin file. The hand-off views (GDS,
 LEF, Liberty at three corners, netlists, SPEF and the SDC of each mode) were
 written by ``make d128-handoff`` into ``build/handoff_d128`` and not checked
 beyond their writing.
+
+Closure
+=======
+
+The derivative was closed on its frozen outlines after the outline goals
+joined its limits (slice at most 13,300 um2, top at most 77,100 um2). RTL,
+outlines and the released layouts are unchanged. Figures before a change come
+from run d128-1, figures after it from the development build of the closure
+commits, and the sign-off figures from run release-1.5.
+
+Power grid edges
+----------------
+
+Each rail keeps its own 40 um bump grid, with VSS 20 um from VDD in both
+directions, so that the nearest VDD and VSS bumps stand 28.3 um apart (12.3 um
+between 16 um round pads). On the derivative's die that pattern holds the
+released rule's edge distances only where the pitches allow:
+
+=====================  ========  ========  ==========================================
+Edge distance          Rule      Held      What forbids it
+=====================  ========  ========  ==========================================
+VDD to west edge       8 um      8.16 um   (held, as in the released die)
+VDD to east edge       8 um      12.47 um  nine columns on the 40 um pitch span 320 um
+                                           of 340.632 um, and the next VDD M9 column
+                                           (336.16 um, 8 um pitch) puts its pad past
+                                           the edge
+VSS to south edge      12 um     13.08 um  six rows on the 40 um pitch span 200 um of
+VSS to north edge      12 um     13.18 um  226.26 um, so both cannot be within 12 um
+=====================  ========  ========  ==========================================
+
+The plan left a further VSS column at the east edge to closure, where the
+last VSS column stands 32.47 um from the edge. It was tried at commit
+``d39cd2e``: the VSS M9 column nearest the east edge with its pad on the die,
+at 332.16 um (8.47 um from the edge), on the VSS rows. ``make flat-ir`` on the
+same layouts and powers (280.37 mW):
+
+========================  ===============  =================  ======
+Point (VSS)               d128-1           East column tried  Limit
+========================  ===============  =================  ======
+worst instance            2.48 %           2.16 %             3 %
+top grid at slice pins    2.18 %           1.83 %             2.5 %
+u_slice1 pins             2.18 %           1.43 %             2.5 %
+u_slice3 pins             1.91 %           1.22 %             2.5 %
+inside a slice            0.33 %           0.37 %             0.5 %
+========================  ===============  =================  ======
+
+The column is not kept. Every VSS M9 column lies 4 um from a VDD column, so a
+VSS bump on any column east of 308.16 um stands 20.4 um from its nearest VDD
+bump (4.4 um between pads) and 24 um from the VSS bump west of it, off the
+rail's 40 um grid. The per-rail 40 um pitch and the 28.3 um VDD-to-VSS pitch of
+the released pattern forbid it, as review finding C1 found. The grid stays as
+in run d128-1, and the flat drop passes with it (2.48 % against 3 %, 2.18 % at
+the slices' pins against 2.5 %). VDD is 1.78 % in both.
+
+Slice pins
+----------
+
+The slice's pins are kept in ``d128/rob_slice_pins.txt`` (251 signal pins),
+written by ``make d128-slice-pin-file`` from the routed slice of run d128-1,
+and read by the derivative's slice floorplan in place of the pin placer. The
+slice rebuilt from the file, and the top on it, gave both ``5_eco.def`` equal
+to run d128-1's, byte for byte (slice ``2c8aa3c8``, top ``1e7e81fd``), so every
+pin kept its place. A slice netlist with a port that the file lacks stops the
+floorplan, since every signal pin must be in the file.
+
+Egress ready hold
+-----------------
+
+The top's worst hold in run d128-1, 7.9 ps at FF, ends at the egress skid's
+``main_data[0]`` from ``eg0_ready``. The released top keeps 33.3 ps on the same
+end and 15.9 ps on its worst ``eg0_ready`` end (its 14.3 ps worst lies on a
+FIFO macro's address). Timed as sign-off times them (its database, parasitics
+and constraints, FF, func), the paths compare as follows (ps):
+
+==============================  ==============  ==============
+Figure                          Derivative      Released
+==============================  ==============  ==============
+reference register, early       276.7           249.6
+port to D                       60.2            86.0
+capture clock, late             315.1           290.4
+uncertainty and library hold    13.9            11.9
+slack                           7.9             33.3
+==============================  ==============  ==============
+
+Over all 131 ends of ``eg0_ready`` the data path is 15.9 ps shorter in the
+derivative, while its clock gives 2.9 ps more, and the input's buffer and
+wire are the same (2.7 um from the pin), so the die's width plays no part.
+The shorter path comes from hold repair, which padded 75 of the released
+top's ends and none of the derivative's worst: at every stage it reported
+that it could not repair all hold checks within margin. The port budgets
+count from the register nearest the mean clock arrival, and the constraints
+pick it when they are read, which the route and ECO stages did before the
+wires were extracted. On the derivative that register stood 18.6 ps late at
+SS (7.9 ps at FF) once extracted, so the flow read ``eg0_ready``'s hold 5 ps
+better and its setup 20 ps worse than sign-off did, and the repair's 45 ps
+setup margin refused the pad. The released top's pick lay within 3 ps of the
+mean.
+
+The derivative's route and ECO stages now read the constraints again on their
+own parasitics (``FLOW_REFERENCE_EXTRACTED``, off in the released builds). At
+the ECO stage the routed top's hold went from 12.5 to 15.1 ps by the flow's
+figures, with setup 51.7 to 52.1 ps. The sign-off figures are under Sign-off
+below.
+
+Completion capture leads
+------------------------
+
+Review finding R8 left the completion capture registers without a lead. The
+61.1 ps was not a register's placement (the one farthest out lies 1.1 um from
+its neighbour, inside the fence): leading one level took 14 branches, 11 of
+them leaves that hang below two other led buffers, so 193 port registers took
+two levels at once. The lead procedure looks only at a buffer's parent. Led
+from the highest qualifying buffer of each path alone (``FLOW_LEAD_TOPMOST``),
+the top takes three branches a level. Three trials on the development build,
+routed and repaired with the new reference:
+
+======================  ============  ============  ============  ============
+Figure (flow, 5_eco)    No lead       One level     Two levels    Limit
+======================  ============  ============  ============  ============
+captures from mean, FF  -0.1 ps       -11.0 ps      -19.0 ps
+port register gap       20.0 ps       31.9 ps       49.1 ps       50 ps
+setup                   52.1 ps       51.9 ps       51.6 ps
+hold                    15.1 ps       7.8 ps        6.2 ps
+======================  ============  ============  ============  ============
+
+Either lead put the egress ready hold back under 8 ps, and two levels came
+within 0.9 ps of the routed window check. The derivative therefore stays
+without a lead. Completion-input hold rests on the capture delay cells and
+hold repair, as in run d128-1, and the two lead settings stay off so that the
+trials can be rebuilt (``make d128-top D128_LEAD_TOPMOST=1``, with
+``FLOW_LEAD_LEVELS=1`` in the environment for one level).
+
+In run d128-1 the completion inputs' cone held 19 hold repair cells and 632
+capture delay cells (released top 18 and 632), and the whole top 472 hold
+repair cells (576). Completion-input hold at FF was 11.2 ps at worst (released
+20.4 ps), and the capture registers' arrivals spread 3.7 ps at FF (18.8 ps).
+
+Hand-off views
+--------------
+
+``make d128-handoff`` writes the views, and ``make d128-read-views`` reads
+each once with the tool that takes it at integration (hand-off document, The
+512-domain derivative). Its first version found the DEF's placement
+blockages drawn on layer 31/0 in both layout streams (8 shapes in the slice,
+4 in the top), a layer outside the kit's layer map, which the technology's
+reader draws by default. The derivative's streams now leave them out
+(``GDS_PLACEMENT_BLOCKAGES``), and the released streams keep them as signed
+off (36 shapes at the released top). The review found that the check passed
+an empty mode SDC, a changed clock period and the typical view under the
+slow name (C4), and compared sign-off's DEF by a live path (C5); the check
+now compares clocks, periods, port delays and each view's process, voltage
+and temperature, and sign-off's own DEF copy, and fails each of twelve bad
+cases (``make d128-read-views-cases``).
+
+The check reads no timing through the views, compares no parasitic values
+and no LEF obstructions, and runs no DRC or LVS of its own on the streams.
+The three SPEF files of a level are copies of one extraction.
