@@ -237,7 +237,9 @@ bit 35). The pins keep the released sides and layers: completions on the west
 edge within the spine, ``eg0`` on the upper and ``eg1`` on the lower half of
 the spine's east edge, and the register port, scan, test pins, clocks and
 resets on the south edge under the channel. Their places are those of
-``d128/rob_top_pins.txt``.
+``d128/rob_top_pins.txt``, and the slice's pins, on the east end of its
+north edge, those of ``d128/rob_slice_pins.txt``. The bumps keep the
+released pattern, with the derivative's own origin:
 
 =====  =====  ==================================  ==========================
 Net    Bumps  Columns x (um)                      Rows y (um)

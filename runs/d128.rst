@@ -5,8 +5,10 @@ The derivative is revision 0x02 with ``DOMAINS`` at 128 in each slice, laid
 out on outlines of its own (plan document, The 512-domain derivative). This
 record covers its first full pass, run d128-1: both levels from the sources
 to GDS, the sign-off of each, flat timing, the flat drop and the whole-engine
-netlist runs. Unless named otherwise, figures come from that run, made with
-8 threads in the development build from the commits of this record.
+netlist runs. Unless named otherwise, figures up to the Closure chapter come
+from that run, made with 8 threads in the development build from the commits
+of this record. The Closure chapter covers what that pass left open and the
+derivative's part of run release-1.5.
 
 Released parts rebuilt
 ----------------------

@@ -76,6 +76,9 @@ d128-1     rob_top    placement  79.2      0         25.5       n/a       n/a   
 d128-1     rob_top    clock      36.0      0         9.2        n/a       n/a    3,832        25,514
 d128-1     rob_top    routing    37.5      0         9.3        0         0      3,833        25,545
 d128-1     rob_top    ECO        51.7      0         12.5       n/a       0      3,846        25,725
+d128-2     rob_top    clock      36.0      0         9.2        n/a       n/a    3,832        25,514
+d128-2     rob_top    routing    35.9      0         9.4        0         0      3,836        25,577
+d128-2     rob_top    ECO        52.1      0         15.1       n/a       0      3,848        25,758
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -105,7 +108,9 @@ change of metal alone on its spares, made by the metal-only stage from the relea
 databases; its rows are that stage's own timing (`eco change`_). The rows g1ghz-1 to
 g1ghz-3 are the 1 GHz grade's runs (grade-1 to grade-3 in `grade`_), a
 build of both levels at 1.000 ns on layout-8's outlines and pins. The rows d128-1 are the
-512-domain derivative's first full pass on its own outlines (`derivative`_). The records are
+512-domain derivative's first full pass on its own outlines, and d128-2 its top at closure,
+whose route and ECO stages pick the port budgets' reference register on their own
+parasitics, the slice and the top up to its clock stage unchanged (`derivative`_). The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
