@@ -249,14 +249,18 @@ VSS    48     28.16 to 308.16, 40 um apart        13.08 to 213.08, 40 um apart
 =====  =====  ==================================  ==========================
 
 The mean arrival of the block's core clock registers, with the constraints'
-derates, is 549.6 ps at SS, 389.1 ps at TT and 295.9 ps at FF (505.2, 357.4
-and 271.7 ps in the released part), and 164.6, 115.7 and 87.3 ps on
-``reg_clk``, so the chip's tree is balanced to the derivative's figures. Both
+derates, is 549.5 ps at SS, 388.7 ps at TT and 295.3 ps at FF (505.2, 357.4
+and 271.7 ps in the released part), and 165.8, 116.8 and 88.3 ps on
+``reg_clk``, so the chip's tree is balanced to the derivative's figures. The
+port registers stand within 19.2 ps of that mean at SS. Both
 parts read the same ``ID``. Software tells them apart by a slice's
 ``DOMAIN_ENABLE[3]`` read after reset and before any write to it
 (interface document, The 512-domain derivative). Its hand-off views are
-written by ``make d128-handoff``, and its figures come from its first full
-pass (``runs/d128.rst``).
+written by ``make d128-handoff`` and read by ``make d128-read-views``
+(hand-off document, The 512-domain derivative), and its figures come from
+run release-1.5 (``runs/d128.rst``, Closure). Its static drop is the flat
+drop's, 1.78 % on VDD and 2.48 % on VSS, the latter at a bank of
+``u_slice1`` at the east edge, 32.47 um from the last VSS bump column.
 
 Open items
 ----------

@@ -430,3 +430,108 @@ cases (``make d128-read-views-cases``).
 The check reads no timing through the views, compares no parasitic values
 and no LEF obstructions, and runs no DRC or LVS of its own on the streams.
 The three SPEF files of a level are copies of one extraction.
+
+Thresholds and repair cells
+---------------------------
+
+``make d128-cells`` in run release-1.5, the placed cells of each level's
+final layout (the flow's count), the cells by kind (``scripts/cell_counts.py``,
+spares and their ties included) and the SLVT share of the placed cells:
+
+==========================  =========  ========  =====  =======  ======  ======
+Level                       Cells      SLVT      Hold   Repair   Clock   Spares
+==========================  =========  ========  =====  =======  ======  ======
+derivative slice            30,336     0.4 %     607    2,010    255     435
+released slice (layout-8)   25,943     0.7 %     740    1,577    245     420
+derivative top              25,758     1.8 %     1,134  3,808    463     825
+released top (layout-8)     25,750     3.2 %     1,208  3,894    386     810
+==========================  =========  ========  =====  =======  ======  ======
+
+The hold column counts hold repair's cells and, at the top, the 632 delay
+cells before the completion capture registers. The repair column counts the
+buffers and inverters that timing and electrical repair added. The SLVT share
+of the whole derivative is 0.68 % of its cells (``scripts/check_vt.py`` on
+both netlists), against 28 % allowed. The metal-only change of revision 0x02
+adds no cell to layout-8's counts.
+
+Sign-off, run release-1.5
+-------------------------
+
+Run release-1.5 (``make signoff`` from a clean checkout of ``094afa6`` into
+an empty build folder, 8 threads) rebuilt both derivative levels equal to the
+closure's development build, byte for byte (slice ``2c8aa3c8``, the same as
+run d128-1's; top ``82b31fde``), and signed them off whole with the outline
+goals. The release bars were run after it in the same checkout (``make
+d128-release-signoff``, 4 threads).
+
+=======================  ===================================  =============================================
+Run                      Verdict                              Failed checks and their class
+=======================  ===================================  =============================================
+rob_slice_d128           SIGNOFF PASS, 28 passed              none; figures recorded
+rob_top_d128             SIGNOFF OPEN, 28 passed              ir (drop/VDD 3.4714 %, drop/VSS 3.5599 %),
+                                                              pending row ``rob_top_d128:ir:drop/*``,
+                                                              class tool:; figures recorded
+release_rob_slice_d128   SIGNOFF PASS, 29 passed (release)    none
+release_rob_top_d128     SIGNOFF FAIL, 29 passed (release)    ir alone, since the release bars accept no
+                                                              open item
+=======================  ===================================  =============================================
+
+Margins against run d128-1:
+
+=============================  ===========  ===============  ==========================================
+Figure                         d128-1       release-1.5      Cause of a change over 5 ps
+=============================  ===========  ===============  ==========================================
+slice setup, hold              49.4, 15.6   49.4, 15.6       (same layout)
+top setup (SS)                 61.8         52.4             the hold cells that repair now puts on
+                                                             ``eg0_ready`` take its setup, still the
+                                                             worst end (``spare_data[45]``)
+top hold (FF)                  7.9          13.4             (a gain) the worst hold is now a scan hop
+                                                             into a spare flop, ``eg0_ready`` above
+                                                             19.5 ps
+flat setup (SS), hold (FF)     41.7, 9.5    41.7, 15.1       (a gain in hold)
+egress ready class, flat       80           50               the same hold cells (logic 169 -> 199 ps)
+port skew, SS                  n/a          19.2 ps          (55.55 ps allowed)
+=============================  ===========  ===============  ==========================================
+
+Every other figure of the derivative's sign-off is that of run d128-1:
+equivalence at both levels, coverage 99.5/99.0 % (slice) and 99.7/99.5 %
+(top), mutants 30 of 30 and 19 of 20 (slice), 29 of 30 and 19 of 20 (top),
+power 59.2 mW a slice and 280.4 mW in all, 0 judged DRC markers, die areas
+13,298 and 77,071 um2 against 13,300 and 77,100 um2. Flat timing passes in
+every mode at SS and FF (worst setup 41.7 ps, hold 15.1 ps). The flat drop
+(``make flat-ir``, macros at 4 and 6 mW, 280.37 mW) reads 1.78 % on VDD and
+2.48 % on VSS at worst, 2.18 % at the slices' pins and 0.46 % inside a slice,
+as in run d128-1. ``make engine`` on the derivative's netlists passes: march
+2,572 cycles, clean and with stuck macros, 36 chains (17,648 slice and 4,989
+top flip-flops), reset, and each bad case fails as it must. The hand-off
+views read 42 of 42 items (``make d128-read-views``), and the twelve bad
+cases fail as they must. The mean arrival at the core clock registers is
+549.5, 388.7 and 295.3 ps (SS, TT, FF), and 165.8, 116.8 and 88.3 ps on
+``reg_clk``.
+
+Report lines, from ``build/signoff/rob_top_d128/report.json``::
+
+  slack setup/func/SS 0.05236 ns (at least 0), eg0_ready to u_egress0.u_skid.spare_data[45]$_DFFE_PP_/D
+  slack hold/func/FF 0.013372 ns (at least 0), u_fifo0.head_desc[5][22]$_DFFE_PP_/QN to spare_c54_flop0/SI
+  clocks port_skew/func/SS/core_clk 0.019193 ns (at most 0.05555), 0 of 1577 port registers over
+  goals die_area_um2 77071 (at most 77100)
+  ir drop/VSS 3.5599 % (at most 2.5), 24.9 mV at u_slice0 (83.7, 183.33)
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A development sign-off of the top after the slice was rebuilt failed
+  ``levels`` and ``record``: the slice's stream had been written again, so
+  no run of its own had judged it, and the slices then carried no current.
+  The slice was signed off again before the top.
+- The east VSS column, the two lead trials and the first version of the view
+  check, each described above.
+
+Not run
+~~~~~~~
+
+No scan patterns were generated: no pattern generator is on this machine,
+and the scan maps and the chains' shift through the netlists stand in. The
+top's reference register is picked once for both corners, where sign-off
+picks one at each (review finding C3). A slice netlist change that adds or
+removes a port is not handled by the pin file (C8).

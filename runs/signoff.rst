@@ -4,40 +4,50 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3 and release-1.4 are ``make signoff``
+(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3, release-1.4 and release-1.5 are ``make signoff``
 from a clean checkout.
 
 Slice
 -----
 
-=====================  =========  =========  ==========================================================
-Run                    Time       Verdict    Failed checks
-=====================  =========  =========  ==========================================================
-slice-1 (layout-1)     13 min     FAIL       clocks, electrical, drc, record, and all that needs the
-                                             testbench, which was not in the checkout yet
-slice-2                18 min     FAIL       ir, record
-slice-3 (layout-2)     20 min     FAIL       gatesim, power, ir, mutants, record
-slice-4 (layout-2)     13 min     FAIL       gatesim, power, ir, mutants, record, each only because
-                                             its pending row no longer failed
-slice-5 (layout-2)     15 min     PASS       but without the specification's macro power
-slice-6 (layout-4)     16 min     PASS
-slice-7 (layout-5)     10 min     PASS
-slice-8 (layout-6)     11 min     PASS
-slice-9 (layout-6)     9 min      PASS       release-1.1, rebuilt from unchanged inputs
-slice-10 (layout-8)    9 min      PASS       release-1.2, with spare cells
-slice-11 (layout-8)    11 min     PASS       release-1.3, layout-8 rebuilt to the byte
-slice-eco-1 (0x02)     11 min     PASS       release-1.3, revision 0x02 (rob_slice_eco)
-slice-1ghz-1 (grade-3) 10 min     FAIL       record alone (no row yet); the 1 GHz grade
-                                             (rob_slice_1ghz), development run
-slice-12 (layout-8)    11 min     PASS       release-1.4, layout-8 rebuilt to the byte
-slice-eco-2 (0x02)     11 min     PASS       release-1.4, revision 0x02 (rob_slice_eco)
-slice-1ghz-2 (grade)   15 min     PASS       release-1.4, the 1 GHz grade (rob_slice_1ghz),
-                                             29 passed
-slice-d128-1 (d128-1)  11 min     FAIL       record alone (no row yet); the 512-domain
-                                             derivative (rob_slice_d128), development run
-slice-d128-2 (d128-1)  11 min     PASS       the 512-domain derivative, 28 passed, figures
-                                             recorded (``runs/d128.rst``)
-=====================  =========  =========  ==========================================================
+=======================  =========  =========  ==========================================================
+Run                      Time       Verdict    Failed checks
+=======================  =========  =========  ==========================================================
+slice-1 (layout-1)       13 min     FAIL       clocks, electrical, drc, record, and all that needs the
+                                               testbench, which was not in the checkout yet
+slice-2                  18 min     FAIL       ir, record
+slice-3 (layout-2)       20 min     FAIL       gatesim, power, ir, mutants, record
+slice-4 (layout-2)       13 min     FAIL       gatesim, power, ir, mutants, record, each only because
+                                               its pending row no longer failed
+slice-5 (layout-2)       15 min     PASS       but without the specification's macro power
+slice-6 (layout-4)       16 min     PASS
+slice-7 (layout-5)       10 min     PASS
+slice-8 (layout-6)       11 min     PASS
+slice-9 (layout-6)       9 min      PASS       release-1.1, rebuilt from unchanged inputs
+slice-10 (layout-8)      9 min      PASS       release-1.2, with spare cells
+slice-11 (layout-8)      11 min     PASS       release-1.3, layout-8 rebuilt to the byte
+slice-eco-1 (0x02)       11 min     PASS       release-1.3, revision 0x02 (rob_slice_eco)
+slice-1ghz-1 (grade-3)   10 min     FAIL       record alone (no row yet); the 1 GHz grade
+                                               (rob_slice_1ghz), development run
+slice-12 (layout-8)      11 min     PASS       release-1.4, layout-8 rebuilt to the byte
+slice-eco-2 (0x02)       11 min     PASS       release-1.4, revision 0x02 (rob_slice_eco)
+slice-1ghz-2 (grade)     15 min     PASS       release-1.4, the 1 GHz grade (rob_slice_1ghz),
+                                               29 passed
+slice-d128-1 (d128-1)    11 min     FAIL       record alone (no row yet); the 512-domain
+                                               derivative (rob_slice_d128), development run
+slice-d128-2 (d128-1)    11 min     PASS       the 512-domain derivative, 28 passed, figures
+                                               recorded (``runs/d128.rst``)
+slice-d128-3 (d128-1)    11 min     PASS       29 passed, the derivative's streams without
+                                               placement blockages, development run
+slice-d128-4 (d128-2)    11 min     PASS       29 passed, closure, development run
+slice-13 (layout-8)      9 min      PASS       release-1.5, layout-8 rebuilt to the byte
+slice-eco-3 (0x02)       9 min      PASS       release-1.5, revision 0x02 (rob_slice_eco)
+slice-1ghz-3 (grade)     10 min     PASS       release-1.5, the 1 GHz grade (rob_slice_1ghz),
+                                               29 passed
+slice-d128-5 (d128-2)    11 min     PASS       release-1.5, the derivative, 28 passed, figures
+                                               recorded
+slice-d128-6 (d128-2)    18 min     PASS       release-1.5, ``--release``, 29 passed
+=======================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
 
@@ -169,6 +179,22 @@ top-d128-2 (d128-1)    20 min     FAIL       ir alone, before its pending row; 2
                                              figures recorded
 top-d128-3 (d128-1)    28 min     OPEN       ir open, on its ``tool:`` row alone; 28 passed,
                                              figures recorded (``runs/d128.rst``)
+top-d128-4 (d128-1)    30 min     FAIL       levels and record: the slice's stream was written
+                                             again after its run, so the slices carried no
+                                             current (43.6 mW); development run
+top-d128-5 (d128-1)    33 min     OPEN       ir open, on its ``tool:`` row alone, with the east
+                                             VSS column's bump file (the same 3.5599 %);
+                                             29 passed, development run
+top-d128-6 (d128-2)    (stopped)  n/a        stopped after 8 minutes to start run release-1.5
+top-11 (layout-8)      27 min     OPEN       ir open, on its ``tool:`` row alone (release-1.5)
+top-eco-3 (0x02)       23 min     OPEN       ir open, on its ``tool:`` row alone (release-1.5,
+                                             revision 0x02, rob_top_eco), 29 passed
+top-1ghz-3 (grade)     25 min     OPEN       ir open, on its ``tool:`` row alone (release-1.5,
+                                             the 1 GHz grade, rob_top_1ghz), 29 passed
+top-d128-7 (d128-2)    29 min     OPEN       ir open, on its ``tool:`` row alone (release-1.5,
+                                             the derivative), 28 passed, figures recorded
+top-d128-8 (d128-2)    48 min     FAIL       ``--release`` (release-1.5, the derivative), on ir
+                                             alone, 29 passed; 4 threads beside other runs
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
