@@ -110,7 +110,9 @@ g1ghz-3 are the 1 GHz grade's runs (grade-1 to grade-3 in `grade`_), a
 build of both levels at 1.000 ns on layout-8's outlines and pins. The rows d128-1 are the
 512-domain derivative's first full pass on its own outlines, and d128-2 its top at closure,
 whose route and ECO stages pick the port budgets' reference register on their own
-parasitics, the slice and the top up to its clock stage unchanged (`derivative`_). The records are
+parasitics, the slice and the top up to its clock stage unchanged (`derivative`_). Run
+release-1.5 rebuilt layout-8, revision 0x02's change, the grade's grade-3 and the
+derivative's d128-2 to the byte, so its rows are theirs. The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 

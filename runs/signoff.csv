@@ -90,19 +90,19 @@ rob_top_1ghz,wire_length_um,241490
 rob_top_d128,bench_bist_cycles,2572
 rob_top_d128,bench_egress_per_kcycle,2000
 rob_top_d128,bench_latency_cycles,12
-rob_top_d128,cell_area_um2,3845.72
+rob_top_d128,cell_area_um2,3848.03
 rob_top_d128,core_area_um2,74641.1
 rob_top_d128,die_area_um2,77071.4
 rob_top_d128,excepted_endpoints,522
 rob_top_d128,exceptions,16
-rob_top_d128,hold_slack_ns,0.007863
+rob_top_d128,hold_slack_ns,0.013372
 rob_top_d128,max_delays_ns,5.111
 rob_top_d128,period_ns,1.111
-rob_top_d128,power_mw,280.366
-rob_top_d128,setup_slack_ns,0.061798
+rob_top_d128,power_mw,280.367
+rob_top_d128,setup_slack_ns,0.05236
 rob_top_d128,synth_cells,18605
 rob_top_d128,timed_endpoints,32931
-rob_top_d128,wire_length_um,241203
+rob_top_d128,wire_length_um,241179
 rob_top_eco,bench_bist_cycles,2572
 rob_top_eco,bench_egress_per_kcycle,2000
 rob_top_eco,bench_latency_cycles,12

@@ -21,6 +21,58 @@ derivative's in `runs/rob_top_d128.png` and `runs/rob_slice_d128.png`.
 
 ## Status
 
+Release 1.5 is declared at commit `094afa6` and its records. It holds three
+parts of revision 0x02 of the engine (`doc/interface.rst`, Revisions): the
+900 MHz part and the 1 GHz grade of release 1.4, rebuilt to the byte and
+signed off again as before, and the 512-domain derivative, closed on its
+frozen outlines (slice 163.080 x 81.540 um, top 340.632 x 226.260 um) with
+both outline goals met. The derivative is a block of its own, not a drop-in
+(`doc/integration.rst`, The 512-domain derivative). Its closure kept its RTL
+and outlines, kept the slice's pins in a pin file, and changed the top's
+route and ECO stages to pick the port budgets' reference register on their
+own parasitics, which took the top's worst hold from 7.9 to 13.4 ps; a
+further VSS bump column and a clock lead of the completion capture registers
+were tried and not kept (`runs/d128.rst`, Closure).
+
+Release 1.5 is **not signed off**: each slice gives SIGNOFF PASS, and each top
+gives SIGNOFF OPEN with every check passed but the command's static drop
+check, which feeds each hardened slice's whole current into a single point
+at its centre (3.5599 % on VSS at the derivative's `u_slice0`, against
+2.5 %, tried again). It stands in `signoff/pending` under each top
+configuration as a fault of the command, and the project's flat drop, which
+solves both levels' grids together, stands in and passes at every top. The
+release run of the command (`--release`) gives SIGNOFF PASS at the
+derivative's slice and SIGNOFF FAIL at its top on that item alone.
+
+Every figure of release 1.5 comes from run release-1.5: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.5` from a clean
+checkout of commit `094afa6` into an empty build folder, started at 12:20
+UTC and ended at 15:37 UTC (3 h 17 min), within one session and not split,
+in two streams side by side (one with the base layout-8 and revision 0x02's
+change, the other with the derivative and then the 1 GHz grade), and in the
+same checkout after the derivative's sign-off, `make d128-release-signoff
+THREADS=4` (14:11 to 15:17 UTC). Every released `5_eco.def` equals run
+release-1.4's, byte for byte, and both derivative DEFs equal its closure's
+development build (slice `2c8aa3c8`, equal to run d128-1's; top `82b31fde`).
+The commits after `094afa6` change only documents, records and pictures. CI
+(`.ci/run` with an empty HOME) passed 22 of 22 steps on a clean clone of
+`f240d98` (19 min 29 s).
+
+| Part of release 1.5 | rob_slice | rob_top | Release bars |
+|---|---|---|---|
+| 900 MHz, layout-8 with the metal change (revision 0x02) | SIGNOFF PASS (rob_slice_eco, 29 passed; base rob_slice 28) | SIGNOFF OPEN (rob_top_eco, 29 passed; base rob_top 28; ir alone) | slice PASS, top FAIL on ir (run release-1.3, the same DEFs) |
+| 1 GHz grade | SIGNOFF PASS (rob_slice_1ghz, 29 passed) | SIGNOFF OPEN (rob_top_1ghz, 29 passed; ir alone) | slice PASS, top FAIL on ir (run release-1.4, the same DEFs) |
+| 512-domain derivative | SIGNOFF PASS (rob_slice_d128, 28 passed) | SIGNOFF OPEN (rob_top_d128, 28 passed; ir alone) | slice PASS (29 passed), top FAIL on ir alone (29 passed) |
+
+In run release-1.5 the base layout-8, revision 0x02's change and the 1 GHz
+grade gave the figures of run release-1.4: setup and hold at the slices
+33.96/15.58 ps (base), 33.93/15.58 ps (0x02) and 31.42/11.26 ps (grade), at
+the tops 51.21/14.32 ps, 51.45/14.31 ps and 10.11/3.87 ps, power 278.0,
+277.9 and 309.2 mW, and the tops' drop check 4.1843, 4.1841 and 4.6539 % on
+VSS at `u_slice1`.
+
+### Release 1.4 and the derivative's first pass
+
 Release 1.4 is declared at commit `545cb0c` and its records. It holds two
 parts of revision 0x02 of the engine (`doc/interface.rst`, Revisions): the
 900 MHz part of release 1.3, and a 1 GHz grade of the same revision for the
@@ -68,20 +120,13 @@ release-1.4's (`runs/d128.rst`).
 The 512-domain derivative (`doc/plan.rst`, The 512-domain derivative) is
 revision 0x02 with `DOMAINS` at 128 in each slice, so that all 512 order
 domains are implemented, with the same ports (but 36 scan pin pairs),
-registers, `ID` and cycle behaviour at 900 MHz, on outlines of its own. It
-has been through its first full pass (run d128-1), and its RTL and both
-outlines are frozen: slice 163.080 x 81.540 um, top 340.632 x 226.260 um.
-It is not part of a release. Its closure and release 1.5 follow once the
-frozen outlines have joined its locked limits. In run d128-1 the slice gives
-SIGNOFF PASS and the top SIGNOFF OPEN on the command's drop check alone, as
-at every released top, with the project's flat drop standing in and passing.
-Its figures below come from run d128-1, made in the development build with 8
-threads: both levels were laid out from the inputs of commit `71d10cb`, which
-later commits leave unchanged, and signed off (runs slice-d128-2 and
-top-d128-3) from the inputs of commit `f714e98`; the bench and CI figures
-come from CI on a clean clone of `f714e98` (22 of 22 steps passed). A clean
-build of commit `a1dca1b` rebuilt both derivative layouts equal to run
-d128-1's, byte for byte.
+registers, `ID` and cycle behaviour at 900 MHz, on outlines of its own. Its
+first full pass, run d128-1, was made in the development build with 8
+threads: both levels laid out from the inputs of commit `71d10cb` and signed
+off (runs slice-d128-2 and top-d128-3) from the inputs of commit `f714e98`,
+the slice with SIGNOFF PASS and the top with SIGNOFF OPEN on the command's
+drop check alone. Its RTL and outlines were frozen there, and its closure
+and release are those of release 1.5 above.
 
 | Release | Commit of its figures | Layout | rob_slice | rob_top | Release bars |
 |---|---|---|---|---|---|
@@ -90,6 +135,7 @@ d128-1's, byte for byte.
 | 1.2 | `43da5c4` | layout-8 | SIGNOFF PASS | SIGNOFF OPEN (ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.3 (revision 0x02) | `2e3141e` | layout-8 base layers, metal change | SIGNOFF PASS (rob_slice_eco) | SIGNOFF OPEN (rob_top_eco; ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.4 (revision 0x02, 900 MHz and 1 GHz) | `545cb0c` | layout-8 with the metal change, and the grade's own layout | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz; ir, a fault of the command) | slices PASS, tops FAIL on ir |
+| 1.5 (revision 0x02: 900 MHz, 1 GHz and 512 domains) | `094afa6` | layout-8 with the metal change, the grade's own layout, and the derivative's own outlines | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz, rob_slice_d128) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz, rob_top_d128; ir, a fault of the command) | slices PASS, tops FAIL on ir |
 
 In run release-1.4 the base layout-8 and the change were signed off again as
 in run release-1.3: rob_slice SIGNOFF PASS (28 passed), rob_top SIGNOFF OPEN
@@ -117,41 +163,44 @@ SIGNOFF OPEN on ir alone (29 passed), with the same figures.
 | Coverage and mutants | sign-off bars | slice lines 100 %, branches 99.5 %, mutants 30 of 30, control 19 of 20; top lines 100 %, branches 99.7 %, mutants 29 of 30 and control 19 of 20 (one more of each proved equivalent); survivors 97, 2 and 106 as in release 1.3 | the same |
 | DRC | no class beyond a stock block's | 0 judged markers in the sign-off draw of each level (slice 36 of 128 windows, top 157 of 782) | 0 |
 
-### The 512-domain derivative, first full pass
+### The 512-domain derivative, run release-1.5
 
-| Target | Requirement | Derivative (run d128-1) | Released 900 MHz part, revision 0x02 |
+| Target | Requirement | Derivative (run release-1.5) | Released 900 MHz part, revision 0x02 |
 |---|---|---|---|
-| Released parts | rebuilt to the byte by the changed flow scripts | all six `5_eco.def` (layout-8, the change, the grade) equal to run release-1.4's, from a clean build of `348fe56` | |
+| Released parts | rebuilt to the byte by the changed flow scripts | all six `5_eco.def` (layout-8, the change, the grade) equal to run release-1.4's in run release-1.5 | |
 | Function | locked benches with revision 0x02's patches and the derivative's one patch pass; its own bench covers local indices 104 to 127, fairness over 128 busy domains, the wrap from 127 to 0, no `UNIMPL_COUNT` | 28 locked runs pass (`make d128-locked-bench`); 5 own tests pass in every slice and 4 of them fail on the released RTL (`make d128-bench`); 12 hand mutants caught (`make d128-bench-cases`) | |
 | Equivalence | each layout equal to its RTL's synthesis | PASS at both levels | PASS |
-| Core clock, each level | setup and hold at SS and FF in every mode | slice setup +49.4 ps, hold +15.6 ps; top +61.8 ps, +7.9 ps (`eg0_ready`, FF) | slice 33.9, 15.6; top 51.4, 14.3 |
-| Core clock, flat | the same across both levels | every mode passes; worst setup +41.7 ps (SS), hold +9.5 ps (FF) | 23.6, 15.2 |
+| Core clock, each level | setup and hold at SS and FF in every mode | slice setup +49.4 ps, hold +15.6 ps; top +52.4 ps (`eg0_ready`, SS), +13.4 ps (a scan hop, FF); run d128-1: top 61.8 and 7.9 ps | slice 33.9, 15.6; top 51.4, 14.3 |
+| Core clock, flat | the same across both levels | every mode passes; worst setup +41.7 ps (SS), hold +15.1 ps (FF) | 23.6, 15.2 |
 | Placed slice | at least 50 ps at SS with scan flops, clock gates, derates and uncertainty, the pick loop first | 52.9 ps (event counter); pick loop 61.9 ps at placement, 60 ps flat after routing; no restructure needed | layout-8: 54.7 ps, pick loop 60.6 ps |
-| Goals | slice >= 990 releases per 1,000 cycles; egress >= 1,980; latency <= 14; march <= 4,000 cycles | 1,000; 2,000; 12; 2,572 | the same |
-| Outlines | slice 2:1 at about 54 %, top 3:2 with slices 2x2, channels at most 12 um | slice 163.080 x 81.540 um (13,297.5 um2), 54.3 % at the start, 2.000:1; top 340.632 x 226.260 um (77,071.4 um2), 1.505:1, channel 10.152 um; frozen | 158.76 x 79.38, 331.99 x 224.10 um |
-| Cells | under 46,000 (slice) and 30,000 (top) | 30,336 and 25,725 placed | 25,943 and 25,750 |
-| Scan | every flop scanned, at most 700 a chain | slice 7 chains of 630 or 631 (4,412 flops), top 36 chains, longest 699; all 36 shift through both netlists | 6 and 32 chains |
+| Goals | slice >= 990 releases per 1,000 cycles; egress >= 1,980; latency <= 14; march <= 4,000 cycles; outlines at most 13,300 and 77,100 um2 | 1,000; 2,000; 12; 2,572; 13,298 and 77,071 um2 | the same |
+| Outlines | slice 2:1 at about 54 %, top 3:2 with slices 2x2, channels at most 12 um | slice 163.080 x 81.540 um, 54.3 % at the start, 2.000:1; top 340.632 x 226.260 um, 1.505:1, channel 10.152 um; frozen, pins of both levels kept in pin files | 158.76 x 79.38, 331.99 x 224.10 um |
+| Cells | under 46,000 (slice) and 30,000 (top); SLVT <= 28 % | 30,336 and 25,758 placed; SLVT 0.4 % and 1.8 % of each level's placed cells, 0.68 % of the engine's | 25,943 and 25,750; 0.7 % and 3.2 % |
+| Hold and repair cells | reported | slice 607 hold, 2,010 repair; top 1,134 hold (632 of them completion capture delay cells), 3,808 repair | slice 740, 1,577; top 1,208, 3,894 |
+| Scan | every flop scanned, at most 700 a chain | slice 7 chains of 630 or 631 (4,412 flops), top 36 chains, longest 699; all 36 shift through both netlists; no patterns generated | 6 and 32 chains |
 | Static IR drop | 3 % per rail; 2.5 % top, 0.5 % slice | flat 1.78 % VDD, 2.48 % VSS; top grid at the slices' pins at most 2.18 %; inside a slice at most 0.46 % | 1.85 %, 2.07 %; 0.40 % |
 | Power at TT, workload | reported | 280.4 mW; a slice 59.2 mW | 277.9 mW; a slice 58.6 mW |
-| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles, 36 chains, reset passes (`make engine` on the derivative's netlists) | 2,572 cycles, 32 chains |
-| Clock insertion | reported for the chip's tree | mean arrival 549.6, 389.1 and 295.9 ps (SS, TT, FF) | 505.2, 357.4, 271.7 ps |
+| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles clean and with stuck macros, 36 chains (17,648 slice and 4,989 top flops), reset passes (`make engine` on the derivative's netlists) | 2,572 cycles, 32 chains |
+| Clock insertion | reported for the chip's tree | mean arrival 549.5, 388.7 and 295.3 ps (SS, TT, FF) | 505.2, 357.4, 271.7 ps |
 | Spares | release 1.2's plan | slice 29 clusters, 1.34 %, worst 21.6 um; top 55 clusters, 2.99 %, worst 22.2 um (`doc/spares_d128.rst`) | 28 and 54 clusters |
 | Coverage and mutants | sign-off bars | slice lines 99.5 %, branches 99.0 %, mutants 30 of 30, control 19 of 20; top 99.7 %, 99.5 %, 29 of 30, 19 of 20 | slice 100 %, 99.5 % |
 | DRC | no class beyond a stock block's | 0 judged markers at both levels | 0 |
+| Hand-off | every view read by its consumer | 42 of 42 items pass (`make d128-read-views`), 12 bad cases fail as they must | |
 
 The derivative's open items: the top's drop check of the command (its
 pending row `rob_top_d128:ir:drop/*`, 3.56 % on VSS at `u_slice0` with the
-slice's whole current at one point), for which the flat drop stands in and
-passes; the outline goals, which join the locked limits before closure; the
-released bump rule's edge distances, which the wider die cannot keep (the
-worst VSS point, 2.48 % against 3 %, lies at the east edge, review finding
-R4); the top's hold of 7.9 ps at FF on `eg0_ready`, the closest end of the
-pass; the completion capture registers without a clock lead (R8); the 34
-flip-flops a slice of the unimplemented-domain counter, which cannot count at
-128 domains (R9); scan patterns not generated (the hand-off views are
-written by `make d128-handoff`); and the slice's pins, placed by the pin placer at each build rather than kept in a
-pin file. The record is `runs/d128.rst`, the review `doc/design_review.rst`
-(D1 to D7, R1 to R9).
+slice's whole current at one point, the same when tried again at closure),
+for which the flat drop stands in and passes; the released bump rule's edge
+distances, which the wider die cannot keep and whose pitches allow no added
+column (the worst VSS point, 2.48 % against 3 %, lies at the east edge,
+review findings R4 and C1); the completion capture registers without a clock
+lead, since either level of lead cost the egress ready inputs their hold
+margin (R8); the 34 flip-flops a slice of the unimplemented-domain counter,
+which cannot count at 128 domains (R9); a slice netlist that adds or removes
+a port, which must take new pins through the pin placer before the slice's
+pin file can hold it (C8); and no scan patterns. The record is
+`runs/d128.rst` (Closure), the review `doc/design_review.rst` (D1 to D7, R1
+to R9, C1 to C10).
 
 ### The metal-only change of revision 0x02 (release 1.3)
 
@@ -206,8 +255,14 @@ valid for that layout alone, for which equivalence, the scan shift and the
 spare check are the evidence; the counter clear of a slice loses the
 `DUPLICATE`, `STALE` and `UNIMPLEMENTED` sticky bit of an event in the
 cycle before, on an otherwise idle slice, in both revisions (review finding
-M3, stated in the interface document, not changed by revision 0x02); scan
-patterns of revision 0x01 do not apply to 0x02 and none are generated here;
+M3, stated in the interface document, not changed by revision 0x02); no
+pattern generator is on this machine, so no scan patterns are generated for
+revision 0x02 or the derivative (those of revision 0x01 do not apply to
+0x02), and the scan maps with the chains' shift through the netlists stand
+in; the layout streams of layout-8, revision 0x02 and the grade carry the
+DEF's placement blockages on layer 31/0, which the kit's layer map does not
+name, as signed off (the derivative's streams leave them out,
+`doc/handoff.rst`);
 under live traffic the patched released benches bound `CONFLICT` between two
 counter reads, while the change's own benches check its edges exactly; the
 changed top's spares leave one row position 55 um from a complete cluster
@@ -257,7 +312,8 @@ slice bench's 1,000 at full load; and two hand mutants of the output queue
 - `runs/grade.rst`: the 1 GHz grade's baseline, layout runs and sign-off.
 - `doc/scan_d128.rst` and `doc/spares_d128.rst`: the scan pin map and spare
   map of the 512-domain derivative.
-- `runs/d128.rst`: the derivative's first full pass.
+- `runs/d128.rst`: the derivative's first full pass and its closure in run
+  release-1.5.
 
 ## Building and testing
 
