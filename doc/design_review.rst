@@ -722,9 +722,10 @@ development build and the trial layouts. Findings C1 to C10:
      - medium
      - Not changed: the re-read removes the 18.6 ps error of a pick on an
        unextracted tree, and sign-off judges the ports with its own picks.
-       The chosen top was signed off in the development build before the
-       release run.
-     - Development sign-off of the closure layout, run release-1.5.
+       A development sign-off of the chosen top was stopped to start the
+       release run, which signed it off (hold 13.4 ps, ``eg0_ready`` above
+       19.5 ps, port skew 19.2 ps).
+     - Sign-off of ``rob_top_d128`` in run release-1.5.
    * - C4
      - The view reading check passed an empty mode SDC, a top SDC at a
        2.000 ns period and a slow Liberty view that held the typical data.
