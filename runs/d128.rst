@@ -385,8 +385,8 @@ Review finding R8 left the completion capture registers without a lead. The
 its neighbour, inside the fence): leading one level took 14 branches, 11 of
 them leaves that hang below two other led buffers, so 193 port registers took
 two levels at once. The lead procedure looks only at a buffer's parent. Led
-from the highest qualifying buffer of each path alone (``FLOW_LEAD_TOPMOST``),
-the top takes three branches a level. Three trials on the development build,
+from the highest qualifying buffer of each path alone (a setting tried at
+commit ``bceec1c``), the top takes three branches a level. Three trials on the development build,
 routed and repaired with the new reference:
 
 ======================  ============  ============  ============  ============
@@ -401,9 +401,10 @@ hold                    15.1 ps       7.8 ps        6.2 ps
 Either lead put the egress ready hold back under 8 ps, and two levels came
 within 0.9 ps of the routed window check. The derivative therefore stays
 without a lead. Completion-input hold rests on the capture delay cells and
-hold repair, as in run d128-1, and the two lead settings stay off so that the
-trials can be rebuilt (``make d128-top D128_LEAD_TOPMOST=1``, with
-``FLOW_LEAD_LEVELS=1`` in the environment for one level).
+hold repair, as in run d128-1. The lead settings were removed after review
+finding C7, and the trials rebuild from commit ``bceec1c`` (``make d128-top
+D128_LEAD_TOPMOST=1``, with ``FLOW_LEAD_LEVELS=1`` in the environment for one
+level).
 
 In run d128-1 the completion inputs' cone held 19 hold repair cells and 632
 capture delay cells (released top 18 and 632), and the whole top 472 hold
