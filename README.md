@@ -55,8 +55,9 @@ THREADS=4` (14:11 to 15:17 UTC). Every released `5_eco.def` equals run
 release-1.4's, byte for byte, and both derivative DEFs equal its closure's
 development build (slice `2c8aa3c8`, equal to run d128-1's; top `82b31fde`).
 The commits after `094afa6` change only documents, records and pictures. CI
-(`.ci/run` with an empty HOME) passed 22 of 22 steps on a clean clone of
-`f240d98` (19 min 29 s).
+(`.ci/run` with an empty HOME) passed 22 of 22 steps on clean clones of
+`f240d98` (19 min 29 s) and `19873c1` (18 min 6 s); the commits after
+`19873c1` change documents alone.
 
 | Part of release 1.5 | rob_slice | rob_top | Release bars |
 |---|---|---|---|
