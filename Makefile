@@ -549,3 +549,6 @@ include grade/grade.mk
 
 # the 512-domain derivative
 include d128/d128.mk
+
+# the low-power build of the 900 MHz part
+include lp/lp.mk
