@@ -1,0 +1,71 @@
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice_lp.json"
+
+# the low-power build of revision 0x02's slice, from make lp-slice
+[files]
+synth = "build/lp/rob_slice/synth/rob_slice.v"
+def = "build/lp/rob_slice/5_eco.def"
+gds = "build/lp/rob_slice/6_final.gds"
+
+# The low-power build is a drop-in for the released slice: outline, pins, pin order and
+# ports as in layout-8 with revision 0x02's change, with a new placement and tree.
+[frozen]
+start = "build/eco/rob_slice/5_eco.def"
+keep = ["outline", "pins", "pin_order", "ports"]
+reason = "drop-in for the 900 MHz slice: the released outline, pin shapes, pin order and ports of layout-8"
+
+# the power aim of the low-power build (the plan document, The low-power build)
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+# partition budgets, as the slice constraints derive them from the top floorplan
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# the specification's macro power estimates, added to each bank's own
+[power]
+macro_mw.fakeram7_128x64 = 4.0
+
+# revision 0x02: STICKY bit 4 CONFLICT at exact edges (sweeps over one forced conflict) and under
+# colliding traffic with clears and a core reset
+[[extra_bench]]
+top = "rob_slice_revision_tb"
+files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_slice_revision_tb.sv"]
+plusargs = ["+test=edges", "+test=traffic"]

@@ -1,0 +1,106 @@
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
+design = "designs/rob_top_lp.json"
+
+# the low-power build's top: layout-8's top with revision 0x02's change, its database kept,
+# with the low-power slice inside (make lp-top)
+[files]
+synth = "build/lp/rob_top/synth/rob_top.v"
+def = "build/lp/rob_top/5_eco.def"
+gds = "build/lp/rob_top/6_final.gds"
+
+# The top is layout-8's with revision 0x02's change, kept whole: the low-power slice has the
+# released outline, pins and ports, so only the slice's views and stream change.
+[frozen]
+start = "build/eco/rob_top/5_eco.def"
+keep = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "drop-in slice: the top's database is the released one, cell for cell and wire for wire"
+
+# the power aim of the low-power build (the plan document, The low-power build)
+[[goal]]
+figure = "power_mw"
+max = 267.5
+
+# scan pins outside shift carry only the first and last flop of each chain, at the completion budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/lp/rob_slice/views/rob_slice.lef"
+gds = "build/lp/rob_slice/6_final.gds"
+lib = { slow = "build/lp/rob_slice/views/rob_slice_ss.lib", typical = "build/lp/rob_slice/views/rob_slice_tt.lib", fast = "build/lp/rob_slice/views/rob_slice_ff.lib" }
+report = "build/signoff/rob_slice_lp/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous pins, each synchronised by two flops in its own clock domain"
+
+# register front end handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.request*", "u_csr_front.acknowledge*", "u_reset_dist.centre_stage*"]
+reason = "four-phase request and acknowledge levels, and the core reset seen by the register front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.field_write*", "u_csr_front.field_addr*", "u_csr_front.field_wdata*"]
+reason = "request fields held on reg_clk from the start of an access until its handshake returns to zero"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.read_data_hold*"]
+reason = "read data held on core_clk from the acknowledge until the next access"
+
+# the specification's macro power estimates, added to each FIFO macro's own
+[power.macro_mw]
+fakeram_256x64 = 6.0
+
+# two marches in a row and a core reset after them, clean and with a stuck macro; the copy patched
+# by eco/bench.patch, which expects the ID of revision 0x02
+[[extra_bench]]
+top = "rob_top_march_twice_tb"
+files = ["build/eco/tb/rob_top_march_twice_tb.sv"]
+plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_stuck=u_fifo0.u_sram1"]
+
+# revision 0x02 (doc/interface.rst, Revisions): the ID; every port's parity counter to 0xFFFF and
+# held there, with writes at 0xFFFE and 0xFFFF on the edge of a count; CONFLICT in all four slices
+[[extra_bench]]
+top = "rob_top_revision_tb"
+files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
+plusargs = ["+test=id", "+test=conflict", "+test=parity"]
