@@ -142,11 +142,18 @@ $(S)/2_place.odb: $(S)/stamps/place.sum
 # clock tree, routing and repair on the routed slice, with hold at the fast corner too
 # given on the command lines, since a target's own variables would also reach its prerequisites
 SLICE_FAST = FLOW_FAST_LIBS="$(FF_LIBS)"
+# the tree's slew aim and the setup margin of the tree stage (ps); a build may set its own
+SLICE_CLOCK_SLEW :=
+SLICE_CLOCK_SETUP_MARGIN :=
+SLICE_CLOCK_SETTINGS = $(strip $(if $(SLICE_CLOCK_SLEW),slew $(SLICE_CLOCK_SLEW)) \
+  $(if $(SLICE_CLOCK_SETUP_MARGIN),margin $(SLICE_CLOCK_SETUP_MARGIN)))
+SLICE_CLOCK_ENV = $(if $(SLICE_CLOCK_SLEW),FLOW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW)) \
+  $(if $(SLICE_CLOCK_SETUP_MARGIN),FLOW_CLOCK_SETUP_MARGIN=$(SLICE_CLOCK_SETUP_MARGIN))
 clock-slice: $(S)/3_clock.odb
 $(S)/stamps/clock.sum: $(S)/2_place.odb flow/common.tcl flow/rob_slice/clock.tcl FORCE
-	$(stamp)
+	$(if $(SLICE_CLOCK_SETTINGS),$(call stamp_libs,$(SLICE_CLOCK_SETTINGS)),$(stamp))
 $(S)/3_clock.odb: $(S)/stamps/clock.sum
-	$(SLICE_FAST) BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
+	$(SLICE_FAST) $(SLICE_CLOCK_ENV) BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/3_clock.log flow/rob_slice/clock.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/3_clock.log
 	@grep -E "^(setup|hold|cells|utilization|clock)" $(S)/reports/3_clock.summary
 
