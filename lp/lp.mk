@@ -26,10 +26,10 @@ LP_TOP_RTL := $(call lp_rtl,$(TOP_RTL))
 LP_SLICE_OUTLINE := 158.76 79.38
 # The tree builder balances the registers behind the 130 gates against the rest. At the
 # released slew aim (40 ps) each window gate drives its 16 registers through a buffer, and the
-# whole tree came 32 ps later than layout-8's; at 60 ps the gates drive them directly and
-# the tree's latency is layout-8's. The tree stage then repairs setup to 50 ps, the plan's
-# margin on the window and picker registers with propagated clocks.
-LP_CLOCK_SLEW := 60
+# timing view's insertion delay came 31 to 49 ps over layout-8's at SS; at 60 ps it came 7 to
+# 23 ps under, and at 50 ps within 9 ps at SS and FF. The tree stage then repairs setup to
+# 50 ps, the plan's margin on the window and picker registers with propagated clocks.
+LP_CLOCK_SLEW := 50
 LP_CLOCK_SETUP_MARGIN := 50
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) SLICE_RTL="$(LP_SLICE_RTL)" TOP_RTL="$(LP_TOP_RTL)" THREADS=$(THREADS) \
   SLICE_OUTLINE="$(LP_SLICE_OUTLINE)" SLICE_PINS=flow/rob_slice/pins.txt \
@@ -68,3 +68,49 @@ lp-grant-trial:
 	$(LP_MAKE) BUILD=$(LP_GRANT) SLICE_RTL="$(subst lp/rtl/rob_slice_window.v,$(LP_GRANT)/rtl/lp/rtl/rob_slice_window.v,$(LP_SLICE_RTL))" \
 	  clock-slice
 	$(call lp_gate_slack,$(LP_GRANT)/rob_slice)
+
+# The top: layout-8's with revision 0x02's change, kept whole, since the low-power slice keeps
+# the released outline, pins and ports; its stream and views take the low-power slice's
+LP_TOP := $(LP)/rob_top
+LP_SLICE := $(LP)/rob_slice
+LP_VIEWS := VIEWS_TOP=$(LP_TOP) VIEWS_SLICE=$(LP_SLICE)/views
+.PHONY: lp-top lp-views-top
+$(LP_TOP)/stamps/kept.sum: FORCE
+	$(call eco_stamp,$(ECO_TOP)/5_eco.odb)
+$(LP_TOP)/5_eco.odb: $(LP_TOP)/stamps/kept.sum
+	@mkdir -p $(LP_TOP)/synth $(LP_TOP)/logs $(LP_TOP)/reports
+	cp $(ECO_TOP)/5_eco.odb $(ECO_TOP)/5_eco.def $(LP_TOP)/
+	cp $(ECO_TOP)/synth/rob_top.v $(LP_TOP)/synth/
+	@cmp -s $(ECO_TOP)/5_eco.def $(LP_TOP)/5_eco.def && echo "low-power top: layout-8's top database kept"
+$(LP_TOP)/synth/rob_top.v: $(LP_TOP)/5_eco.odb
+
+$(LP_TOP)/6_final.gds: $(LP_TOP)/5_eco.odb $(LP_SLICE)/6_final.gds scripts/gds_merge.py $(LP_SLICE)/stamps/gds.sum
+	$(GDS_RUN) -rd design=rob_top -rd def_path=$(LP_TOP)/5_eco.def -rd lefs="$(LEFS) $(LP_SLICE)/views/rob_slice.lef" \
+	  -rd cells="$(CELL_GDS) $(LP_SLICE)/6_final.gds" -rd allow_empty="fakeram.*" -rd output=$@ \
+	  > $(LP_TOP)/logs/6_gds.log 2>&1 || (tail -20 $(LP_TOP)/logs/6_gds.log; exit 1)
+	@tail -1 $(LP_TOP)/logs/6_gds.log
+lp-top: $(LP_TOP)/6_final.gds
+
+# views of the kept top, timed with the low-power slice's views, one session a corner
+lp-views-top: $(LP_TOP)/5_eco.odb
+	$(MAKE) views-top $(LP_VIEWS)
+$(LP_TOP)/stamps/views.sum: $(LP_SLICE)/views/rob_slice_ss.lib $(LP_SLICE)/views/rob_slice_tt.lib \
+  $(LP_SLICE)/views/rob_slice_ff.lib $(LP_SLICE)/views/rob_slice.lef
+
+# clock-pin slew of the final slice at every corner and mode, the gates included
+.PHONY: lp-clock-slew
+lp-clock-slew: $(LP_SLICE)/views/rob_slice_ss.lib
+	@failed=0; for mode in func bist shift; do for corner in ss tt ff; do \
+	  case $$corner in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; ff) libs="$(FF_LIBS)" ;; esac; \
+	  SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_VIEWS=$(LP_SLICE)/views SLEW_LIMIT=60 SLEW_LIBS="$$libs" \
+	    SLEW_SDC=$(SLICE_SDC) sta -no_splash -exit scripts/clock_slew.tcl > $(LP_SLICE)/logs/clock_slew_$${mode}_$$corner.log 2>&1; \
+	  grep -h -E "^slew |error" $(LP_SLICE)/logs/clock_slew_$${mode}_$$corner.log; \
+	  grep -q "^CLOCK SLEW PASS" $(LP_SLICE)/logs/clock_slew_$${mode}_$$corner.log || failed=1; \
+	done; done; exit $$failed
+
+# the low-power slice in lockstep with the released one under the same ports, then its hand mutants
+.PHONY: lp-lockstep lp-lockstep-cases
+lp-lockstep:
+	tools/lp_lockstep.sh $(LP)/lockstep
+lp-lockstep-cases:
+	tools/lp_lockstep_cases.sh $(LP)/lockstep_cases
