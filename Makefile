@@ -529,8 +529,8 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 
 # Every level from the sources to GDS, the sign-off of each and the project's own checks, in
 # two streams side by side, so that no more than two sign-off runs share the memory: the
-# release with the metal-only change of revision 0x02, then the 512-domain derivative with the
-# 1 GHz grade. Each part is built and signed off whole. A failing level does not stop the
+# release with the metal-only change of revision 0x02 and then the low-power build, and the
+# 512-domain derivative with the 1 GHz grade. Each part is built and signed off whole. A failing level does not stop the
 # rest, but the target fails at the end.
 .PHONY: signoff release-signoff signoff-release-stream signoff-derivative-stream
 release-signoff:
@@ -538,7 +538,8 @@ release-signoff:
 signoff: handoff eco-rtl
 	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream
 signoff-release-stream:
-	$(MAKE) -j1 -k release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; exit $$status
+	$(MAKE) -j1 -k release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
+	  $(MAKE) -j1 lp-signoff || status=1; exit $$status
 signoff-derivative-stream:
 	$(MAKE) -j1 d128-signoff; status=$$?; $(MAKE) -j1 grade-signoff || status=1; exit $$status
 

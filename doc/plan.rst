@@ -950,3 +950,117 @@ top        340.632 x 226.260     77,071.4        80.4 % (placed)     80.3 %
 The slice's utilization counts its cells and banks over its core, the top's
 its cells, FIFO macros and slices over its core. These areas are the
 derivative's ``die_area_um2`` goals.
+
+The low-power build
+-------------------
+
+The low-power build is the 900 MHz part of revision 0x02 with its slice's
+window state clock-gated by domain. Function, registers (``ID``
+0x524F_4202), outlines, pins, bumps, clocks, modes and port budgets are
+those of the released part, so the chip takes it as a drop-in and software
+cannot tell the two apart. It is its own build in ``build/lp``
+(``make lp-slice``, ``make lp-top``). Its sources are the four changed slice
+units in ``lp/rtl`` (``rob_slice``, ``rob_slice_window``, ``rob_slice_outq``,
+``rob_slice_bank``), revision 0x02's register blocks from ``grade/rtl``, and
+every other unit from ``rtl/``. Its sign-off configurations are
+``rob_slice_lp`` and ``rob_top_lp``, which include the 900 MHz limits and add
+a goal on ``power_mw``. The 1 GHz grade and the 512-domain derivative stay
+ungated.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At TT on the workload the released slice draws 58.57 mW, of which 52.41 mW
+are its banks (20.41 mW of their models and 8 x 4 mW of estimates). Its
+cells draw 6.16 mW: 2.06 mW in the clock tree, 3.64 mW in the flip-flops and
+0.46 mW in the logic. A flip-flop clocked every cycle draws about 1.09 uW
+and one behind a closed gate about 0.08 uW. The 1,664 flip-flops of window
+state, clocked every cycle behind load enables, draw 2.71 mW with their
+share of the tree, while at most two domains of a slice change state in a
+cycle. The engine's 277.86 mW are the four slices at their own figure, the
+FIFO macros (10.19 mW of models, 4 x 6 mW of estimates) and 9.39 mW of the
+top's own cells. The run record (The low-power build) gives the tables and
+the activity on the locked workloads.
+
+Gates
+~~~~~
+
+Every gate is the existing wrapper (``rob_clock_gate``: ``ICGx1``, reset ORed
+into the enable, test enable from ``scan_en``). The registers behind a gate
+keep their load enables, so an enable that opens more often than the
+registers load is safe, and one that misses a load is a functional error.
+No port input, window check result or bank conflict term reaches an enable,
+and every enable is built from flip-flops through a few gates.
+
+===========================  =====  ========  =============================================
+Group                        Gates  Flops     Enable
+===========================  =====  ========  =============================================
+window state, a domain       104    16 each   ``ready[d]``, a completion pending for ``d``
+                                              (``pending_valid`` and ``pending_local == d``),
+                                              a register write to ``d`` (``DOMAIN_CTRL`` or
+                                              its ``DOMAIN_ENABLE`` word), the window clear
+pending register             1      77        a check (``check_valid`` and not
+                                              ``check_hold``)
+output queue spare entry     7      64 each   a push at the entry's write pointer
+bank data register           8      64 each   the march, or a completion pending for the bank
+===========================  =====  ========  =============================================
+
+A domain's state changes only on a grant, a commit, a register write, the
+window clear or reset. The picker grants only a ready domain, so ``ready[d]``
+(the head bit and the enable, both flip-flops) covers the grant, and the
+window asserts every cycle out of reset that no grant falls on a domain
+that is not ready. The pending register's load needs a check, the spare
+entries load only on a push at their pointer, and a bank's data register
+loads only on the march or on a commit to the bank, which needs a
+completion pending for it. In shift every gate is open through its test
+enable, and in ``bist`` the window clear opens every window gate for its
+cycle. Skid spares and every top unit stay ungated, since their loads depend
+on ``out_ready``, ``eg_ready`` or the window check. The gates are not scanned,
+so the chains are those of the released slice.
+
+Variants
+~~~~~~~~
+
+Three enables of the window gates were open: the picker's ``grant[d]`` in
+place of ``ready[d]`` (grant), ``ready[d]`` (ready), and a split that leaves
+the head bit and the expected sequence ungated and takes the head slot's
+clear one cycle later (split). The activity on the slice's workload (4.0
+ready domains a cycle of 104) leaves the ready variant all but 0.09 mW a
+slice of the grant variant's saving, and the split variant saves least, so
+the ready variant and the grant variant were built and the split variant was
+not. A variant is kept only if, on the built tree at the clock stage with
+propagated clocks at SS, every gate enable and every register of
+``u_picker`` and ``u_window`` keeps 50 ps (``make lp-gate-slack``), since
+placement times ideal clocks and cannot show a gate's clock arriving ahead
+of its registers. The record gives both variants' slack and power and the
+reason for the one kept.
+
+Clock tree and drop-in
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps layout-8's outline, pin file, macro places and grid, and gets
+a new placement and tree. The chip's tree and the top's are balanced to the
+slice's insertion delay, so the slice's timing views must keep layout-8's
+``min_clock_tree_path`` and ``max_clock_tree_path`` within 10 ps at SS and FF
+(``make lp-drop-in``), and the engine's port-register arrivals must stay within
+the port skew that sign-off allows (30 ps, ``make lp-clock-report``).
+Otherwise the top is rebuilt and closed again and the integration notes give
+the new arrivals. The tree builder balances the registers behind the gates
+against the rest; at the released slew aim of 40 ps each window gate drove
+its 16 registers through a buffer, and the views came 31 to 49 ps late at
+SS. The low-power slice's tree aims at 50 ps, and its tree stage repairs
+setup to 50 ps. Sign-off's bar on the clock pins (60 ps at TT) stands, and
+``make lp-clock-slew`` measures every register and gate clock pin at every
+corner and mode.
+
+The top keeps layout-8's database (with revision 0x02's metal change) if it
+signs off with the low-power slice's views. Its stream is merged again with
+the low-power slice's, and its views are written again with the slice's
+views.
+
+Aim
+~~~
+
+The aim is a slice at most 56.0 mW and an engine at most 267.5 mW at TT on
+the workload. The estimate from the released instance table and the
+activity, 3.8 mW a slice, holds it, so it was not corrected.

@@ -55,7 +55,7 @@ lp_gate_slack = BUILD_DIR=$(1) FLOW_SDC=$(SLICE_SDC) GATE_SLACK_MIN=50 GATE_SLAC
   GATE_SLACK_GATES='$(LP_GATE_GROUPS)' GATE_SLACK_UNITS='$(LP_LOOP_UNITS)' \
   $(PNR_RUN) -log $(1)/logs/gate_slack.log scripts/gate_slack.tcl > /dev/null; \
   cat $(1)/reports/gate_slack.txt; grep -q "^GATE SLACK PASS" $(1)/reports/gate_slack.txt
-.PHONY: lp-gate-slack lp-grant-trial
+.PHONY: lp-gate-slack lp-grant-trial lp-grant-power
 lp-gate-slack: $(LP)/rob_slice/3_clock.odb
 	$(call lp_gate_slack,$(LP)/rob_slice)
 
@@ -68,6 +68,14 @@ lp-grant-trial:
 	$(LP_MAKE) BUILD=$(LP_GRANT) SLICE_RTL="$(subst lp/rtl/rob_slice_window.v,$(LP_GRANT)/rtl/lp/rtl/rob_slice_window.v,$(LP_SLICE_RTL))" \
 	  clock-slice
 	$(call lp_gate_slack,$(LP_GRANT)/rob_slice)
+
+# the grant variant on to its final layout and its power on the slice's workload, by the power
+# check alone with the low-power configuration pointed at the trial's layout
+lp-grant-power: lp-grant-trial
+	$(LP_MAKE) BUILD=$(LP_GRANT) SLICE_RTL="$(subst lp/rtl/rob_slice_window.v,$(LP_GRANT)/rtl/lp/rtl/rob_slice_window.v,$(LP_SLICE_RTL))" \
+	  slice
+	sed 's|build/lp/rob_slice/|$(LP_GRANT)/rob_slice/|' signoff/rob_slice_lp.toml > $(LP_GRANT)/rob_slice_lp_grant.toml
+	signoff run $(LP_GRANT)/rob_slice_lp_grant.toml --only power --out $(BUILD)/signoff/rob_slice_lp_grant -j $(THREADS)
 
 # The top: layout-8's with revision 0x02's change, kept whole, since the low-power slice keeps
 # the released outline, pins and ports; its stream and views take the low-power slice's
@@ -114,3 +122,106 @@ lp-lockstep:
 	tools/lp_lockstep.sh $(LP)/lockstep
 lp-lockstep-cases:
 	tools/lp_lockstep_cases.sh $(LP)/lockstep_cases
+
+# The drop-in: the slice's timing views keep layout-8's insertion delay within 10 ps at SS and
+# FF (the top's tree and the chip's are balanced to it), and both abstracts keep layout-8's
+# outline and pins. A view of the 1 GHz grade and an abstract of the derivative must fail.
+LP_INSERTION_LIMIT := 10
+.PHONY: lp-drop-in lp-drop-in-cases
+lp-drop-in: $(LP_SLICE)/views/rob_slice_ss.lib $(LP_TOP)/views/rob_top_ss.lib
+	@failed=0; for corner in ss ff; do \
+	  python3 scripts/view_insertion.py $(ECO_SLICE)/views/rob_slice_$$corner.lib $(LP_SLICE)/views/rob_slice_$$corner.lib \
+	    --limit $(LP_INSERTION_LIMIT) || failed=1; done; \
+	python3 scripts/lef_pins.py $(ECO_SLICE)/views/rob_slice.lef $(LP_SLICE)/views/rob_slice.lef --macro rob_slice || failed=1; \
+	python3 scripts/lef_pins.py $(ECO_TOP)/views/rob_top.lef $(LP_TOP)/views/rob_top.lef --macro rob_top || failed=1; \
+	exit $$failed
+lp-drop-in-cases: $(LP_SLICE)/views/rob_slice_ss.lib
+	@if python3 scripts/view_insertion.py $(ECO_SLICE)/views/rob_slice_ff.lib $(GRADE)/rob_slice/views/rob_slice_ff.lib \
+	  --limit $(LP_INSERTION_LIMIT) > $(LP)/drop_in_case.log; then echo "the grade's view passed the insertion check"; exit 1; fi
+	@grep "^VIEW INSERTION FAIL" $(LP)/drop_in_case.log
+	@if python3 scripts/lef_pins.py $(ECO_SLICE)/views/rob_slice.lef $(D128)/rob_slice/views/rob_slice.lef --macro rob_slice \
+	  > $(LP)/drop_in_case.log; then echo "the derivative's abstract passed the pin check"; exit 1; fi
+	@grep "^LEF PINS FAIL" $(LP)/drop_in_case.log
+	@echo "drop-in cases: failed as they must"
+
+# sign-off of both levels, the flat checks and the engine, with the low-power configurations
+LP_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_lp TOP_CONFIG=rob_top_lp SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+.PHONY: lp-signoff-slice lp-signoff-top lp-flat-timing lp-flat-ir lp-engine lp-handoff lp-power lp-cells lp-clock-report
+lp-signoff-slice: $(LP_SLICE)/6_final.gds
+	signoff run signoff/rob_slice_lp.toml --out $(BUILD)/signoff/rob_slice_lp -j $(THREADS) $(SIGNOFF_FLAGS)
+lp-signoff-top: $(LP_TOP)/6_final.gds
+	signoff run signoff/rob_top_lp.toml --out $(BUILD)/signoff/rob_top_lp -j $(THREADS) $(SIGNOFF_FLAGS)
+lp-flat-timing: lp-views-top
+	$(MAKE) flat-timing $(LP_VIEWS) FLAT_TOP_VIEWS=$(LP_TOP)/views FLAT_SLICE_VIEWS=$(LP_SLICE)/views FLAT_LOGS=$(LP_TOP)/logs
+lp-flat-ir:
+	$(MAKE) flat-ir $(LP_SIGNOFF_VARS) FLAT_IR_TOP_DEF=$(LP_TOP)/5_eco.def FLAT_IR_SLICE_DEF=$(LP_SLICE)/5_eco.def \
+	  FLAT_IR_OUT=$(LP)/flat_ir
+lp-engine: lp-views-top eco-rtl
+	$(MAKE) engine ENGINE_TOP=$(LP_TOP)/views/rob_top.v ENGINE_SLICE=$(LP_SLICE)/views/rob_slice.v ENGINE_DIR=$(LP)/engine \
+	  ENGINE_BENCH_DIR=$(abspath $(ECO)/tb)
+lp-handoff: lp-views-top $(LP_TOP)/6_final.gds
+	$(MAKE) handoff $(LP_VIEWS) HANDOFF=$(BUILD)/handoff_lp HANDOFF_SLICE=$(LP_SLICE) HANDOFF_TOP=$(LP_TOP)
+# The engine's register clock arrivals on the flat design, by group, the released part's and the
+# low-power build's at each corner; each port group's mean must stay within the port skew that
+# sign-off allows (30 ps), since the chip's tree is balanced to them
+LP_PORT_SKEW := 30
+lp-clock-report: lp-views-top
+	@mkdir -p $(LP)/clock
+	@for corner in ss tt ff; do \
+	  case $$corner in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; ff) libs="$(FF_LIBS)" ;; esac; \
+	  for build in eco lp; do \
+	    if [ $$build = eco ]; then top=$(ECO_TOP)/views; slice=$(ECO_SLICE)/views; else top=$(LP_TOP)/views; slice=$(LP_SLICE)/views; fi; \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SDC=$(TOP_SDC) CLOCK_TOP=$$top CLOCK_SLICE=$$slice \
+	      sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl > $(LP)/clock/$${build}_$$corner.txt 2>&1 \
+	      || { tail -5 $(LP)/clock/$${build}_$$corner.txt; exit 1; }; \
+	  done; \
+	  python3 scripts/clock_compare.py $(LP)/clock/eco_$$corner.txt $(LP)/clock/lp_$$corner.txt --limit $(LP_PORT_SKEW) \
+	    --groups completion egress register core_clk || exit 1; \
+	done
+# power at TT on the workload, the 900 MHz part (revision 0x02) first, and the cells of each slice
+lp-power:
+	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top_eco $(BUILD)/signoff/rob_slice_eco \
+	  --after $(BUILD)/signoff/rob_top_lp $(BUILD)/signoff/rob_slice_lp
+	python3 scripts/power_groups.py $(BUILD)/signoff/rob_slice_lp $(LP_SLICE)/5_eco.def --top 12
+lp-cells:
+	python3 scripts/cell_counts.py rob_slice $(ECO_SLICE)/5_eco.def $(LP_SLICE)/5_eco.def
+	@grep -H "slvt" $(BUILD)/rob_slice/reports/5_eco.summary $(LP_SLICE)/reports/5_eco.summary
+
+# the hand-off views read back by their consumers, as for the derivative (scripts/read_views.py)
+LP_READ_VIEWS = python3 scripts/read_views.py \
+  --slice-signoff $(BUILD)/signoff/rob_slice_lp --top-signoff $(BUILD)/signoff/rob_top_lp \
+  --slice-config signoff/rob_slice_lp.toml --top-config signoff/rob_top_lp.toml --placer "$(PNR_RUN)" \
+  --platform $(PLATFORM_DIR) --ss-libs "$(SS_LIBS)" --tt-libs "$(TT_LIBS)" --ff-libs "$(FF_LIBS)" --threads $(THREADS)
+.PHONY: lp-read-views
+lp-read-views:
+	@$(LP_READ_VIEWS) --views $(BUILD)/handoff_lp --layout $(LP) --out $(LP)/read_views
+
+# The low-power build whole: both levels, the sign-off of each and every own check; a failing
+# check does not stop the rest, but the target fails at the end. The top's sign-off reads the
+# slice's report for its power.
+.PHONY: lp-signoff lp-release-signoff
+lp-signoff: eco-rtl
+	$(MAKE) lp-slice lp-top lp-views-top lp-handoff
+	$(MAKE) -j1 -k lp-signoff-slice lp-signoff-top; status=$$?; \
+	  for target in lp-drop-in lp-drop-in-cases lp-clock-slew lp-gate-slack lp-grant-trial lp-clock-report \
+	    lp-clock-slew-case lp-flat-timing lp-flat-ir lp-engine lp-read-views lp-lockstep lp-lockstep-cases lp-activity-lp \
+	    lp-power lp-cells; do $(MAKE) $$target || status=1; done; exit $$status
+lp-release-signoff:
+	signoff run signoff/rob_slice_lp.toml --release --out $(BUILD)/signoff/release_rob_slice_lp -j $(THREADS); \
+	  status=$$?; signoff run signoff/rob_top_lp.toml --release --out $(BUILD)/signoff/release_rob_top_lp \
+	  -j $(THREADS) || status=1; exit $$status
+
+# the counters on the low-power RTL, whose window gates must open as the figures before the RTL said
+.PHONY: lp-activity-lp
+lp-activity-lp:
+	$(MAKE) lp-activity LP_ACTIVITY_DESIGNS="designs/rob_slice_lp.json designs/rob_top_lp.json"
+
+# the same check with a limit below the layout's slew must fail, not pass or stop
+.PHONY: lp-clock-slew-case
+lp-clock-slew-case: $(LP_SLICE)/views/rob_slice_ss.lib
+	@if SLEW_CORNER=tt SLEW_MODE=func SLEW_VIEWS=$(LP_SLICE)/views SLEW_LIMIT=20 SLEW_LIBS="$(TT_LIBS)" SLEW_SDC=$(SLICE_SDC) \
+	  sta -no_splash -exit scripts/clock_slew.tcl > $(LP_SLICE)/logs/clock_slew_case.log 2>&1; then \
+	  echo "clock slew: the check exited 0 on a failure"; exit 1; fi
+	@grep -q "^CLOCK SLEW FAIL func tt" $(LP_SLICE)/logs/clock_slew_case.log || { echo "clock slew: a 20 ps limit passed"; exit 1; }
+	@grep "^clock slew:" $(LP_SLICE)/logs/clock_slew_case.log
+	@echo "clock slew case: failed as it must"

@@ -55,6 +55,12 @@ step d128_bench make d128-bench
 step d128_slice_function signoff run signoff/rob_slice_d128.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_slice_d128
 step d128_top_function signoff run signoff/rob_top_d128.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_top_d128
 
+# the low-power build: the gated slice in lockstep with the released one, and the locked
+# benches on its RTL
+step lp_lockstep make lp-lockstep
+step lp_slice_function signoff run signoff/rob_slice_lp.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_slice_lp
+step lp_top_function signoff run signoff/rob_top_lp.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_rob_top_lp
+
 # flow through global placement of the slice, and the netlist proved equal to the RTL
 step slice_flow make ci-flow THREADS="$threads"
 

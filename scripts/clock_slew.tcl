@@ -84,6 +84,7 @@ if {$corner eq "tt" && max($worst, $worst_gate) > $limit} {
 }
 if {$faults} {
   puts "CLOCK SLEW FAIL $mode $corner ($faults)"
+  exit 1
 } else {
   puts "CLOCK SLEW PASS $mode $corner"
 }
