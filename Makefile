@@ -173,11 +173,12 @@ $(S)/5_eco.odb: $(S)/stamps/eco.sum
 	@$(MAKE) -s check-log LOG=$(S)/logs/5_eco.log
 	@grep -E "^(setup|hold|cells|utilization|overflow|drc)" $(S)/reports/5_eco.summary
 
-# the layout stream, merged from the final DEF and the cells' layouts; a build may leave out the
-# DEF's placement blockages, which the released streams carry on a layer outside the kit's map
-GDS_PLACEMENT_BLOCKAGES := 1
-GDS_RUN = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -rd placement_blockages=$(GDS_PLACEMENT_BLOCKAGES)
+# The layout stream, merged from the final DEF and the cells' layouts. It leaves out the DEF's
+# placement blockages, which would land on 31/0, a layer outside the kit's map. A build may set
+# GDS_PLACEMENT_BLOCKAGES to 1 to write them.
+GDS_PLACEMENT_BLOCKAGES := 0
+GDS_MERGE = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_RUN = $(GDS_MERGE) -rd placement_blockages=$(GDS_PLACEMENT_BLOCKAGES)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-slice: $(S)/6_final.gds
 $(S)/stamps/gds.sum: FORCE
@@ -530,13 +531,15 @@ own-checks: scan-shift clock-report flat-timing flat-table-case flat-budgets bud
 # Every level from the sources to GDS, the sign-off of each and the project's own checks, in
 # two streams side by side, so that no more than two sign-off runs share the memory: the
 # release with the metal-only change of revision 0x02 and then the low-power build, and the
-# 512-domain derivative with the 1 GHz grade. Each part is built and signed off whole. A failing level does not stop the
-# rest, but the target fails at the end.
+# 512-domain derivative with the 1 GHz grade. Every released stream is then compared layer by
+# layer with the released recipe on its own DEF. Each part is built and signed off whole. A
+# failing level does not stop the rest, but the target fails at the end.
 .PHONY: signoff release-signoff signoff-release-stream signoff-derivative-stream
 release-signoff:
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks
 signoff: handoff eco-rtl
-	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream
+	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream; status=$$?; \
+	  $(MAKE) -j1 release-gds-compare-recipe gds-compare-cases || status=1; exit $$status
 signoff-release-stream:
 	$(MAKE) -j1 -k release-signoff change-signoff; status=$$?; $(MAKE) -j1 eco-power || status=1; \
 	  $(MAKE) -j1 lp-signoff || status=1; exit $$status
@@ -551,6 +554,9 @@ include scripts/spares.mk
 
 # metal-only changes on the released layouts
 include eco/eco.mk
+
+# layer comparison of the released streams with a reference
+include scripts/gds_compare.mk
 
 # the 1 GHz grade
 include grade/grade.mk

@@ -78,13 +78,17 @@ $(ECO_TOP)/5_eco.odb: $(ECO_TOP)/stamps/eco.sum
 
 # streams as in the main flow, from the DEF in its own folder; the top takes the changed slice
 eco-gds-slice: $(ECO_SLICE)/6_final.gds
-$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/5_eco.odb scripts/gds_merge.py
+$(ECO_SLICE)/stamps/gds.sum: FORCE
+	$(call stamp_setting,placement blockages $(GDS_PLACEMENT_BLOCKAGES))
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/5_eco.odb scripts/gds_merge.py $(ECO_SLICE)/stamps/gds.sum
 	$(GDS_RUN) -rd design=rob_slice -rd def_path=$(ECO_SLICE)/5_eco.def -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
 	  -rd allow_empty="fakeram.*" -rd output=$@ > $(ECO_SLICE)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_SLICE)/logs/6_gds.log; exit 1)
 	@tail -1 $(ECO_SLICE)/logs/6_gds.log
 
 eco-gds-top: $(ECO_TOP)/6_final.gds
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/5_eco.odb $(ECO_SLICE)/6_final.gds scripts/gds_merge.py
+$(ECO_TOP)/stamps/gds.sum: FORCE
+	$(call stamp_setting,placement blockages $(GDS_PLACEMENT_BLOCKAGES))
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/5_eco.odb $(ECO_SLICE)/6_final.gds scripts/gds_merge.py $(ECO_TOP)/stamps/gds.sum
 	$(GDS_RUN) -rd design=rob_top -rd def_path=$(ECO_TOP)/5_eco.def -rd lefs="$(LEFS) $(ECO_SLICE)/views/rob_slice.lef" \
 	  -rd cells="$(CELL_GDS) $(ECO_SLICE)/6_final.gds" -rd allow_empty="fakeram.*" -rd output=$@ \
 	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_TOP)/logs/6_gds.log; exit 1)

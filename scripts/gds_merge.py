@@ -22,12 +22,13 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-# The technology's reader draws the DEF's placement blockages on a layer that the kit's layer
-# map lacks (31/0). A build may leave them out; the released builds keep them.
+# The technology's reader draws the DEF's placement blockages on 31/0, a layer that the kit's
+# layer map lacks, so the stream leaves them out. A build may set placement_blockages to 1 to
+# write them.
 try:
-    keep_blockages = placement_blockages != "0"
+    keep_blockages = placement_blockages == "1"
 except NameError:
-    keep_blockages = True
+    keep_blockages = False
 options.lefdef_config.produce_placement_blockages = keep_blockages
 os.chdir(os.path.dirname(def_file))
 
