@@ -778,3 +778,58 @@ development build and the trial layouts. Findings C1 to C10:
      - low
      - The check reads them with the placer command of the flow.
      - ``make d128-read-views``.
+
+Review of the low-power build's plan
+------------------------------------
+
+A reviewer with no part in the plan read the requirements, the plan and the
+released project, and worked cases against the plan of the low-power build
+before its RTL was written. Findings W1 to W3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Placement times ideal clocks, so the grant variant's gate enables pass
+       a 50 ps test there, while on the built tree the gate's lead (``ICGx1``
+       CLK to GCLK, 56 to 93 ps at SS for 16 loads) would take the release
+       loop's 60 ps to between -5 and -45 ps. A fallback judged at placement
+       could never trigger.
+     - high
+     - The variant is chosen at the clock stage with propagated clocks at SS,
+       with 50 ps on every gate enable and every register of ``u_picker`` and
+       ``u_window`` (``make lp-gate-slack``). Each variant is estimated from
+       the activity measured at RTL before it is built.
+     - The activity on both locked workloads (``make lp-activity``); the
+       clock-stage timing of the ready variant (``make lp-gate-slack``) and
+       of the grant variant (``make lp-grant-trial``) in the development
+       build and the release run.
+   * - W2
+     - Choosing other groups by a low enable rate picks the egress skid's
+       spare, whose enable carries ``eg0_ready``, the top's worst setup end
+       (52.4 ps), which would fall to about -30 ps; the output queue's spare
+       load carries ``out_ready`` and the pending register's load the window
+       check's result.
+     - high
+     - Only slice groups whose enable has a superset built from flip-flops
+       alone are gated (the pending register on a check, each spare entry on
+       a push at its pointer, each bank's data register on the march or a
+       completion pending for the bank). Skid spares and every top unit stay
+       ungated, so layout-8's top can be kept.
+     - Clock-stage and sign-off timing of the low-power slice, the gating
+       checks in every mode; the top's sign-off with the new slice's views.
+   * - W3
+     - 152 + 4 x 26.6 + 9.4 = 267.8 mW, not 277.9 mW: the FIFO macros' own
+       models (about 10.2 mW) were left out, and the slice's 26.6 mW includes
+       the banks' models.
+     - low
+     - The breakdown is restated from the released part's instance table;
+       the aim stands on the estimate from the table and the activity.
+     - The run record's power table by part (The low-power build, Where the
+       power goes).
