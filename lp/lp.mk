@@ -25,10 +25,10 @@ LP_TOP_RTL := $(call lp_rtl,$(TOP_RTL))
 # the drop-in: layout-8's slice outline (um) and pin places, as the 1 GHz grade keeps them
 LP_SLICE_OUTLINE := 158.76 79.38
 # The tree builder balances the registers behind the 130 gates against the rest. At the
-# released slew aim (40 ps) each window gate drives its 16 registers through a buffer, and the
-# timing view's insertion delay came 31 to 49 ps over layout-8's at SS; at 60 ps it came 7 to
-# 23 ps under, and at 50 ps within 9 ps at SS and FF. The tree stage then repairs setup to
-# 50 ps, the plan's margin on the window and picker registers with propagated clocks.
+# released slew aim (40 ps) the timing view's insertion delay came 31 to 49 ps over layout-8's
+# at SS; at 60 ps, with fewer buffers behind the gates, it came 7 to 23 ps under, and at 50 ps
+# within 9 ps at SS and FF. The tree stage then repairs setup to 50 ps, the plan's margin on
+# the window and picker registers with propagated clocks.
 LP_CLOCK_SLEW := 50
 LP_CLOCK_SETUP_MARGIN := 50
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) SLICE_RTL="$(LP_SLICE_RTL)" TOP_RTL="$(LP_TOP_RTL)" THREADS=$(THREADS) \
@@ -225,3 +225,9 @@ lp-clock-slew-case: $(LP_SLICE)/views/rob_slice_ss.lib
 	@grep -q "^CLOCK SLEW FAIL func tt" $(LP_SLICE)/logs/clock_slew_case.log || { echo "clock slew: a 20 ps limit passed"; exit 1; }
 	@grep "^clock slew:" $(LP_SLICE)/logs/clock_slew_case.log
 	@echo "clock slew case: failed as it must"
+
+# the picture of the low-power slice's routed layout
+.PHONY: lp-images
+lp-images: $(LP_SLICE)/5_eco.odb
+	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(LP_SLICE)/5_eco.def IMAGE_PNG=runs/rob_slice_lp.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl

@@ -208,3 +208,154 @@ and the window alone at 2.3 mW (slice 56.2 mW). The
 aim (slice at most 56.0 mW, engine at most 267.5 mW) is within the estimate with the
 other groups, so it stands as the goal of ``rob_slice_lp`` and ``rob_top_lp`` and is not
 corrected.
+
+RTL and function
+----------------
+
+``lp/rtl`` holds the four changed slice units (``rob_slice``, ``rob_slice_window``,
+``rob_slice_outq``, ``rob_slice_bank``); the build takes revision 0x02's register blocks
+from ``grade/rtl`` and every other unit from ``rtl/``. The slice gains 120 gates (104 window,
+one pending, seven spare entries, eight bank data), 130 with the released ten, and keeps its
+3,999 flip-flops and six chains. Synthesis gives 23,135 cells (23,282 for revision 0x02).
+
+Every locked bench and revision 0x02's change benches pass unchanged on the low-power RTL at
+both levels (``signoff run ... --only lock,design,bench``: slice 11 of 11, top 16 of 16,
+egress 2000 a kcycle, latency 12, march 2,572 cycles), and in the sign-off runs below on both
+netlists. The window asserts every cycle out of reset that no grant falls on a domain that
+is not ready.
+
+``make lp-lockstep`` runs the low-power slice beside the released slice (renamed copies of
+the released units) on the same ports and compares every window, pending, spare entry and
+bank data bit and every output every cycle: a sustained workload like the slice bench's
+stream (14,623 cycles), a corner run aimed at each enable term (commit and grant to one
+domain in a cycle, cancels by both register kinds, a write beside a grant, bank conflicts,
+all seven spares full under ``out_ready`` low, 11,443 cycles) and eight random runs of
+register writes, window clears, resets and traffic (30,266 to 35,312 cycles each). All ten
+pass in the simulator and in Verilator. Summed over the ten, each window term was the only
+one open in 485 (clear) to 61,770 (ready) domain updates, and each spare entry took over
+4,200 writes and each bank over 10,300 commits.
+
+``make lp-lockstep-cases`` applies 14 hand mutants (``tests/cases/lp_mutants``). Each of the
+ten that takes an event from an enable fails: the window gate without ``ready`` (cycle 16),
+without the pending term (15), without the ``DOMAIN_CTRL`` term (439), without the
+``DOMAIN_ENABLE`` term (675), without the clear (8,119); the pending gate closed, or open on a
+held check (14 to 19); a spare entry's gate closed (1,043); a bank gate without the march
+(6,834) or without its pending completion (15). A picker that grants a domain that is not
+ready stops on the window's assertion at cycle 10. Three mutants only widen an enable (the
+pending gate without ``check_hold``, a spare gate without the push or without the pointer)
+and must pass, since every load still needs ``to_spare`` at the pointer or a check.
+
+Layout runs
+-----------
+
+Each run builds the slice on layout-8's outline (158.76 x 79.38 um), pin file, macro places
+and grid, with 8 threads unless named. Figures are the flow's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree aim / tree-stage margin (ps)
+     - 5_eco setup / hold (ps)
+     - cells
+     - view insertion against layout-8, SS (min / max)
+     - window and picker registers at the tree (ps)
+   * - layout-8 with 0x02
+     - 40 / 10
+     - 21.2 / 16.2
+     - 25,943
+     - reference (203.3 / 354.8)
+     - 53.7 / 75.3
+   * - lp-1
+     - 40 / 10
+     - 20.5 / 14.0
+     - 27,441
+     - +31.6 / +49.1
+     - 33.5 / 63.4
+   * - lp-2
+     - 60 / 50
+     - 27.4 / 14.1
+     - 26,693
+     - -6.9 / -23.2
+     - 77.6 / 77.4 (trial e60m50)
+   * - s55 (4 threads)
+     - 55 / 50
+     - 38.7 / 14.1
+     - 26,730
+     - +10.5 / -21.2 (fall)
+     - not run
+   * - lp-3 (kept; s50 at 4 threads the same)
+     - 50 / 50
+     - 30.9 / 14.8
+     - 26,737
+     - +6.7 / +3.6
+     - 72.8 / 72.0
+
+lp-1 took the released tree settings. The tree builder balances the registers behind each
+gate against the rest, and each window gate drove its 16 registers through a buffer
+(``clkbuf_0__04517_`` after ``u_window.g_domain[5].u_gate``), so the builder's latency rose
+from 343.4 to 367.9 ps (layout-8) to 375.1 to 403.6 ps, and the timing views came 31.6 to 49.1
+ps late at SS. A window register missed the plan's 50 ps at the tree: ``u_window.head[100]``
+at 33.5 ps, on a register write path from ``u_regs.address[6]`` launched at 414.9 ps and
+captured behind its gate at 357.7 ps. lp-1 drew 55.05 mW on the slice workload (the power
+check alone).
+
+Trials at the clock stage on lp-1's placement, 4 threads each: a slew aim of 60 ps left the
+builder 349 clock buffers instead of 414, and its latency fell to 334.0 to 359.2 ps
+(window registers 40.4 ps, picker 53.2 ps); a tree-stage repair margin of 50 ps alone took
+the window and picker registers to 77.0 and 97.8 ps with the late tree; both together gave
+77.6 and 77.4 ps. ``-no_insertion_delay`` left the tree unbalanced (222.5 to 403.6 ps, the
+gated registers 100 to 190 ps behind their gates) and was not taken further.
+
+lp-2 (60 ps) came 7 to 23 ps early in the views at SS and 10 ps at FF, s55 still 21 ps early
+on the falling max path, and s50 within 8.1 ps at SS and FF. lp-3 rebuilt s50 at 8 threads
+with the same result to the byte of every summary. Clock-pin slew of lp-3 at TT (``make
+lp-clock-slew``): flops 49.0 ps (a spare flop; layout-8 28.2 ps), gate clock pins 34.5 ps,
+gate outputs 24.1 ps, the same in every mode; at SS 69.2 / 47.1 / 37.3 ps, at FF 41.4 / 28.8
+/ 17.3 ps. The banks' clock pins read 108.7 ps at TT (layout-8 59.4 ps), where the macro clock
+lead moved ``g_bank[0]``'s buffer three levels up; their Liberty limit is 227 ps, and sign-off
+passes its clocks and electrical checks.
+
+.. figure:: rob_slice_lp.png
+
+   The routed low-power slice, run lp-3.
+
+Variants on the tree
+--------------------
+
+Both built variants on lp-3's settings, at the clock stage with propagated clocks at SS
+(``make lp-gate-slack``, ``make lp-grant-trial``), and on the slice workload (the power
+check on each final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - window enables
+     - pending / spares / bank data enables
+     - window registers
+     - picker registers
+     - slice power
+   * - ready (kept)
+     - 127.7 ps
+     - 510.9 / 356.0 / 239.8 ps
+     - 72.8 ps
+     - 72.0 ps
+     - 54.913 mW
+   * - grant
+     - 133.6 ps
+     - 412.1 / 164.8 / 234.1 ps
+     - 82.3 ps
+     - 74.1 ps
+     - 54.883 mW
+
+The grant variant's enables keep 133.6 ps on the tree. On lp-3's tree (placement estimate)
+window gate 5 is clocked at 315 ps and its registers at 394 ps, an ungated register at 377 ps,
+so the gate's clock does lead its registers by a gate and a buffer (79 ps), as the plan
+feared. The grant's path ends at the gate's latch, short of the next-state logic of the state
+registers that the released loop's 60 ps was measured to, and it keeps the margin, so the
+grant variant passes the plan's test. It saves 0.03 mW more a slice on the
+slice workload (estimated 0.09 mW). The ready variant is kept: the margin it gives up is 0.05 %
+of the slice's power, and it keeps the picker's grant out of the 104 gate enables, so the
+release loop and its timing stay as released. The split variant was not built (``Variants and
+the aim`` above).

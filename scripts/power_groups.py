@@ -65,14 +65,20 @@ def main():
     parser.add_argument("--top", type=int, default=25, help="register groups listed")
     args = parser.parse_args()
 
-    report = json.load(open(f"{args.report}/report.json"))
+    try:
+        report = json.load(open(f"{args.report}/report.json"))
+    except (OSError, ValueError) as error:
+        sys.exit(f"power groups: cannot read {args.report}/report.json: {error}")
     figures = report.get("figures", {})
     parts = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
     missing = [part for part in parts if part not in figures]
     if missing:
         sys.exit(f"power groups: {args.report}/report.json has no {', '.join(missing)}")
 
-    rows = list(csv.DictReader(open(f"{args.report}/power/instances.tsv"), delimiter="\t"))
+    try:
+        rows = list(csv.DictReader(open(f"{args.report}/power/instances.tsv"), delimiter="\t"))
+    except OSError as error:
+        sys.exit(f"power groups: cannot read the instance table: {error}")
     if not rows or "total_w" not in rows[0]:
         sys.exit(f"power groups: {args.report}/power/instances.tsv has no instance rows")
     power = {}

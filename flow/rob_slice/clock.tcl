@@ -4,7 +4,7 @@ load_stage rob_slice 2_place [flow_sdc rob_slice]
 # one tree from the clock pin, buffered on M5 and above, with the macros on the register tree.
 # Sign-off allows 60 ps at the clock pins at the typical corner. The aim of 40 ps at the slow
 # corner leaves room for the routed leaf nets, which came out up to 84 ps at 60. A build with
-# many clock gates may aim higher, so that a gate drives its own registers without a buffer.
+# many clock gates may aim higher, which leaves fewer buffers behind the gates.
 set clock_slew 40
 if {[info exists ::env(FLOW_CLOCK_SLEW)]} {
   set clock_slew $::env(FLOW_CLOCK_SLEW)
