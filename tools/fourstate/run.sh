@@ -29,7 +29,16 @@ files=()
 if [ $# -eq 0 ]; then
   # the ID's revision bits are kept tie cells, whose models are in the kit's SIMPLE file
   cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-  files=("$root"/rtl/*.v "$root"/tb/cells/ICGx1_ASAP7_75t_R.v "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+  # FOURSTATE_RTL names another build's units in place of rtl/
+  if [ -n "${FOURSTATE_RTL:-}" ]; then
+    for file in $FOURSTATE_RTL; do
+      [ -f "$root/$file" ] || fail "$file does not exist"
+      files+=("$root/$file")
+    done
+  else
+    files=("$root"/rtl/*.v)
+  fi
+  files+=("$root"/tb/cells/ICGx1_ASAP7_75t_R.v "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 else
   for file in "$@"; do
     files+=("$(realpath "$file")")
