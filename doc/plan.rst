@@ -1015,8 +1015,11 @@ loads only on the march or on a commit to the bank, which needs a
 completion pending for it. In shift every gate is open through its test
 enable, and in ``bist`` the window clear opens every window gate for its
 cycle. Skid spares and every top unit stay ungated, since their loads depend
-on ``out_ready``, ``eg_ready`` or the window check. The gates are not scanned,
-so the chains are those of the released slice.
+on ``out_ready``, ``eg_ready`` or the window check. The gates are not scanned.
+The slice keeps its six chains on the same scan pins, stitched again by
+placement: 4,027 flip-flops with the spares, 671 on each chain and 672 on one,
+since revision 0x02's ``CONFLICT`` bit is a flip-flop of its own here where the
+metal change took a spare.
 
 Variants
 ~~~~~~~~

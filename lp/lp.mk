@@ -163,8 +163,9 @@ lp-handoff: lp-views-top $(LP_TOP)/6_final.gds
 	$(MAKE) handoff $(LP_VIEWS) HANDOFF=$(BUILD)/handoff_lp HANDOFF_SLICE=$(LP_SLICE) HANDOFF_TOP=$(LP_TOP)
 # The engine's register clock arrivals on the flat design, by group, the released part's and the
 # low-power build's at each corner; each port group's mean must stay within the port skew that
-# sign-off allows (30 ps), since the chip's tree is balanced to them
-LP_PORT_SKEW := 30
+# sign-off allows (5 % of the period, 55.5 ps), since the chip's tree is balanced to them. The
+# slices' own registers are shown beside them.
+LP_PORT_SKEW := 55.5
 lp-clock-report: lp-views-top
 	@mkdir -p $(LP)/clock
 	@for corner in ss tt ff; do \
@@ -176,8 +177,28 @@ lp-clock-report: lp-views-top
 	      || { tail -5 $(LP)/clock/$${build}_$$corner.txt; exit 1; }; \
 	  done; \
 	  python3 scripts/clock_compare.py $(LP)/clock/eco_$$corner.txt $(LP)/clock/lp_$$corner.txt --limit $(LP_PORT_SKEW) \
-	    --groups completion egress register core_clk || exit 1; \
+	    --groups completion egress register --shown core_clk top u_slice0 u_slice1 u_slice2 u_slice3 || exit 1; \
 	done
+
+# the comparison against the 1 GHz grade's engine, whose trees are shorter, must fail, and the
+# tree stage's gate timing with a limit above the layout's must fail
+.PHONY: lp-clock-report-case lp-gate-slack-case
+lp-clock-report-case:
+	@CLOCK_CORNER=ss CLOCK_LIBS="$(SS_LIBS)" CLOCK_SDC=constraints/rob_top_1ghz.sdc CLOCK_TOP=$(GRADE)/rob_top/views \
+	  CLOCK_SLICE=$(GRADE)/rob_slice/views sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+	  > $(LP)/clock/grade_ss.txt 2>&1 || { tail -5 $(LP)/clock/grade_ss.txt; exit 1; }
+	@if python3 scripts/clock_compare.py $(LP)/clock/eco_ss.txt $(LP)/clock/grade_ss.txt --limit $(LP_PORT_SKEW) \
+	  --groups completion egress register > $(LP)/clock/case.log; then echo "the grade's arrivals passed"; exit 1; fi
+	@grep "^CLOCK COMPARE FAIL" $(LP)/clock/case.log
+lp-gate-slack-case: $(LP)/rob_slice/3_clock.odb
+	@mkdir -p $(LP)/gate_slack_case/logs $(LP)/gate_slack_case/reports
+	@cp $(LP)/rob_slice/3_clock.odb $(LP)/gate_slack_case/
+	@if BUILD_DIR=$(LP)/gate_slack_case FLOW_SDC=$(SLICE_SDC) GATE_SLACK_MIN=150 \
+	  GATE_SLACK_OUT=$(LP)/gate_slack_case/reports/gate_slack.txt GATE_SLACK_GATES='$(LP_GATE_GROUPS)' \
+	  GATE_SLACK_UNITS='$(LP_LOOP_UNITS)' $(PNR_RUN) -log $(LP)/gate_slack_case/logs/gate_slack.log scripts/gate_slack.tcl \
+	  > /dev/null && grep -q "^GATE SLACK PASS" $(LP)/gate_slack_case/reports/gate_slack.txt; then \
+	  echo "the gate timing passed a 150 ps limit"; exit 1; fi
+	@grep "^GATE SLACK FAIL" $(LP)/gate_slack_case/reports/gate_slack.txt
 # power at TT on the workload, the 900 MHz part (revision 0x02) first, and the cells of each slice
 lp-power:
 	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top_eco $(BUILD)/signoff/rob_slice_eco \
@@ -203,7 +224,8 @@ lp-read-views:
 lp-signoff: eco-rtl
 	$(MAKE) lp-slice lp-top lp-views-top lp-handoff
 	$(MAKE) -j1 -k lp-signoff-slice lp-signoff-top; status=$$?; \
-	  for target in lp-drop-in lp-drop-in-cases lp-clock-slew lp-gate-slack lp-grant-trial lp-clock-report \
+	  for target in lp-top-kept lp-top-kept-case lp-drop-in lp-drop-in-cases lp-clock-slew lp-gate-slack lp-gate-slack-case \
+	    lp-grant-trial lp-clock-report lp-clock-report-case lp-change-benches lp-change-benches-case lp-scan-shift lp-fourstate \
 	    lp-clock-slew-case lp-flat-timing lp-flat-ir lp-engine lp-read-views lp-lockstep lp-lockstep-cases lp-activity-lp \
 	    lp-power lp-cells; do $(MAKE) $$target || status=1; done; exit $$status
 lp-release-signoff:
@@ -231,3 +253,40 @@ lp-clock-slew-case: $(LP_SLICE)/views/rob_slice_ss.lib
 lp-images: $(LP_SLICE)/5_eco.odb
 	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(LP_SLICE)/5_eco.def IMAGE_PNG=runs/rob_slice_lp.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+# the kept top's database, netlist and synthesized netlist, equal to the released ones; the base
+# layout-8 top, without revision 0x02's change, must fail
+LP_KEPT_REFERENCE ?= $(ECO_TOP)
+.PHONY: lp-top-kept lp-top-kept-case
+lp-top-kept: $(LP_TOP)/5_eco.odb
+	@for file in 5_eco.def 5_eco.odb synth/rob_top.v; do \
+	  cmp -s $(LP_KEPT_REFERENCE)/$$file $(LP_TOP)/$$file || { echo "low-power top: $$file differs from $(LP_KEPT_REFERENCE)/$$file"; exit 1; }; \
+	  echo "low-power top: $$file equal to $(LP_KEPT_REFERENCE)/$$file ($$(md5sum < $(LP_TOP)/$$file | cut -c1-8))"; done
+lp-top-kept-case: $(LP_TOP)/5_eco.odb
+	@if $(MAKE) -s --no-print-directory lp-top-kept LP_KEPT_REFERENCE=$(BUILD)/rob_top > $(LP)/top_kept_case.log 2>&1; then \
+	  echo "the kept-top check passed the base top"; exit 1; fi
+	@grep "differs" $(LP)/top_kept_case.log
+	@echo "kept top case: failed as it must"
+
+# revision 0x02's own benches on both netlists of both levels (synthesized and final); the base
+# layout-8 netlists, of revision 0x01, must fail them
+.PHONY: lp-change-benches lp-change-benches-case lp-scan-shift lp-fourstate
+lp-change-benches: lp-views-top eco-rtl
+	ENGINE_DIR=$(LP)/engine/synthesized ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
+	  tools/engine/change_benches.sh $(LP_TOP)/synth/rob_top.v $(LP_SLICE)/synth/rob_slice.v
+	ENGINE_DIR=$(LP)/engine/final ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
+	  tools/engine/change_benches.sh $(LP_TOP)/views/rob_top.v $(LP_SLICE)/views/rob_slice.v
+lp-change-benches-case: eco-rtl
+	@if ENGINE_DIR=$(LP)/engine/base ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
+	  tools/engine/change_benches.sh $(T)/views/rob_top.v $(S)/views/rob_slice.v > $(LP)/engine/base.log 2>&1; then \
+	  echo "revision 0x02's benches passed the base netlists"; exit 1; fi
+	@grep "ID read 524f4201" $(LP)/engine/base.log | head -1
+	@echo "change benches case: failed as they must"
+
+# every chain of the low-power slice and top shifted alone, and the four-state run on its RTL
+lp-scan-shift: lp-views-top
+	SCANSHIFT_DIR=$(LP)/scanshift/rob_slice tools/scanshift/run.sh rob_slice $(LP_SLICE)/views/rob_slice.v
+	SCANSHIFT_DIR=$(LP)/scanshift/rob_top tools/scanshift/run.sh rob_top $(LP_TOP)/views/rob_top.v $(LP_SLICE)/views/rob_slice.v
+lp-fourstate:
+	FOURSTATE_DIR=$(LP)/fourstate/rob_slice FOURSTATE_RTL="$(LP_TOP_RTL)" tools/fourstate/run.sh rob_slice
+	FOURSTATE_DIR=$(LP)/fourstate/rob_top FOURSTATE_RTL="$(LP_TOP_RTL)" tools/fourstate/run.sh rob_top

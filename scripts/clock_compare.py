@@ -25,24 +25,27 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("report")
     parser.add_argument("--limit", type=float, required=True, help="ps")
-    parser.add_argument("--groups", nargs="+", required=True)
+    parser.add_argument("--groups", nargs="+", required=True, help="groups held to the limit")
+    parser.add_argument("--shown", nargs="*", default=[], help="groups printed, not judged")
     args = parser.parse_args()
     reference = means(args.reference)
     report = means(args.report)
     faults = 0
-    for group in args.groups:
+    for group in args.groups + args.shown:
         if group not in reference or group not in report:
             print(f"clock compare: no group {group} in both reports")
             faults += 1
             continue
         difference = report[group] - reference[group]
-        print(f"clock compare {args.report}: {group:10s} mean {reference[group]:7.1f} -> {report[group]:7.1f} ps ({difference:+.1f})")
-        if abs(difference) > args.limit:
+        judged = group in args.groups
+        print(f"clock compare {args.report}: {group:10s} mean {reference[group]:7.1f} -> {report[group]:7.1f} ps "
+              f"({difference:+.1f}){'' if judged else ', shown only'}")
+        if judged and abs(difference) > args.limit:
             faults += 1
     if faults:
         print(f"CLOCK COMPARE FAIL: {faults} groups over {args.limit:.1f} ps or missing")
         return 1
-    print(f"CLOCK COMPARE PASS: every group within {args.limit:.1f} ps")
+    print(f"CLOCK COMPARE PASS: {', '.join(args.groups)} within {args.limit:.1f} ps")
     return 0
 
 

@@ -9,12 +9,14 @@ def = "build/lp/rob_top/5_eco.def"
 gds = "build/lp/rob_top/6_final.gds"
 
 # The top is layout-8's with revision 0x02's change, kept whole: the low-power slice has the
-# released outline, pins and ports, so only the slice's views and stream change.
+# released outline, pins and ports, so only the slice's views and stream change. The database
+# is a copy (make lp-top-kept compares it with the changed top's), and is held here to the
+# same table as revision 0x02's change against the base layout-8 top.
 [frozen]
-start = "build/eco/rob_top/5_eco.def"
-keep = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "drop-in slice: the top's database is the released one, cell for cell and wire for wire"
+start = "build/rob_top/5_eco.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "layout-8's top with revision 0x02's metal-only change, kept: cells, pins and outline as released, with M4 to M9 and their vias held"
 
 # the power aim of the low-power build (the plan document, The low-power build)
 [[goal]]
