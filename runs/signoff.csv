@@ -55,6 +55,20 @@ rob_slice_eco,setup_slack_ns,0.033926
 rob_slice_eco,synth_cells,23274
 rob_slice_eco,timed_endpoints,26196
 rob_slice_eco,wire_length_um,225983
+rob_slice_lp,bench_slice_bist_cycles,1292
+rob_slice_lp,bench_slice_release_per_kcycle,1000
+rob_slice_lp,cell_area_um2,3712.99
+rob_slice_lp,core_area_um2,11592.3
+rob_slice_lp,die_area_um2,12602.4
+rob_slice_lp,excepted_endpoints,0
+rob_slice_lp,exceptions,4
+rob_slice_lp,hold_slack_ns,0.014697
+rob_slice_lp,period_ns,1.111
+rob_slice_lp,power_mw,54.9127
+rob_slice_lp,setup_slack_ns,0.041298
+rob_slice_lp,synth_cells,23127
+rob_slice_lp,timed_endpoints,26551
+rob_slice_lp,wire_length_um,233066
 rob_top,bench_bist_cycles,2572
 rob_top,bench_egress_per_kcycle,2000
 rob_top,bench_latency_cycles,12
@@ -119,3 +133,19 @@ rob_top_eco,setup_slack_ns,0.051447
 rob_top_eco,synth_cells,18564
 rob_top_eco,timed_endpoints,32904
 rob_top_eco,wire_length_um,242408
+rob_top_lp,bench_bist_cycles,2572
+rob_top_lp,bench_egress_per_kcycle,2000
+rob_top_lp,bench_latency_cycles,12
+rob_top_lp,cell_area_um2,3869.39
+rob_top_lp,core_area_um2,72015.8
+rob_top_lp,die_area_um2,74399.4
+rob_top_lp,excepted_endpoints,522
+rob_top_lp,exceptions,16
+rob_top_lp,hold_slack_ns,0.014312
+rob_top_lp,max_delays_ns,5.111
+rob_top_lp,period_ns,1.111
+rob_top_lp,power_mw,263.235
+rob_top_lp,setup_slack_ns,0.051447
+rob_top_lp,synth_cells,18564
+rob_top_lp,timed_endpoints,32904
+rob_top_lp,wire_length_um,242408
