@@ -229,9 +229,10 @@ lp-signoff: eco-rtl
 	    lp-clock-slew-case lp-flat-timing lp-flat-ir lp-engine lp-read-views lp-lockstep lp-lockstep-cases lp-activity-lp \
 	    lp-power lp-cells; do $(MAKE) $$target || status=1; done; exit $$status
 lp-release-signoff:
-	signoff run signoff/rob_slice_lp.toml --release --out $(BUILD)/signoff/release_rob_slice_lp -j $(THREADS); \
-	  status=$$?; signoff run signoff/rob_top_lp.toml --release --out $(BUILD)/signoff/release_rob_top_lp \
-	  -j $(THREADS) || status=1; exit $$status
+	signoff run signoff/rob_slice_lp.toml --release --out $(BUILD)/signoff/release_rob_slice_lp -j $(THREADS) \
+	  > $(BUILD)/signoff/release_rob_slice_lp.log 2>&1 & slice=$$!; \
+	  signoff run signoff/rob_top_lp.toml --release --out $(BUILD)/signoff/release_rob_top_lp -j $(THREADS); status=$$?; \
+	  wait $$slice || status=1; tail -3 $(BUILD)/signoff/release_rob_slice_lp.log; exit $$status
 
 # the counters on the low-power RTL, whose window gates must open as the figures before the RTL said
 .PHONY: lp-activity-lp
