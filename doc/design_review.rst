@@ -833,3 +833,80 @@ before its RTL was written. Findings W1 to W3:
        the aim stands on the estimate from the table and the activity.
      - The run record's power table by part (The low-power build, Where the
        power goes).
+
+Review of the low-power build
+-----------------------------
+
+A reviewer with no part in the changes read the gated RTL, the chosen variant,
+the gates' placement and tree, and the development sign-off figures against the
+requirements and the plan, before the release run, and ran small checks of its
+own on the development build. It found the gate enables, the assertion, the
+lockstep runs and mutants, the variants' timing on the tree, the layout's
+identity with layout-8 and the slice's sign-off sound. Findings L1 to L5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top's development sign-off (run top-lp-1) ended in FAIL, not
+       OPEN: the frozen check stopped because its start was the final DEF
+       itself (a copy), and the levels check read the slice's report, which
+       still failed its record item.
+     - high
+     - The top is held to the change's own frozen table against the base
+       layout-8 top, which the kept top passes (19 of 19 in a development
+       run), and ``make lp-top-kept`` compares the copy with the changed
+       top's database, with a failing case. The slice is signed off with
+       ``--record`` before the top.
+     - Sign-off of ``rob_top_lp`` in run release-1.6.
+   * - L2
+     - Revision 0x02's own benches ran on RTL alone: the sign-off's
+       extra benches feed coverage and mutants, and its gate-level runs
+       take the locked benches only. The record said otherwise.
+     - medium
+     - ``make lp-change-benches`` runs the slice's STICKY bench, the ID,
+       CONFLICT and parity bench and both marches on the synthesized and
+       the final netlists of both levels; the base netlists of revision
+       0x01 fail them (``make lp-change-benches-case``). The record is
+       corrected.
+     - ``make lp-change-benches`` in run release-1.6.
+   * - L3
+     - The drop-in check compares the views' insertion tables alone. The
+       slice's ``core_clk`` pin capacitance rose from 1.40 to 3.25 fF, and
+       in the flat engine each slice's registers arrive 14.6 to 15.0 ps
+       later on average at SS (the earliest 10.6 ps), while the views'
+       insertion moves by at most 8.1 ps.
+     - low
+     - Not changed. The requirement (the views within 10 ps at SS and FF,
+       the engine's port registers within the port skew) holds, the kept
+       top passes sign-off and flat timing with the new views, and the
+       slices' own shift is shown beside the port groups in
+       ``make lp-clock-report`` and stated in the integration notes.
+     - ``make lp-clock-report`` and ``make lp-flat-timing`` in run
+       release-1.6.
+   * - L4
+     - The clock comparison held the ports to 30 ps where sign-off allows
+       55.5 ps (5 % of the period), its port groups are the kept top's own
+       registers, and neither it nor the tree-stage gate timing had a bad
+       case.
+     - low
+     - The limit is sign-off's, the slices' groups are shown, and each check
+       has a failing case (the 1 GHz grade's arrivals; a 150 ps limit on the
+       tree).
+     - ``make lp-clock-report-case``, ``make lp-gate-slack-case``.
+   * - L5
+     - The slice's chains are stitched again (one chain of 672), so the
+       plan's "the chains are those of the released slice" was wrong, and
+       the build had no scan-shift or four-state run of its own. The pending
+       row named a flat drop that had not run.
+     - low
+     - The plan states the chains; ``make lp-scan-shift`` and ``make
+       lp-fourstate`` run in the build's sign-off; the flat drop ran and its
+       figures are in the pending row.
+     - ``make lp-signoff`` in run release-1.6.
