@@ -97,8 +97,6 @@ same file names as above, from the derivative's build (``build/d128``). Both
 levels are layouts of their own on new outlines, with 36 scan pin pairs at the
 top and seven at each slice, so every view is new, the LEF abstracts included.
 Views of the derivative must not be mixed with those of the released parts.
-Its layout streams leave out the DEF's placement blockages, which the released
-streams carry on layer 31/0, a layer outside the kit's layer map.
 
 =================  =======================  ========================  ===========
 View               Source                   Make target               Run
@@ -128,14 +126,41 @@ statement for statement, the ones that sign-off wrote and read, and
 sign-off's own copy of each DEF must equal the build's. Timing through the
 views, the parasitic values and LEF obstructions are not compared.
 
+The low-power build
+-------------------
+
+The low-power build's views are written by ``make lp-handoff`` into
+``build/handoff_lp/rob_slice/`` and ``build/handoff_lp/rob_top/``, with the
+same file names as above, from its build (``build/lp``). The slice is a new
+layout on layout-8's outline and pins, so all of its views are new, and its
+LEF's outline and pins equal layout-8's (``make lp-drop-in``). The top's
+database is the released one with revision 0x02's change; its stream is merged
+again with the new slice's, and its timing views, netlist and SPEF are written
+again with the new slice's views, so they are new files too, and its LEF
+equals the released top's. Views of the low-power build must not be mixed with
+those of the 900 MHz part. ``make lp-read-views`` reads them as for the
+derivative.
+
+=================  =======================  ========================  ===========
+View               Source                   Make target               Run
+=================  =======================  ========================  ===========
+layout             ``build/lp/<level>/``    ``lp-do-gds-slice``,      release-1.6
+                   ``6_final.gds``          ``lp-top``
+abstract, timing,  ``build/lp/<level>/``    ``lp-do-views-slice``,    release-1.6
+netlist, SPEF      ``views``                ``lp-views-top``
+constraints        written by               ``lp-handoff``            release-1.6
+                   ``lp-handoff``
+=================  =======================  ========================  ===========
+
 Notes on the views
 ------------------
 
-The layout streams of layout-8, of revision 0x02 and of the 1 GHz grade carry
-the DEF's placement blockages (8 shapes in the slice, 36 in the top) on layer
-31/0, which the kit's layer map does not name. They are kept as signed off, and
-a receiving flow that rejects unmapped layers must drop that layer. The
-derivative's streams leave them out.
+Every layout stream leaves out the DEF's placement blockages, which the
+reader draws on layer 31/0, a layer that the kit's layer map does not name.
+The streams of release 1.5 and before, for layout-8, revision 0x02 and the 1
+GHz grade, carried them (8 shapes in the slice, 36 in the top); from release
+1.6 each of these streams differs from its release 1.5 stream on 31/0 alone,
+compared layer by layer in the release run (``make release-gds-compare-recipe``).
 
 The timing views are abstracts written at each corner from the routed
 layout, with their arcs counted from the clock pin and no driving cell on

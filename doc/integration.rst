@@ -262,6 +262,43 @@ run release-1.5 (``runs/d128.rst``, Closure). Its static drop is the flat
 drop's, 1.78 % on VDD and 2.48 % on VSS, the latter at a bank of
 ``u_slice1`` at the east edge, 32.47 um from the last VSS bump column.
 
+The low-power build
+-------------------
+
+The low-power build (plan document, The low-power build) is a drop-in for the
+900 MHz part of revision 0x02. Its outlines, pins, pin order, bumps, clocks,
+modes, port budgets, registers and ``ID`` (0x524F_4202) are those of the
+released part, and it behaves the same cycle for cycle, so the chip's floorplan,
+routes, software and performance model stand and software cannot tell the two
+apart. The top's database is the released one; only the slice inside is new.
+The integrator takes every view of both levels again (hand-off document, The
+low-power build).
+
+What differs for the chip:
+
+==============================  ==========================  ==========================
+Item                            900 MHz part (0x02)         Low-power build
+==============================  ==========================  ==========================
+Power at TT, workload           277.9 mW (slice 58.6 mW)    263.2 mW (slice 54.9 mW)
+Flat drop, worst                1.86 % VDD, 2.07 % VSS      1.84 % VDD, 2.06 % VSS
+Slice view, insertion at SS     203.3 to 354.8 ps           210.0 to 358.3 ps
+Slice view, insertion at FF     113.3 to 188.8 ps           121.5 to 191.9 ps
+Port registers, mean at SS      470.6 / 507.5 / 170.2 ps    the same
+Budget reference at SS          505.2 ps                    515.0 ps
+==============================  ==========================  ==========================
+
+The port registers (completion, egress and register ports) are the top's and
+arrive as in the released part at every corner, so the chip's tree stays
+balanced to the arrivals given under Clocks. The slices' own registers arrive
+about 15 ps later on average at SS (6 ps at TT, 3.5 ps at FF), which moves the
+port budgets' reference, the mean arrival of all core clock registers, from
+505.2 to 515.0 ps at SS, 357.4 to 362.5 ps at TT and 271.7 to 274.7 ps at FF.
+The block meets its port budgets from that reference, and the difference lies
+well inside the port skew that sign-off allows (55.5 ps). The slice's
+``core_clk`` pin loads the top's tree with 3.25 fF instead of 1.40 fF.
+Figures are from the development build (runs slice-lp-2 and top-lp-1, the
+flat checks and ``make lp-clock-report``).
+
 Open items
 ----------
 
