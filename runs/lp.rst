@@ -220,8 +220,11 @@ one pending, seven spare entries, eight bank data), 130 with the released ten, a
 
 Every locked bench and revision 0x02's change benches pass unchanged on the low-power RTL at
 both levels (``signoff run ... --only lock,design,bench``: slice 11 of 11, top 16 of 16,
-egress 2000 a kcycle, latency 12, march 2,572 cycles), and in the sign-off runs below on both
-netlists. The window asserts every cycle out of reset that no grant falls on a domain that
+egress 2000 a kcycle, latency 12, march 2,572 cycles), and on both netlists: the locked benches in
+the sign-off's gate-level runs below, and revision 0x02's own benches (the slice's STICKY
+bench, the ID, CONFLICT and parity bench and both marches) by ``make lp-change-benches`` on
+the synthesized and the final netlists of both levels, all passing, where the base layout-8
+netlists of revision 0x01 fail them (``make lp-change-benches-case``). The window asserts every cycle out of reset that no grant falls on a domain that
 is not ready.
 
 ``make lp-lockstep`` runs the low-power slice beside the released slice (renamed copies of
@@ -359,3 +362,101 @@ slice workload (estimated 0.09 mW). The ready variant is kept: the margin it giv
 of the slice's power, and it keeps the picker's grant out of the 104 gate enables, so the
 release loop and its timing stay as released. The split variant was not built (``Variants and
 the aim`` above).
+
+Development sign-off
+--------------------
+
+The development build was signed off before the release run, with 8 threads for the layout
+and 4 or 8 for the command.
+
+* slice-lp-1, ``rob_slice_lp``: every check passed but ``record``, which needs a first run
+  with ``--record``; slice-lp-2 with ``--record``: SIGNOFF PASS, 29 passed. Setup 41.3 ps,
+  hold 14.7 ps, power 54.913 mW (goal at most 56.0 mW), 23,127 synthesized cells, die 12,602
+  um2 (goal at most 12,610 um2), coverage 100.0 % of lines and 99.5 % of branches by the
+  design's own bench, equivalence of both netlists with the RTL.
+* top-lp-1, ``rob_top_lp`` with ``--record``: SIGNOFF FAIL, 27 passed. ``ir`` failed as in
+  every top (3.9251 % on VSS at ``u_slice1``, the command's point load; pending row), and two
+  checks that the review found (L1): ``frozen`` stopped because its start was the kept
+  database itself, and ``levels`` read slice-lp-1's report. Setup 51.4 ps, hold 14.3 ps
+  (the released top's 51.45/14.31 ps), power 263.24 mW (goal at most 267.5 mW). The top is
+  now held to revision 0x02's frozen table against the base top (19 of 19 in a development
+  run) and compared with the changed top's database by ``make lp-top-kept``.
+
+The project's own checks on the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, every mode at SS and FF (``make lp-flat-timing``)
+     - passes; ``func`` setup 26.2 ps, hold 14.8 ps at FF (release 1.3: 23.6 / 15.2 ps)
+   * - flat drop, macros at 4 and 6 mW (``make lp-flat-ir``)
+     - passes; 1.84 % VDD, 2.06 % VSS worst, 1.73 % at the slices' pins, 0.34 % inside
+   * - engine (``make lp-engine``)
+     - march 2,572 cycles clean and with stuck macros, 32 chains shifted (16,108 slice and
+       4,988 top flip-flops), reset; every bad case fails
+   * - revision 0x02's benches on both netlists (``make lp-change-benches``)
+     - 8 of 8 on each pair
+   * - scan shift and four-state (``make lp-scan-shift``, ``make lp-fourstate``)
+     - pass; the four-state runs of both levels on the low-power RTL find no unknown
+   * - drop-in (``make lp-drop-in``)
+     - views within 6.7 ps at SS and 8.1 ps at FF; both LEFs' outline and pins equal
+   * - engine clock arrivals (``make lp-clock-report``)
+     - port groups +0.0 ps at every corner; the slices' registers +14.6 to +15.0 ps at SS
+   * - clock-pin slew (``make lp-clock-slew``)
+     - 49.0 ps at TT at the flops, 34.5 ps at the gates (limit 60 ps)
+   * - hand-off views read back (``make lp-read-views``)
+     - 40 of 42 with the streams of the old setting; the two misses were layer 31/0 in
+       both streams, which the build now leaves out
+
+Figures beside the released part
+--------------------------------
+
+Released part: revision 0x02 on layout-8, run release-1.5. Low-power build: the development
+runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz part (0x02)
+     - low-power build
+   * - slice power: clock / sequential / logic / macro (mW)
+     - 2.061 / 3.643 / 0.456 / 52.410
+     - 1.066 / 0.954 / 0.483 / 52.409
+   * - slice power (mW)
+     - 58.57
+     - 54.91
+   * - engine power (mW): top's cells / FIFO macros / slices
+     - 9.39 / 34.19 / 234.28
+     - 9.39 / 34.19 / 219.65
+   * - engine power (mW)
+     - 277.86
+     - 263.24
+   * - window state with its tree share (mW)
+     - 2.713
+     - 0.087 (slot 0.057, expected, head and enable the rest)
+   * - slice cells: all / hold / clock / repair, SLVT
+     - 25,943 / 740 / 245 / 1,577, 0.7 %
+     - 26,737 / 982 / 492 / 1,854, 0.5 %
+   * - slice setup / hold (sign-off, ps)
+     - 33.93 / 15.58
+     - 41.30 / 14.70
+   * - top setup / hold (sign-off, ps)
+     - 51.45 / 14.31
+     - 51.45 / 14.31
+   * - flat setup / hold, ``func`` (ps)
+     - 23.6 / 15.2 (release 1.3)
+     - 26.2 / 14.8
+   * - slice view insertion, SS min / max (ps)
+     - 203.3 / 354.8
+     - 210.0 / 358.3
+   * - flat drop, VDD / VSS
+     - 1.86 % / 2.07 %
+     - 1.84 % / 2.06 %
+
+No margin falls by more than 5 ps. The slice's hold falls 0.9 ps and it gains 242 hold
+cells: the registers behind the gates arrive up to 17 ps later than their ungated
+neighbours on the built tree, and the tree stage's 50 ps setup margin adds repair cells
+(1,854 against 1,577).
