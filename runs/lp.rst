@@ -436,7 +436,7 @@ runs above.
      - 263.24
    * - window state with its tree share (mW)
      - 2.713
-     - 0.087 (slot 0.057, expected, head and enable the rest)
+     - 0.113 (slot 0.057, expected 0.042, head and enable 0.007 each)
    * - slice cells: all / hold / clock / repair, SLVT
      - 25,943 / 740 / 245 / 1,577, 0.7 %
      - 26,737 / 982 / 492 / 1,854, 0.5 %
@@ -457,6 +457,6 @@ runs above.
      - 1.84 % / 2.06 %
 
 No margin falls by more than 5 ps. The slice's hold falls 0.9 ps and it gains 242 hold
-cells: the registers behind the gates arrive up to 17 ps later than their ungated
-neighbours on the built tree, and the tree stage's 50 ps setup margin adds repair cells
-(1,854 against 1,577).
+cells: in the slice's SS view the registers behind the new gates arrive 8 to 13 ps later on
+average than the ungated ones (362.0 to 364.3 ps against 351.7 ps), and the tree stage's
+50 ps setup margin adds repair cells (1,854 against 1,577).
