@@ -407,8 +407,8 @@ The project's own checks on the development build:
    * - clock-pin slew (``make lp-clock-slew``)
      - 49.0 ps at TT at the flops, 34.5 ps at the gates (limit 60 ps)
    * - hand-off views read back (``make lp-read-views``)
-     - 40 of 42 with the streams of the old setting; the two misses were layer 31/0 in
-       both streams, which the build now leaves out
+     - 42 of 42 once both streams were merged again without the placement blockages; 40 of
+       42 before, the two misses being layer 31/0 in both streams
 
 Figures beside the released part
 --------------------------------
