@@ -79,6 +79,15 @@ d128-1     rob_top    ECO        51.7      0         12.5       n/a       0     
 d128-2     rob_top    clock      36.0      0         9.2        n/a       n/a    3,832        25,514
 d128-2     rob_top    routing    35.9      0         9.4        0         0      3,836        25,577
 d128-2     rob_top    ECO        52.1      0         15.1       n/a       0      3,848        25,758
+lp-1       rob_slice  placement  52.0      0         26.7       n/a       n/a    3,549        25,326
+lp-1       rob_slice  clock      33.5      0         10.0       n/a       n/a    3,686        26,563
+lp-1       rob_slice  routing    9.9       0         11.5       0         0      3,723        27,018
+lp-1       rob_slice  ECO        20.5      0         14.0       n/a       0      3,755        27,441
+lp-2       rob_slice  ECO        27.4      0         14.1       n/a       0      3,709        26,693
+lp-3       rob_slice  placement  52.0      0         26.7       n/a       n/a    3,549        25,326
+lp-3       rob_slice  clock      64.0      0         10.0       n/a       n/a    3,638        25,859
+lp-3       rob_slice  routing    26.2      0         11.3       0         0      3,683        26,346
+lp-3       rob_slice  ECO        30.9      0         14.8       n/a       0      3,713        26,737
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -112,7 +121,10 @@ build of both levels at 1.000 ns on layout-8's outlines and pins. The rows d128-
 whose route and ECO stages pick the port budgets' reference register on their own
 parasitics, the slice and the top up to its clock stage unchanged (`derivative`_). Run
 release-1.5 rebuilt layout-8, revision 0x02's change, the grade's grade-3 and the
-derivative's d128-2 to the byte, so its rows are theirs. The records are
+derivative's d128-2 to the byte, so its rows are theirs. The rows lp-1 to lp-3 are the
+low-power build's slice on layout-8's outline and pins with its clock gates (`low-power
+build`_): lp-1 with the released tree settings, lp-2 with a 60 ps slew aim and a 50 ps
+tree-stage margin, lp-3 (kept) with 50 and 50; its top is the released one. The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
@@ -122,6 +134,7 @@ derivative's d128-2 to the byte, so its rows are theirs. The records are
 .. _eco change: eco_change.rst
 .. _grade: grade.rst
 .. _derivative: d128.rst
+.. _low-power build: lp.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst
