@@ -47,6 +47,10 @@ slice-1ghz-3 (grade)     10 min     PASS       release-1.5, the 1 GHz grade (rob
 slice-d128-5 (d128-2)    11 min     PASS       release-1.5, the derivative, 28 passed, figures
                                                recorded
 slice-d128-6 (d128-2)    18 min     PASS       release-1.5, ``--release``, 29 passed
+slice-lp-1 (lp-3)        10 min     FAIL       record alone (no row yet); the low-power build
+                                               (rob_slice_lp), development run
+slice-lp-2 (lp-3)        22 min     PASS       29 passed, figures recorded; 4 threads beside
+                                               other runs, development run
 =======================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -195,6 +199,10 @@ top-d128-7 (d128-2)    29 min     OPEN       ir open, on its ``tool:`` row alone
                                              the derivative), 28 passed, figures recorded
 top-d128-8 (d128-2)    48 min     FAIL       ``--release`` (release-1.5, the derivative), on ir
                                              alone, 29 passed; 4 threads beside other runs
+top-lp-1 (kept top)    23 min     FAIL       frozen (its start was the kept database itself),
+                                             ir (3.9251 % VSS), levels (slice-lp-1's report);
+                                             27 passed, figures recorded; development run
+                                             (review finding L1)
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
