@@ -315,6 +315,8 @@ slice bench's 1,000 at full load; and two hand mutants of the output queue
   map of the 512-domain derivative.
 - `runs/d128.rst`: the derivative's first full pass and its closure in run
   release-1.5.
+- `runs/lp.rst`: the low-power build's power breakdown, activity, variants,
+  layouts and sign-off.
 
 ## Building and testing
 
@@ -329,7 +331,9 @@ checks of both change configurations, the 1 GHz grade's own bench on its RTL
 and on the 900 MHz RTL (`make grade-bench`) with the lock, design and bench
 checks of both grade configurations, the 512-domain derivative's own bench on its
 RTL and on the released RTL (`make d128-bench`) with the lock, design and bench
-checks of both derivative configurations, synthesis and the flow through global placement of
+checks of both derivative configurations, the low-power build's lockstep runs
+against the released slice (`make lp-lockstep`) with the lock, design and bench
+checks of both low-power configurations, synthesis and the flow through global placement of
 the slice with an equivalence proof, the early constraint check of both
 levels, and the project's own spare check of the placed slice, floorplan
 (with the memory read-path rule), GDS merge, outline, threshold and reset
@@ -380,6 +384,26 @@ the tool that takes it at integration (the timer, the placer, KLayout) and
 compares the netlists with the ones sign-off read. `D128_VIEWS` points it at
 another hand-off folder, and `make d128-read-views-cases` runs it on twelve bad
 copies of the views, each of which it must fail.
+After the change, in the same stream, it builds the low-power build in
+`build/lp` and signs it off whole (`make lp-signoff`, in `lp/lp.mk`): the gated
+slice on layout-8's outline and pins, the kept top with the new slice's stream
+and views, the hand-off views, the sign-off of both low-power configurations,
+and its own checks, each with a failing case where it is a check: the kept
+top's database, the drop-in (views' insertion delay and both abstracts), the
+clock-pin slew at every corner and mode, the gate and loop timing on the tree
+for the kept and the grant variant, the engine's clock arrivals against the
+released part's, revision 0x02's benches on both netlists, scan shift, four
+states, flat timing, flat drop, the engine runs, the hand-off views read back,
+the lockstep runs and their mutants, the activity on the low-power RTL, and the
+power and cells beside the released part (`make lp-power`, `make lp-cells`).
+`make lp-activity` and `make lp-power-groups` give the activity and power
+figures that came before the RTL, `make lp-grant-power` takes the grant variant
+to its power, and `make lp-release-signoff` runs the release bars of both
+low-power levels after `make lp-signoff`. At the end `make signoff` compares
+every released layout stream layer by layer with the released recipe on its
+own DEF (`make release-gds-compare-recipe`, with ten bad streams in `make
+gds-compare-cases`); `make release-gds-compare GDS_REFERENCE=FOLDER` compares
+them with another build's streams.
 The generated sections of `doc/budgets.rst` and `doc/bist.rst` and the spare
 maps are written under `build/docs`, so that a run leaves the checkout as it
 was, and `make docs` takes them into `doc/`. `make buffer-groups` counts the
