@@ -1,6 +1,7 @@
 #!/bin/bash
 # hand mutants of the low-power slice (tests/cases/lp_mutants/*.patch, each against a folder of
-# lp/rtl's units and the picker) under tools/lp_lockstep.sh, with the result that expected.txt
+# lp/rtl's units, the picker and the gate wrapper, which both slices share) under
+# tools/lp_lockstep.sh, with the result that expected.txt
 # gives each: fail (a lockstep difference in some run), assert (runs fail, each first on the
 # window's grant assertion) or survive (every run passes)
 #
@@ -25,7 +26,7 @@ seeds=${LP_LOCKSTEP_SEEDS:-8}
 
 base="$work/rtl"
 mkdir -p "$base"
-cp lp/rtl/*.v rtl/rob_slice_picker.v "$base/"
+cp lp/rtl/*.v rtl/rob_slice_picker.v rtl/rob_clock_gate.v "$base/"
 
 if ! tools/lp_lockstep.sh $options --seeds "$seeds" --lp "$base" "$work/unchanged" > "$work/unchanged.log" 2>&1; then
   cat "$work/unchanged.log"
