@@ -460,3 +460,49 @@ No margin falls by more than 5 ps. The slice's hold falls 0.9 ps and it gains 24
 cells: in the slice's SS view the registers behind the new gates arrive 8 to 13 ps later on
 average than the ungated ones (362.0 to 364.3 ps against 351.7 ps), and the tree stage's
 50 ps setup margin adds repair cells (1,854 against 1,577).
+
+Run release-1.6
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.6`` from a clean checkout
+of commit ``7d39212`` into an empty build folder, 17:55 to 21:20 UTC (3 h 25 min), then
+``make lp-release-signoff THREADS=8`` in the same checkout. The low-power build ran in the
+release stream after revision 0x02's change, and its layouts came out as in the development
+build: the slice's ``5_eco.def`` is byte for byte lp-3's (``b6f815e4``), the top's is the
+released changed top's (``b1c4d880``).
+
+* ``rob_slice_lp``: SIGNOFF PASS, 29 passed; setup 41.3 ps, hold 14.7 ps, power 54.913 mW,
+  die 12,602 um2, clock-pin slew 48.2 ps by the command.
+* ``rob_top_lp``: SIGNOFF OPEN, 29 passed, on ``ir`` alone (3.9251 % on VSS at ``u_slice1``,
+  its pending row); frozen passes against the base top, levels reads the slice's PASS;
+  setup 51.4 ps, hold 14.3 ps, port skew 34.4 ps, power 263.235 mW.
+* Own checks, each as in the development build: kept top and its case; drop-in (6.7 ps at SS,
+  8.1 ps at FF, both LEFs equal) and its cases; clock-pin slew and its case; gate and loop
+  timing on the tree (ready 127.7 / 72.8 / 72.0 ps, grant 133.6 / 82.3 / 74.1 ps) and its
+  case; the engine's port registers +0.0 ps at every corner, the slices' registers +14.6 to
+  +15.0 ps at SS, +7.6 to +7.8 ps at TT and +4.5 to +4.7 ps at FF, and its case; revision
+  0x02's benches on both netlists of both levels and their case; scan shift; four states;
+  flat timing (26.2 / 14.8 ps); flat drop (1.84 % VDD, 2.06 % VSS); engine runs; hand-off
+  views 42 of 42; lockstep 10 runs and 14 mutants as listed; activity on the low-power RTL
+  as before the RTL; power -3.66 mW a slice, -14.62 mW the engine.
+* The released parts' figures are those of run release-1.5, every ``5_eco.def`` equal to its
+  own. Their streams leave out the placement blockages: each of the six differs from the
+  released recipe's stream on its own DEF on 31/0 alone (``make release-gds-compare-recipe``),
+  and the ten bad streams fail as they must.
+
+Sign-off's mutant draws on the low-power RTL leave three survivors in the slice and four in
+the top's draw of 30 (26 caught, the bar) plus one of 20 in its control draw. Two hold a
+gate open (a window gate's enable stuck at 1, a data gate's test enable stuck at 1) and a
+third a window gate's clear term at 1, which only widens an enable and cannot show at the
+ports. One takes the gate wrapper's reset term away and one makes a spare entry load on every
+push at its pointer; neither shows at the ports, and both now have a lockstep mutant that
+fails (``gate_wrapper_without_reset``, ``spare_load_without_to_spare``). The rest lie in
+units that the build did not change: slice 1's done flag a cycle early, as in every release;
+a reset value of bit 7 of ``u_top_regs.sticky_clear``, and the reset of ``u_egress1``'s
+transfer event, which by a reading of the RTL act only while the block is in reset (not
+proved). Those three have no better test yet.
+
+What was not run: the split variant (not built); the grant variant beyond its power and
+tree timing; scan patterns (no pattern generator on this machine); timing through the
+hand-off views at the chip; a lockstep bench of the whole engine (the lockstep bench is the
+slice's, and the engine's benches run on both netlists).
