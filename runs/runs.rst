@@ -124,7 +124,9 @@ release-1.5 rebuilt layout-8, revision 0x02's change, the grade's grade-3 and th
 derivative's d128-2 to the byte, so its rows are theirs. The rows lp-1 to lp-3 are the
 low-power build's slice on layout-8's outline and pins with its clock gates (`low-power
 build`_): lp-1 with the released tree settings, lp-2 with a 60 ps slew aim and a 50 ps
-tree-stage margin, lp-3 (kept) with 50 and 50; its top is the released one. The records are
+tree-stage margin, lp-3 (kept) with 50 and 50; its top is the released one. Run release-1.6
+rebuilt every released layout and the derivative to the byte again, and the low-power
+slice to lp-3's, so its rows are theirs. The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
