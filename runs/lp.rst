@@ -485,10 +485,15 @@ released changed top's (``b1c4d880``).
   flat timing (26.2 / 14.8 ps); flat drop (1.84 % VDD, 2.06 % VSS); engine runs; hand-off
   views 42 of 42; lockstep 10 runs and 14 mutants as listed; activity on the low-power RTL
   as before the RTL; power -3.66 mW a slice, -14.62 mW the engine.
+* ``make lp-release-signoff``, both levels side by side, 21:20 to 21:41 UTC: ``rob_slice_lp``
+  SIGNOFF PASS, 30 passed; ``rob_top_lp`` SIGNOFF FAIL on ``ir`` alone, 30 passed, as at every
+  top.
 * The released parts' figures are those of run release-1.5, every ``5_eco.def`` equal to its
   own. Their streams leave out the placement blockages: each of the six differs from the
   released recipe's stream on its own DEF on 31/0 alone (``make release-gds-compare-recipe``),
-  and the ten bad streams fail as they must.
+  and the ten bad streams fail as they must. Against release 1.5's own streams, kept on this
+  machine, ``make release-gds-compare GDS_REFERENCE=...`` in the same checkout after the run
+  gives the same result for all six.
 
 Sign-off's mutant draws on the low-power RTL leave three survivors in the slice and four in
 the top's draw of 30 (26 caught, the bar) plus one of 20 in its control draw. Two hold a

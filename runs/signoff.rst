@@ -4,7 +4,7 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3, release-1.4 and release-1.5 are ``make signoff``
+(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3, release-1.4, release-1.5 and release-1.6 are ``make signoff``
 from a clean checkout.
 
 Slice
@@ -51,6 +51,14 @@ slice-lp-1 (lp-3)        10 min     FAIL       record alone (no row yet); the lo
                                                (rob_slice_lp), development run
 slice-lp-2 (lp-3)        22 min     PASS       29 passed, figures recorded; 4 threads beside
                                                other runs, development run
+slice-14 (layout-8)      9 min      PASS       release-1.6, layout-8 rebuilt to the byte, its
+                                               stream without placement blockages
+slice-eco-4 (0x02)       9 min      PASS       release-1.6, revision 0x02, 29 passed
+slice-1ghz-4 (grade)     10 min     PASS       release-1.6, the 1 GHz grade, 29 passed
+slice-d128-7 (d128-2)    12 min     PASS       release-1.6, the derivative, 28 passed
+slice-lp-3 (lp-3)        9 min      PASS       release-1.6, the low-power build, 29 passed
+slice-lp-4 (lp-3)        21 min     PASS       release-1.6, ``--release``, 30 passed, beside
+                                               top-lp-3
 =======================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -203,6 +211,17 @@ top-lp-1 (kept top)    23 min     FAIL       frozen (its start was the kept data
                                              ir (3.9251 % VSS), levels (slice-lp-1's report);
                                              27 passed, figures recorded; development run
                                              (review finding L1)
+top-12 (layout-8)      26 min     OPEN       ir open, on its ``tool:`` row alone (release-1.6)
+top-eco-4 (0x02)       24 min     OPEN       ir open, on its ``tool:`` row alone (release-1.6,
+                                             revision 0x02), 29 passed
+top-1ghz-4 (grade)     24 min     OPEN       ir open, on its ``tool:`` row alone (release-1.6,
+                                             the 1 GHz grade), 29 passed
+top-d128-9 (d128-2)    27 min     OPEN       ir open, on its ``tool:`` row alone (release-1.6,
+                                             the derivative), 28 passed
+top-lp-2 (kept top)    20 min     OPEN       ir open, on its ``tool:`` row alone (release-1.6,
+                                             the low-power build, 3.9251 % VSS), 29 passed
+top-lp-3 (kept top)    21 min     FAIL       ``--release`` (release-1.6, the low-power build),
+                                             on ir alone, 30 passed
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL

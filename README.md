@@ -7,7 +7,8 @@ reorder slices hold them in 8-slot windows of SRAM and release every domain's
 descriptors in sequence to two egress ports, each with a 512-entry release
 FIFO. Memory BIST and scan cover all 36 macros and every flip-flop. The design
 is built in ASAP7 for 900 MHz at the SS corner, as a 1 GHz grade on the
-same outlines and pins, and as a 512-domain derivative on outlines of its own.
+same outlines and pins, as a 512-domain derivative on outlines of its own, and
+as a low-power build of the 900 MHz part with its window state clock-gated.
 
 ![Routed top level](runs/rob_top_routed.png)
 
@@ -17,9 +18,92 @@ end of the spine. The change of revision 0x02 is drawn in
 `runs/rob_top_eco.png` and `runs/rob_slice_eco.png` (its new nets around the
 spares that it uses), the 1 GHz grade's routed levels in
 `runs/rob_top_1ghz.png` and `runs/rob_slice_1ghz.png`, and the 512-domain
-derivative's in `runs/rob_top_d128.png` and `runs/rob_slice_d128.png`.
+derivative's in `runs/rob_top_d128.png` and `runs/rob_slice_d128.png`, and
+the low-power build's slice in `runs/rob_slice_lp.png`.
 
 ## Status
+
+Release 1.6 is declared at commit `7d39212` and its records. It holds the
+three parts of release 1.5 (revision 0x02 at 900 MHz, its 1 GHz grade and the
+512-domain derivative), rebuilt to the byte and signed off again as before, and
+adds a low-power build of the 900 MHz part: the slice's window state
+clock-gated by domain, with three other slice register groups, as a drop-in
+with layout-8's outlines, pins, bumps, clocks, modes, budgets and registers
+(`doc/plan.rst` and `doc/integration.rst`, The low-power build). It draws
+263.2 mW on the engine's workload at TT against the 900 MHz part's 277.9 mW,
+and a slice 54.9 mW against 58.6 mW, within its aims of 267.5 and 56.0 mW. Its
+slice is a new layout on layout-8's outline and pin file, and its top is
+layout-8's top database with revision 0x02's change, kept whole. From this
+release every layout stream leaves out the DEF's placement blockages, which
+the reader drew on layer 31/0, outside the kit's layer map; each released
+stream differs from its release 1.5 stream on that layer alone.
+
+Release 1.6 is **not signed off**: each slice gives SIGNOFF PASS, and each top
+gives SIGNOFF OPEN with every check passed but the command's static drop
+check, which feeds each hardened slice's whole current into a single point
+at its centre (3.9251 % on VSS at the low-power top's `u_slice1`, against
+2.5 %). It stands in `signoff/pending` under each top configuration as a fault
+of the command, and the project's flat drop, which solves both levels' grids
+together, stands in and passes at every top. The release runs of the command
+(`--release`) give SIGNOFF PASS at the low-power slice and SIGNOFF FAIL at its
+top on that item alone.
+
+Every figure of release 1.6 comes from run release-1.6: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record BUDGET_RUN=release-1.6` from a clean
+checkout of commit `7d39212` into an empty build folder, started at 17:55
+UTC and ended at 21:20 UTC (3 h 25 min), within one session and not split, in
+two streams side by side (one with the base layout-8, revision 0x02's change
+and then the low-power build, the other with the derivative and then the 1 GHz
+grade), and in the same checkout after it, `make lp-release-signoff THREADS=8`
+(21:20 to 21:41 UTC, both levels side by side). Every released `5_eco.def` equals run release-1.5's, byte
+for byte, and the low-power slice's equals its development build's
+(`b6f815e4`; the top's is the changed top's, `b1c4d880`). The commits after `7d39212` change only documents, records,
+two hand mutants of the lockstep bench and the tool script that applies them.
+CI (`.ci/run` with an empty HOME) passed 25 of 25 steps on a clean clone of
+`7d39212` (31 min 19 s with 4 threads beside the release run).
+
+| Part of release 1.6 | rob_slice | rob_top | Release bars |
+|---|---|---|---|
+| 900 MHz, layout-8 with the metal change (revision 0x02) | SIGNOFF PASS (rob_slice_eco, 29 passed; base rob_slice 28) | SIGNOFF OPEN (rob_top_eco, 29 passed; base rob_top 28; ir alone) | slice PASS, top FAIL on ir (run release-1.3, the same DEFs) |
+| 1 GHz grade | SIGNOFF PASS (rob_slice_1ghz, 29 passed) | SIGNOFF OPEN (rob_top_1ghz, 29 passed; ir alone) | slice PASS, top FAIL on ir (run release-1.4, the same DEFs) |
+| 512-domain derivative | SIGNOFF PASS (rob_slice_d128, 28 passed) | SIGNOFF OPEN (rob_top_d128, 28 passed; ir alone) | slice PASS, top FAIL on ir alone (run release-1.5, the same DEFs) |
+| Low-power build of the 900 MHz part | SIGNOFF PASS (rob_slice_lp, 29 passed) | SIGNOFF OPEN (rob_top_lp, 29 passed; ir alone) | slice PASS (30 passed), top FAIL on ir alone (30 passed) |
+
+### The low-power build, run release-1.6
+
+| Target | Requirement | Low-power build (run release-1.6) | 900 MHz part, revision 0x02 (run release-1.5) |
+|---|---|---|---|
+| Power at TT, workload | slice at most 56.0 mW, engine at most 267.5 mW | slice 54.91 mW (clock 1.07, flops 0.95, logic 0.48, macros 52.41); engine 263.24 mW | 58.57 mW (2.06, 3.64, 0.46, 52.41); 277.86 mW |
+| Function | locked benches and revision 0x02's benches pass on the gated RTL and both netlists; lockstep with the released slice, failing on each enable term's mutant | locked benches at both levels on RTL and both netlists; revision 0x02's benches on both netlists of both levels (`make lp-change-benches`); 10 lockstep runs pass, 16 hand mutants behave as listed (`make lp-lockstep-cases`) | |
+| Window gates | one a domain, enable a superset of every update, no port, check or conflict term; grant only on a ready domain, asserted every cycle | ready variant: ready, a completion pending, a register write, the clear; the grant variant built to the tree and its power (54.883 mW), not kept (`runs/lp.rst`) | no gates |
+| Timing on the tree | 50 ps on gate enables and every `u_picker` and `u_window` register at the clock stage, SS | enables 127.7 ps, window registers 72.8 ps, picker 72.0 ps (grant variant 133.6, 82.3, 74.1 ps) | window 53.7, picker 75.3 ps |
+| Drop-in | layout-8's outline, pins, macro places, grid; views' insertion within 10 ps at SS and FF; port registers within the port skew | LEFs' outline and pins equal; insertion within 6.7 ps (SS) and 8.1 ps (FF); port registers +0.0 ps at every corner; top database kept | |
+| Core clock, each level | setup and hold at SS and FF in every mode | slice +41.3 / +14.7 ps; top +51.4 / +14.3 ps | slice 33.9, 15.6; top 51.4, 14.3 |
+| Core clock, flat | the same across both levels | every mode passes; `func` setup +26.2 ps (SS), hold +14.8 ps (FF) | 23.6, 15.2 |
+| Clock-pin slew | measured at every corner and mode, gates included; 60 ps at TT | flops 49.0 ps, gate clock pins 34.5 ps at TT (every mode) | 28.2 ps |
+| Cells | under 46,000 (slice); SLVT <= 28 % | 26,737 placed; 982 hold, 492 clock, 1,854 repair; SLVT 0.5 % | 25,943; 740, 245, 1,577; 0.7 % |
+| Static IR drop | 3 % per rail; 2.5 % top, 0.5 % slice | flat 1.84 % VDD, 2.06 % VSS; slices' pins 1.73 %; inside a slice 0.34 % | 1.86 %, 2.07 %; 0.40 % |
+| Whole engine | march within 4,000 cycles, every chain shifts, reset known | 2,572 cycles, 32 chains, reset passes | the same |
+| Hand-off | every view read by its consumer | 42 of 42 items pass (`make lp-read-views`) | |
+| Released streams | the placement blockages left out, each stream differing from release 1.5's on 31/0 alone | all six differ on 31/0 alone, against the released recipe on the same DEF in the run and against release 1.5's own files after it (`make release-gds-compare`) | |
+
+The low-power build's open items: the top's drop check of the command (its
+pending row `rob_top_lp:ir:drop/*`, 3.9251 % on VSS at `u_slice1` with the
+slice's whole current at one point), for which the flat drop stands in and
+passes; in the flat engine the slices' own registers arrive about 15 ps later
+at SS (8 ps at TT, 4.5 ps at FF), which moves the port budgets' reference from
+505.2 to 515.0 ps at SS while the views' insertion delay and the port
+registers hold (review finding L3); the banks' clock pins read 108.7 ps of slew
+at TT (59.4 ps in layout-8) where the macro clock lead moved a buffer three
+levels up, under their Liberty limit of 227 ps and passed by sign-off's checks;
+sign-off's mutant draws leave survivors (three in the slice, five in the top's
+two draws), of which three only hold a gate open, two now have lockstep
+mutants that fail, and three in units that the build did not change have no
+better test yet; the grant variant, which saves 0.03 mW more a slice, was built
+and not kept; and no scan patterns. The record is `runs/lp.rst`, the review
+`doc/design_review.rst` (W1 to W3, L1 to L5).
+
+### Release 1.5
 
 Release 1.5 is declared at commit `094afa6` and its records. It holds three
 parts of revision 0x02 of the engine (`doc/interface.rst`, Revisions): the
@@ -137,6 +221,7 @@ and release are those of release 1.5 above.
 | 1.3 (revision 0x02) | `2e3141e` | layout-8 base layers, metal change | SIGNOFF PASS (rob_slice_eco) | SIGNOFF OPEN (rob_top_eco; ir, a fault of the command) | slice PASS, top FAIL on ir |
 | 1.4 (revision 0x02, 900 MHz and 1 GHz) | `545cb0c` | layout-8 with the metal change, and the grade's own layout | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz; ir, a fault of the command) | slices PASS, tops FAIL on ir |
 | 1.5 (revision 0x02: 900 MHz, 1 GHz and 512 domains) | `094afa6` | layout-8 with the metal change, the grade's own layout, and the derivative's own outlines | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz, rob_slice_d128) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz, rob_top_d128; ir, a fault of the command) | slices PASS, tops FAIL on ir |
+| 1.6 (revision 0x02: 900 MHz, 1 GHz, 512 domains and the low-power build) | `7d39212` | as 1.5, and the low-power slice on layout-8's outline with layout-8's top kept | SIGNOFF PASS (rob_slice_eco, rob_slice_1ghz, rob_slice_d128, rob_slice_lp; the low-power slice 54.9 mW against 58.6 mW) | SIGNOFF OPEN (rob_top_eco, rob_top_1ghz, rob_top_d128, rob_top_lp; ir, a fault of the command; the low-power engine 263.2 mW against 277.9 mW) | slices PASS, tops FAIL on ir (the low-power build's in run release-1.6) |
 
 In run release-1.4 the base layout-8 and the change were signed off again as
 in run release-1.3: rob_slice SIGNOFF PASS (28 passed), rob_top SIGNOFF OPEN
@@ -260,9 +345,9 @@ M3, stated in the interface document, not changed by revision 0x02); no
 pattern generator is on this machine, so no scan patterns are generated for
 revision 0x02 or the derivative (those of revision 0x01 do not apply to
 0x02), and the scan maps with the chains' shift through the netlists stand
-in; the layout streams of layout-8, revision 0x02 and the grade carry the
-DEF's placement blockages on layer 31/0, which the kit's layer map does not
-name, as signed off (the derivative's streams leave them out,
+in; up to release 1.5 the layout streams of layout-8, revision 0x02 and the
+grade carried the DEF's placement blockages on layer 31/0, which the kit's
+layer map does not name (from release 1.6 every stream leaves them out,
 `doc/handoff.rst`);
 under live traffic the patched released benches bound `CONFLICT` between two
 counter reads, while the change's own benches check its edges exactly; the
