@@ -296,8 +296,8 @@ port budgets' reference, the mean arrival of all core clock registers, from
 The block meets its port budgets from that reference, and the difference lies
 well inside the port skew that sign-off allows (55.5 ps). The slice's
 ``core_clk`` pin loads the top's tree with 3.25 fF instead of 1.40 fF.
-Figures are from the development build (runs slice-lp-2 and top-lp-1, the
-flat checks and ``make lp-clock-report``).
+Figures are from run release-1.6 (the sign-off of both levels, the flat
+checks and ``make lp-clock-report``), the same as the development build's.
 
 Open items
 ----------
