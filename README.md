@@ -58,9 +58,10 @@ grade), and in the same checkout after it, `make lp-release-signoff THREADS=8`
 (21:20 to 21:41 UTC, both levels side by side). Every released `5_eco.def` equals run release-1.5's, byte
 for byte, and the low-power slice's equals its development build's
 (`b6f815e4`; the top's is the changed top's, `b1c4d880`). The commits after `7d39212` change only documents, records,
-two hand mutants of the lockstep bench and the tool script that applies them.
-CI (`.ci/run` with an empty HOME) passed 25 of 25 steps on a clean clone of
-`7d39212` (31 min 19 s with 4 threads beside the release run).
+the wording of the low-power top's pending row, two hand mutants of the
+lockstep bench and the tool script that applies them. CI (`.ci/run` with an
+empty HOME) passed 25 of 25 steps on clean clones of `7d39212` (31 min 19 s
+with 4 threads beside the release run) and `f87f84e` (19 min 56 s).
 
 | Part of release 1.6 | rob_slice | rob_top | Release bars |
 |---|---|---|---|
