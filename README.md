@@ -75,7 +75,7 @@ with 4 threads beside the release run) and `f87f84e` (19 min 56 s).
 | Target | Requirement | Low-power build (run release-1.6) | 900 MHz part, revision 0x02 (run release-1.5) |
 |---|---|---|---|
 | Power at TT, workload | slice at most 56.0 mW, engine at most 267.5 mW | slice 54.91 mW (clock 1.07, flops 0.95, logic 0.48, macros 52.41); engine 263.24 mW | 58.57 mW (2.06, 3.64, 0.46, 52.41); 277.86 mW |
-| Function | locked benches and revision 0x02's benches pass on the gated RTL and both netlists; lockstep with the released slice, failing on each enable term's mutant | locked benches at both levels on RTL and both netlists; revision 0x02's benches on both netlists of both levels (`make lp-change-benches`); 10 lockstep runs pass, 16 hand mutants behave as listed (`make lp-lockstep-cases`) | |
+| Function | locked benches and revision 0x02's benches pass on the gated RTL and both netlists; lockstep with the released slice, failing on each enable term's mutant | locked benches at both levels on RTL and both netlists; revision 0x02's benches on both netlists of both levels (`make lp-change-benches`); 10 lockstep runs pass, 14 hand mutants behave as listed (`make lp-lockstep-cases`), and two more added after the run from sign-off's surviving draws fail as they must (development build) | |
 | Window gates | one a domain, enable a superset of every update, no port, check or conflict term; grant only on a ready domain, asserted every cycle | ready variant: ready, a completion pending, a register write, the clear; the grant variant built to the tree and its power (54.883 mW), not kept (`runs/lp.rst`) | no gates |
 | Timing on the tree | 50 ps on gate enables and every `u_picker` and `u_window` register at the clock stage, SS | enables 127.7 ps, window registers 72.8 ps, picker 72.0 ps (grant variant 133.6, 82.3, 74.1 ps) | window 53.7, picker 75.3 ps |
 | Drop-in | layout-8's outline, pins, macro places, grid; views' insertion within 10 ps at SS and FF; port registers within the port skew | LEFs' outline and pins equal; insertion within 6.7 ps (SS) and 8.1 ps (FF); port registers +0.0 ps at every corner; top database kept | |
