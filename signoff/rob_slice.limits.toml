@@ -23,6 +23,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
+# each slice releases one descriptor per cycle
+[[goal]]
+figure = "bench_slice_release_per_kcycle"
+min = 990
+
 # outline at 54% starting utilization of the frozen netlist, 2:1
 [[goal]]
 figure = "die_area_um2"

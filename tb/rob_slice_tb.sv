@@ -110,6 +110,7 @@ module rob_slice_tb;
   // generator: local indices in use, each at most 8 sequences past its last release
   bit          generate_random = 0;
   bit          generate_aligned = 0;
+  bit          generate_spread = 0;
   int          active [$];
   int unsigned dispatched [512];
   int          pool_domain [$];
@@ -176,6 +177,13 @@ module rob_slice_tb;
         aligned_pointer = (aligned_pointer + 1) % active.size();
       end
     end
+    if (generate_spread && input_queue.size() < 2) begin
+      domain = active[$urandom_range(active.size() - 1)];
+      if (dispatched[domain] - model.retired[domain] < 8) begin
+        void'(send(domain, 6'(dispatched[domain])));
+        dispatched[domain]++;
+      end
+    end
   endfunction
 
   function void pick();
@@ -195,6 +203,7 @@ module rob_slice_tb;
   function void generator_stop();
     generate_random = 0;
     generate_aligned = 0;
+    generate_spread = 0;
   endfunction
 
   function void generator_flush();
@@ -1124,7 +1133,8 @@ module rob_slice_tb;
     ready_mode = ALWAYS;
     wait_idle();
 
-    // in order over many domains with the input at one per cycle
+    // in order over many domains in turn with the input at one per cycle, which keeps
+    // every write off the bank being read
     set_active(0, 63);
     generator_sync();
     generate_aligned = 1;
@@ -1134,9 +1144,22 @@ module rob_slice_tb;
     count = released - first;
     generator_stop();
     wait_idle();
-    $display("FIGURE slice_release_per_kcycle %0d", count / 2);
+    $display("NOTE aligned release per kcycle %0d", count / 2);
     if (count < 1900)
       fail($sformatf("%0d releases in 2000 cycles, expected 1900 or more", count));
+    expect_counters();
+
+    // in order over the same domains taken at random, the input at one per cycle: the
+    // slice's release rate, bank conflicts included
+    generator_sync();
+    generate_spread = 1;
+    cycles(200);
+    first = released;
+    cycles(2000);
+    count = released - first;
+    generator_stop();
+    wait_idle();
+    $display("FIGURE slice_release_per_kcycle %0d", count / 2);
     expect_counters();
   endtask
 
