@@ -1,6 +1,6 @@
 #!/bin/bash
 # hand mutants of the grade's RTL (tests/cases/grade_bench_mutants/*.patch, each against a folder
-# of the grade's units): the grade bench must pass on the copy as it is and fail on each mutant,
+# of the RTL): the grade bench must pass on the copy as it is and fail on each mutant,
 # with BENCH FAIL or an error and a nonzero exit, in at least one test
 #
 #   tools/grade_bench_cases.sh WORKDIR
@@ -16,11 +16,10 @@ rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
-# the grade's units in one folder: the release's RTL with the grade's units in place
+# the RTL in one folder
 base="$work/rtl"
 mkdir -p "$base"
 cp rtl/*.v "$base/"
-cp grade/rtl/*.v "$base/"
 
 failed=0
 if ! tools/grade_bench.sh --only "$base" "$work/unchanged" > "$work/unchanged.log" 2>&1; then
