@@ -5,7 +5,7 @@
     "lp/rtl/rob_slice_bank.v",
     "lp/rtl/rob_slice_outq.v",
     "rtl/rob_slice_picker.v",
-    "grade/rtl/rob_slice_regs.v",
+    "rtl/rob_slice_regs.v",
     "lp/rtl/rob_slice_window.v",
     "rtl/rob_march.v",
     "rtl/rob_sram_128x64.v",

@@ -18,14 +18,14 @@
     "lp/rtl/rob_slice_bank.v",
     "lp/rtl/rob_slice_outq.v",
     "rtl/rob_slice_picker.v",
-    "grade/rtl/rob_slice_regs.v",
+    "rtl/rob_slice_regs.v",
     "lp/rtl/rob_slice_window.v",
     "rtl/rob_sram_128x64.v",
     "rtl/rob_sram_256x64.v",
     "rtl/rob_sync.v",
     "rtl/rob_tie_bit.v",
     "rtl/rob_top.v",
-    "grade/rtl/rob_top_regs.v"
+    "rtl/rob_top_regs.v"
   ],
   "inc": [],
   "clocks": [

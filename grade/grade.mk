@@ -3,10 +3,8 @@
 # and the grade's constraints. The release's build and files are not touched.
 
 GRADE := $(BUILD)/1ghz
-GRADE_UNITS := $(wildcard grade/rtl/*.v)
-grade_rtl = $(foreach file,$(1),$(if $(wildcard grade/rtl/$(notdir $(file))),grade/rtl/$(notdir $(file)),$(file)))
-GRADE_SLICE_RTL := $(call grade_rtl,$(SLICE_RTL))
-GRADE_TOP_RTL := $(call grade_rtl,$(TOP_RTL))
+GRADE_SLICE_RTL := $(SLICE_RTL)
+GRADE_TOP_RTL := $(TOP_RTL)
 # the drop-in: layout-8's slice outline (um) and pin places (flow/rob_slice/pins.txt, generated
 # by scripts/pin_file.py from layout-8's slice); the top's pins and outline follow from its pin
 # file and the slice's outline already

@@ -18,8 +18,8 @@ lp-activity: eco-rtl
 lp-power-groups:
 	python3 scripts/power_groups.py $(POWER_RUN) $(POWER_DEF)
 
-# the slice: revision 0x02's units (grade/rtl holds them written out) with lp/rtl's in their place
-lp_rtl = $(foreach file,$(1),$(or $(wildcard lp/rtl/$(notdir $(file))),$(wildcard grade/rtl/$(notdir $(file))),$(file)))
+# the slice: lp/rtl's units in place of rtl/'s
+lp_rtl = $(foreach file,$(1),$(or $(wildcard lp/rtl/$(notdir $(file))),$(file)))
 LP_SLICE_RTL := $(call lp_rtl,$(SLICE_RTL))
 LP_TOP_RTL := $(call lp_rtl,$(TOP_RTL))
 # the drop-in: layout-8's slice outline (um) and pin places, as the 1 GHz grade keeps them
