@@ -1,6 +1,6 @@
 #!/bin/bash
 # the 512-domain derivative's bench on one RTL folder, and its rates test beside it on the
-# released revision 0x02 RTL (build/eco/rtl), where every other test must fail
+# 900 MHz part's RTL (rtl/), where every other test must fail
 #
 #   tools/d128_bench.sh [--only] RTL_FOLDER WORKDIR
 set -u
@@ -24,7 +24,7 @@ bench=rob_top_d128_tb
 tests="upper_locals fairness wrap no_unimpl rates"
 figures="domains_per_slice slice_release_per_kcycle egress_per_kcycle"
 limit=${D128_BENCH_TIMEOUT:-600}
-released=build/eco/rtl
+released=rtl
 
 cells="models/fakeram7_128x64.v models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v"
 cells="$cells $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
@@ -57,7 +57,7 @@ run_side() {
   local side=$1 rtl=$2 passing=$3 failing=$4
   local list="$work/$side.f" files result verdict seconds status test expect errors
   files=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[2], os.path.basename(f)) for f in json.load(open(sys.argv[1]))['files']))" \
-    designs/rob_top_eco.json "$rtl") || { echo "d128 bench: cannot read designs/rob_top_eco.json"; failed=1; return; }
+    design.json "$rtl") || { echo "d128 bench: cannot read design.json"; failed=1; return; }
   for file in $files $cells $support; do
     [ -f "$file" ] || { echo "d128 bench: $side: missing $file"; failed=1; return; }
   done

@@ -1,6 +1,6 @@
 #!/bin/bash
 # the 1 GHz grade's own bench (grade/tb/rob_top_grade_tb.sv), every test, on one RTL and on the
-# 900 MHz revision 0x02 RTL (build/eco/rtl, from make eco-rtl); every run must end with BENCH PASS,
+# 900 MHz part's RTL (design.json, benches from make eco-rtl); every run must end with BENCH PASS,
 # and the grade's one-domain rate may not fall below the 900 MHz RTL's
 #
 #   tools/grade_bench.sh [--only] [--verilator] RTL WORKDIR
@@ -106,8 +106,8 @@ figure() {
 
 run_side grade "$subject" 1.0
 if [ $only -eq 0 ]; then
-  [ -f build/eco/rtl/patched ] || { echo "grade bench: build/eco/rtl is missing, run make eco-rtl"; exit 1; }
-  run_side 900mhz designs/rob_top_eco.json ${GRADE_BENCH_REFERENCE_PERIOD:-1.0}
+  [ -f build/eco/tb/patched ] || { echo "grade bench: build/eco/tb is missing, run make eco-rtl"; exit 1; }
+  run_side 900mhz design.json ${GRADE_BENCH_REFERENCE_PERIOD:-1.0}
 
   printf "grade bench: %-32s %8s %8s\n" figure grade 900mhz
   for name in $figures; do
