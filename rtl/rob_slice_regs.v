@@ -156,7 +156,7 @@ module rob_slice_regs #(
   wire counter_enable;
   wire counter_clk;
 
-  assign counter_enable = accept_seen || release_seen || duplicate_seen || stale_seen || (disabled_seen != 2'd0) || unimplemented_seen || wait_seen || conflict_seen || (register_write && status_space);
+  assign counter_enable = accept_seen || release_seen || duplicate_flag || stale_flag || (disabled_seen != 2'd0) || unimplemented_flag || wait_seen || conflict_seen || (register_write && status_space);
 
   rob_clock_gate u_counter_gate (
     .clk         (clk),
