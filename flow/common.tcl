@@ -458,10 +458,14 @@ proc fail {message} {
   exit 1
 }
 
-# every macro lies inside the core, on the grid, in a FinFET orientation, overlapping nothing
+# every macro lies inside the core, on the manufacturing grid and, from the core's west edge, on
+# the placement site grid, in a FinFET orientation, overlapping nothing
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -478,8 +482,11 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macro $name lies outside the core"
     }
-    if {[$box xMin] % 1 || [$box yMin] % 1} {
-      fail "macro $name is off the grid"
+    if {[$tech hasManufacturingGrid] && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width} {
+      fail "macro $name is off the placement site grid"
     }
     foreach other $boxes {
       lassign $other other_name x0 y0 x1 y1

@@ -50,12 +50,14 @@ source $platform/openRoad/make_tracks.tcl
 
 # banks: two rows of four at the west end, as facing pairs around a common channel.
 # The MY macro of each pair sits west of its channel and the R0 macro east of it, so that
-# both pin edges face the channel, which holds their input flops and capture registers.
+# both pin edges face the channel, which holds their input flops and capture registers. Each
+# lies on the placement site grid, so that the rows cut around it keep whole sites.
 set bank_width 16.72
 set bank_height 21.6
 set channel 10.044
 set pair_gap 2.16
 set row_gap 2.16
+set site_width 0.054
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
     continue
@@ -65,6 +67,7 @@ foreach inst [$block getInsts] {
   set pair [expr {$column / 2}]
   set side [expr {$column % 2}]
   set x [expr {$margin + $pair * (2 * $bank_width + $channel + $pair_gap) + $side * ($bank_width + $channel)}]
+  set x [expr {$margin + round(($x - $margin) / $site_width) * $site_width}]
   set y [expr {$margin + ($bank / 4) * ($bank_height + $row_gap)}]
   set orient [expr {$side ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
