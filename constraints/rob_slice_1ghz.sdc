@@ -28,15 +28,12 @@ if {$mode eq "shift"} {
 
 # memory test select
 # The march engine's active flop steers the multiplexers on the D side of every bank's input
-# flops. It is held at 0 in func, so that the functional bank paths are timed, and at 1 in
-# bist, so that the march paths are. The flop has only an inverted output, so the case
-# analysis sits on its QN pin with the complement of the select.
+# flops. Func holds it at 0 (1 on its QN pin, the only output), so that the functional bank
+# paths are timed alone. Bist leaves it free: the march raises it at the edge that puts its
+# first write on the access lines, so its own paths to every bank input flop are one-cycle
+# paths, timed there beside the march and functional paths.
 if {$mode eq "func"} {
-  # functional bank paths only
   set_case_analysis 1 [get_pins {u_march.active_q*/QN}]
-} elseif {$mode eq "bist"} {
-  # march paths only
-  set_case_analysis 0 [get_pins {u_march.active_q*/QN}]
 }
 
 # ocv

@@ -31,14 +31,12 @@ if {$mode eq "shift"} {
 }
 
 # memory test select of the FIFO macros
-# The FIFO march engine's active flop steers the multiplexers ahead of the FIFO macros'
-# input flops. Func holds it at 0 and bist at 1, on the flop's QN pin, which is its complement.
+# The FIFO march engine's active flop steers the multiplexers ahead of the FIFO macros' input
+# flops. Func holds it at 0 (1 on its QN pin), so that the functional FIFO paths are timed
+# alone. Bist leaves it free, since the march raises it at the edge that puts its first write
+# on the access lines, so its own paths to those flops are one-cycle paths.
 if {$mode eq "func"} {
-  # functional FIFO paths only
   set_case_analysis 1 [get_pins {u_fifo_march.active_q*/QN}]
-} elseif {$mode eq "bist"} {
-  # march paths only
-  set_case_analysis 0 [get_pins {u_fifo_march.active_q*/QN}]
 }
 
 # ocv

@@ -27,15 +27,17 @@ read_constraints $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # The top's constraints set the memory test select of the FIFO engine only. Each slice's
-# engine gets the value that the slice's own constraints give it in the same mode.
+# engine gets the value that the slice's own constraints give it in the same mode: held in
+# func, free in bist.
+set selects {}
 foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
   set select [get_pins -quiet $instance/u_march.active_q*/QN]
   if {$mode eq "func"} {
     set_case_analysis 1 $select
-  } elseif {$mode eq "bist"} {
-    set_case_analysis 0 $select
   }
+  lappend selects $select
 }
+lappend selects [get_pins -quiet u_fifo_march.active_q*/QN]
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
