@@ -55,8 +55,8 @@
   "bench": {
     "top": "rob_top_tb",
     "files": [
-      "tb/rob_model.sv",
-      "tb/rob_top_tb.sv"
+      "build/eco/tb/rob_model.sv",
+      "build/eco/tb/rob_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/rob_model.sv",
+  "model": "build/eco/tb/rob_model.sv",
   "macros": [
     "fakeram7_128x64",
     "fakeram_256x64",

@@ -72,7 +72,7 @@ D128_BENCH_PATCHES := d128/bench.patch
 D128_BENCHES := $(wildcard d128/tb/*.sv)
 .PHONY: d128-tb
 d128-tb: $(D128)/tb/patched
-$(D128)/tb/patched: $(ECO)/rtl/patched $(D128_BENCH_PATCHES) $(D128_BENCHES)
+$(D128)/tb/patched: $(ECO)/tb/patched $(D128_BENCH_PATCHES) $(D128_BENCHES)
 	rm -rf $(D128)/tb
 	@mkdir -p $(D128)
 	cp -r $(ECO)/tb $(D128)/tb

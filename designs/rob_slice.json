@@ -28,8 +28,8 @@
   "bench": {
     "top": "rob_slice_tb",
     "files": [
-      "tb/rob_model.sv",
-      "tb/rob_slice_tb.sv"
+      "build/eco/tb/rob_model.sv",
+      "build/eco/tb/rob_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -46,7 +46,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/rob_model.sv",
+  "model": "build/eco/tb/rob_model.sv",
   "macros": [
     "fakeram7_128x64"
   ],
@@ -58,7 +58,7 @@
     ]
   },
   "goal": {
-    "figure": null,
+    "figure": "bench_slice_release_per_kcycle",
     "claimed": null
   },
   "lineage": {

@@ -58,7 +58,7 @@
     ]
   },
   "goal": {
-    "figure": null,
+    "figure": "bench_slice_release_per_kcycle",
     "claimed": null
   },
   "lineage": {

@@ -125,3 +125,30 @@ eco-images: $(ECO_SLICE)/5_eco.odb $(ECO_TOP)/5_eco.odb
 	FLOW_LEFS="$(LEFS) $(ECO_SLICE)/views/rob_slice.lef" IMAGE_DEF=$(ECO_TOP)/5_eco.def IMAGE_PNG=runs/rob_top_eco.png \
 	  IMAGE_RESOLUTION=0.05 IMAGE_AREA="$(ECO_IMAGE_TOP_AREA)" IMAGE_NETS="$$(sed -n 's/^new net //p' eco/rob_top.eco)" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_image.tcl > $(ECO_TOP)/logs/image.log 2>&1
+
+.PHONY: eco-check-spares eco-spare-cases eco-spare-map
+# Changed layouts, each against its release's plan and the change file that made it. The top reads the changed
+# slice's abstract where its views were written.
+SPARE_ECO = $(BUILD)/eco
+SPARE_SLICE_CHANGE ?= eco/rob_slice.eco
+SPARE_TOP_CHANGE ?= eco/rob_top.eco
+SPARE_ECO_TOP_LEFS = $(LEFS) $(firstword $(wildcard $(SPARE_ECO)/rob_slice/views/rob_slice.lef) $(S)/views/rob_slice.lef)
+
+eco-check-spares: $(BUILD)/eco/rob_slice/5_eco.odb $(BUILD)/eco/rob_top/5_eco.odb
+	@failed=0; \
+	{ $(call spare_check,rob_slice,$(SPARE_ECO)/rob_slice/5_eco.def,$(LEFS),$(SPARE_SLICE_CHANGE)); } || failed=1; \
+	{ $(call spare_check,rob_top,$(SPARE_ECO)/rob_top/5_eco.def,$(SPARE_ECO_TOP_LEFS),$(SPARE_TOP_CHANGE)); } || failed=1; \
+	exit $$failed
+
+# the cases of tests/cases/spares/eco_cases.txt on the changed slice, then the changed slice itself
+eco-spare-cases: $(BUILD)/eco/rob_slice/5_eco.odb
+	@$(call spare_cases,tests/cases/spares/eco_cases.txt,$(SPARE_ECO)/rob_slice/5_eco.def,$(SPARE_SLICE_CHANGE))
+	@$(call spare_check,rob_slice,$(SPARE_ECO)/rob_slice/5_eco.def,$(LEFS),$(SPARE_SLICE_CHANGE))
+	@echo "eco spare cases: failed as they must, and the changed layout passed"
+
+eco-spare-map: $(BUILD)/eco/rob_slice/5_eco.odb $(BUILD)/eco/rob_top/5_eco.odb
+	@mkdir -p $(BUILD)/docs
+	python3 scripts/spare_map.py --run $(BUDGET_RUN) --out $(BUILD)/docs/spares_eco.rst \
+	  --lefs "$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  --level rob_slice $(S)/reports/spares.plan $(SPARE_ECO)/rob_slice/5_eco.def --change rob_slice $(SPARE_SLICE_CHANGE) \
+	  --level rob_top $(T)/reports/spares.plan $(SPARE_ECO)/rob_top/5_eco.def --change rob_top $(SPARE_TOP_CHANGE)

@@ -1,21 +1,15 @@
-# The 1 GHz grade of revision 0x02: both levels built from the sources by the same stages,
-# in a build folder of its own, with the grade's units (grade/rtl) in place of the release's
-# and the grade's constraints. The release's build and files are not touched.
+# The 1 GHz grade: both levels built from the sources by the same stages, on the 900 MHz
+# part's outlines and pins, in a build folder of its own, with the grade's constraints
 
 GRADE := $(BUILD)/1ghz
 GRADE_SLICE_RTL := $(SLICE_RTL)
 GRADE_TOP_RTL := $(TOP_RTL)
-# the drop-in: layout-8's slice outline (um) and pin places (flow/rob_slice/pins.txt, generated
-# by scripts/pin_file.py from layout-8's slice); the top's pins and outline follow from its pin
-# file and the slice's outline already
-GRADE_SLICE_OUTLINE := 158.76 79.38
 # low-threshold cells give the flops and the clock trees (doc/plan.rst, the 1 GHz grade)
 GRADE_VTS := LVT RVT SLVT
 GRADE_CLOCK_VT := L
 GRADE_FLOP_VT := L
 GRADE_MAKE = FLOW_CLOCK_VT=$(GRADE_CLOCK_VT) FLOW_FLOP_VT=$(GRADE_FLOP_VT) $(MAKE) --no-print-directory VTS="$(GRADE_VTS)" BUILD=$(GRADE) SLICE_RTL="$(GRADE_SLICE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
-  SLICE_SDC=constraints/rob_slice_1ghz.sdc TOP_SDC=constraints/rob_top_1ghz.sdc THREADS=$(THREADS) \
-  SLICE_OUTLINE="$(GRADE_SLICE_OUTLINE)" SLICE_PINS=flow/rob_slice/pins.txt
+  SLICE_SDC=constraints/rob_slice_1ghz.sdc TOP_SDC=constraints/rob_top_1ghz.sdc THREADS=$(THREADS)
 
 .PHONY: grade-slice grade-top grade-print
 grade-slice:
@@ -29,23 +23,23 @@ grade-print:
 grade-do-%:
 	$(GRADE_MAKE) $*
 
-# revision 0x02 on layout-8 timed under the grade's constraints, before any change: every
+# the 900 MHz part's layouts timed under the grade's constraints: every
 # failing end point of each level and of both flat, every mode at SS and FF, then the classes
 GRADE_BASELINE := $(GRADE)/baseline
 .PHONY: grade-baseline
-grade-baseline: $(ECO_SLICE)/views/rob_slice_ss.lib $(ECO_TOP)/views/rob_top_ss.lib
+grade-baseline: $(S)/views/rob_slice_ss.lib $(T)/views/rob_top_ss.lib
 	@mkdir -p $(GRADE_BASELINE)
 	@for mode in func bist shift; do for corner in ss ff; do \
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
-	  PATHS_MODE=$$mode PATHS_LEVEL=rob_slice PATHS_LIBS="$$libs" PATHS_NETLIST=$(ECO_SLICE)/views/rob_slice.v \
-	    PATHS_SPEF=$(ECO_SLICE)/views/rob_slice.spef PATHS_SDC=constraints/rob_slice_1ghz.sdc \
+	  PATHS_MODE=$$mode PATHS_LEVEL=rob_slice PATHS_LIBS="$$libs" PATHS_NETLIST=$(S)/views/rob_slice.v \
+	    PATHS_SPEF=$(S)/views/rob_slice.spef PATHS_SDC=constraints/rob_slice_1ghz.sdc \
 	    PATHS_OUT=$(GRADE_BASELINE)/slice_$${mode}_$$corner.txt sta -no_splash -exit -threads $(THREADS) \
 	    scripts/failing_endpoints.tcl > $(GRADE_BASELINE)/slice_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  PATHS_MODE=$$mode PATHS_LEVEL=rob_top PATHS_LIBS="$$libs $(ECO_SLICE)/views/rob_slice_$$corner.lib" \
-	    PATHS_NETLIST=$(ECO_TOP)/views/rob_top.v PATHS_SPEF=$(ECO_TOP)/views/rob_top.spef \
+	  PATHS_MODE=$$mode PATHS_LEVEL=rob_top PATHS_LIBS="$$libs $(S)/views/rob_slice_$$corner.lib" \
+	    PATHS_NETLIST=$(T)/views/rob_top.v PATHS_SPEF=$(T)/views/rob_top.spef \
 	    PATHS_SDC=constraints/rob_top_1ghz.sdc PATHS_OUT=$(GRADE_BASELINE)/top_$${mode}_$$corner.txt \
 	    sta -no_splash -exit -threads $(THREADS) scripts/failing_endpoints.tcl > $(GRADE_BASELINE)/top_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  PATHS_MODE=$$mode PATHS_LEVEL=flat PATHS_LIBS="$$libs" PATHS_TOP=$(ECO_TOP)/views PATHS_SLICE=$(ECO_SLICE)/views \
+	  PATHS_MODE=$$mode PATHS_LEVEL=flat PATHS_LIBS="$$libs" PATHS_TOP=$(T)/views PATHS_SLICE=$(S)/views \
 	    PATHS_SDC=constraints/rob_top_1ghz.sdc PATHS_OUT=$(GRADE_BASELINE)/flat_$${mode}_$$corner.txt \
 	    sta -no_splash -exit -threads $(THREADS) scripts/failing_endpoints.tcl > $(GRADE_BASELINE)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  for level in slice top flat; do grep -q "^failing endpoints written" $(GRADE_BASELINE)/$${level}_$${mode}_$$corner.log \
@@ -100,11 +94,11 @@ grade-bench-verilator: eco-rtl
 grade-bench-cases: eco-rtl
 	tools/grade_bench_cases.sh $(GRADE)/bench_cases
 
-# power at TT with the workload, the 900 MHz part (revision 0x02) first and the grade second,
+# power at TT with the workload, the 900 MHz part first and the grade second,
 # and the placed cells of both by kind, hold cells among them
 .PHONY: grade-power grade-cells
 grade-power:
-	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top_eco $(BUILD)/signoff/rob_slice_eco \
+	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top $(BUILD)/signoff/rob_slice \
 	  --after $(BUILD)/signoff/rob_top_1ghz $(BUILD)/signoff/rob_slice_1ghz
 grade-cells:
 	@for level in rob_slice rob_top; do \

@@ -6,7 +6,7 @@ LP := $(BUILD)/lp
 
 # activity of the slice's state groups under the locked workloads: the slice's first run
 # (the slice's power workload) and the engine's sustained workload, on a design's RTL
-LP_ACTIVITY_DESIGNS ?= designs/rob_slice_eco.json designs/rob_top_eco.json
+LP_ACTIVITY_DESIGNS ?= designs/rob_slice.json design.json
 .PHONY: lp-activity
 lp-activity: eco-rtl
 	@for design in $(LP_ACTIVITY_DESIGNS); do \
@@ -77,19 +77,22 @@ lp-grant-power: lp-grant-trial
 	sed 's|build/lp/rob_slice/|$(LP_GRANT)/rob_slice/|' signoff/rob_slice_lp.toml > $(LP_GRANT)/rob_slice_lp_grant.toml
 	signoff run $(LP_GRANT)/rob_slice_lp_grant.toml --only power --out $(BUILD)/signoff/rob_slice_lp_grant -j $(THREADS)
 
-# The top: layout-8's with revision 0x02's change, kept whole, since the low-power slice keeps
-# the released outline, pins and ports; its stream and views take the low-power slice's
+# The top: the 900 MHz part's, kept whole, since the low-power slice keeps its outline, pins and
+# ports; its stream and views take the low-power slice's
 LP_TOP := $(LP)/rob_top
 LP_SLICE := $(LP)/rob_slice
 LP_VIEWS := VIEWS_TOP=$(LP_TOP) VIEWS_SLICE=$(LP_SLICE)/views
 .PHONY: lp-top lp-views-top
 $(LP_TOP)/stamps/kept.sum: FORCE
-	$(call eco_stamp,$(ECO_TOP)/5_eco.odb)
+	@mkdir -p $(@D)
+	@test -f $(T)/5_eco.odb || { echo "$(T)/5_eco.odb is missing: build the 900 MHz part first"; exit 1; }
+	@cat $(T)/5_eco.odb | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(LP_TOP)/5_eco.odb: $(LP_TOP)/stamps/kept.sum
 	@mkdir -p $(LP_TOP)/synth $(LP_TOP)/logs $(LP_TOP)/reports
-	cp $(ECO_TOP)/5_eco.odb $(ECO_TOP)/5_eco.def $(LP_TOP)/
-	cp $(ECO_TOP)/synth/rob_top.v $(LP_TOP)/synth/
-	@cmp -s $(ECO_TOP)/5_eco.def $(LP_TOP)/5_eco.def && echo "low-power top: layout-8's top database kept"
+	cp $(T)/5_eco.odb $(T)/5_eco.def $(LP_TOP)/
+	cp $(T)/synth/rob_top.v $(LP_TOP)/synth/
+	@cmp -s $(T)/5_eco.def $(LP_TOP)/5_eco.def && echo "low-power top: the 900 MHz part's top database kept"
 $(LP_TOP)/synth/rob_top.v: $(LP_TOP)/5_eco.odb
 
 $(LP_TOP)/6_final.gds: $(LP_TOP)/5_eco.odb $(LP_SLICE)/6_final.gds scripts/gds_merge.py $(LP_SLICE)/stamps/gds.sum
@@ -123,36 +126,38 @@ lp-lockstep:
 lp-lockstep-cases:
 	tools/lp_lockstep_cases.sh $(LP)/lockstep_cases
 
-# The drop-in: the slice's timing views keep layout-8's insertion delay within 10 ps at SS and
-# FF (the top's tree and the chip's are balanced to it), and both abstracts keep layout-8's
+# The drop-in: the slice's timing views keep the 900 MHz part's insertion delay within 10 ps at
+# SS and FF (the top's tree and the chip's are balanced to it), and both abstracts keep its
 # outline and pins. A view of the 1 GHz grade and an abstract of the derivative must fail.
 LP_INSERTION_LIMIT := 10
 .PHONY: lp-drop-in lp-drop-in-cases
 lp-drop-in: $(LP_SLICE)/views/rob_slice_ss.lib $(LP_TOP)/views/rob_top_ss.lib
 	@failed=0; for corner in ss ff; do \
-	  python3 scripts/view_insertion.py $(ECO_SLICE)/views/rob_slice_$$corner.lib $(LP_SLICE)/views/rob_slice_$$corner.lib \
+	  python3 scripts/view_insertion.py $(S)/views/rob_slice_$$corner.lib $(LP_SLICE)/views/rob_slice_$$corner.lib \
 	    --limit $(LP_INSERTION_LIMIT) || failed=1; done; \
-	python3 scripts/lef_pins.py $(ECO_SLICE)/views/rob_slice.lef $(LP_SLICE)/views/rob_slice.lef --macro rob_slice || failed=1; \
-	python3 scripts/lef_pins.py $(ECO_TOP)/views/rob_top.lef $(LP_TOP)/views/rob_top.lef --macro rob_top || failed=1; \
+	python3 scripts/lef_pins.py $(S)/views/rob_slice.lef $(LP_SLICE)/views/rob_slice.lef --macro rob_slice || failed=1; \
+	python3 scripts/lef_pins.py $(T)/views/rob_top.lef $(LP_TOP)/views/rob_top.lef --macro rob_top || failed=1; \
 	exit $$failed
 lp-drop-in-cases: $(LP_SLICE)/views/rob_slice_ss.lib
-	@if python3 scripts/view_insertion.py $(ECO_SLICE)/views/rob_slice_ff.lib $(GRADE)/rob_slice/views/rob_slice_ff.lib \
+	@if python3 scripts/view_insertion.py $(S)/views/rob_slice_ff.lib $(GRADE)/rob_slice/views/rob_slice_ff.lib \
 	  --limit $(LP_INSERTION_LIMIT) > $(LP)/drop_in_case.log; then echo "the grade's view passed the insertion check"; exit 1; fi
 	@grep "^VIEW INSERTION FAIL" $(LP)/drop_in_case.log
-	@if python3 scripts/lef_pins.py $(ECO_SLICE)/views/rob_slice.lef $(D128)/rob_slice/views/rob_slice.lef --macro rob_slice \
+	@if python3 scripts/lef_pins.py $(S)/views/rob_slice.lef $(D128)/rob_slice/views/rob_slice.lef --macro rob_slice \
 	  > $(LP)/drop_in_case.log; then echo "the derivative's abstract passed the pin check"; exit 1; fi
 	@grep "^LEF PINS FAIL" $(LP)/drop_in_case.log
 	@echo "drop-in cases: failed as they must"
 
 # sign-off of both levels, the flat checks and the engine, with the low-power configurations
 LP_SIGNOFF_VARS = SLICE_CONFIG=rob_slice_lp TOP_CONFIG=rob_top_lp SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-.PHONY: lp-signoff-slice lp-signoff-top lp-flat-timing lp-flat-ir lp-engine lp-handoff lp-power lp-cells lp-clock-report
+.PHONY: lp-signoff-slice lp-signoff-top lp-flat-timing lp-select-paths lp-flat-ir lp-engine lp-handoff lp-power lp-cells lp-clock-report
 lp-signoff-slice: $(LP_SLICE)/6_final.gds
 	signoff run signoff/rob_slice_lp.toml --out $(BUILD)/signoff/rob_slice_lp -j $(THREADS) $(SIGNOFF_FLAGS)
 lp-signoff-top: $(LP_TOP)/6_final.gds
 	signoff run signoff/rob_top_lp.toml --out $(BUILD)/signoff/rob_top_lp -j $(THREADS) $(SIGNOFF_FLAGS)
 lp-flat-timing: lp-views-top
 	$(MAKE) flat-timing $(LP_VIEWS) FLAT_TOP_VIEWS=$(LP_TOP)/views FLAT_SLICE_VIEWS=$(LP_SLICE)/views FLAT_LOGS=$(LP_TOP)/logs
+lp-select-paths: lp-views-top
+	$(MAKE) select-paths select-paths-case FLAT_TOP_VIEWS=$(LP_TOP)/views FLAT_SLICE_VIEWS=$(LP_SLICE)/views FLAT_LOGS=$(LP_TOP)/logs
 lp-flat-ir:
 	$(MAKE) flat-ir $(LP_SIGNOFF_VARS) FLAT_IR_TOP_DEF=$(LP_TOP)/5_eco.def FLAT_IR_SLICE_DEF=$(LP_SLICE)/5_eco.def \
 	  FLAT_IR_OUT=$(LP)/flat_ir
@@ -170,13 +175,13 @@ lp-clock-report: lp-views-top
 	@mkdir -p $(LP)/clock
 	@for corner in ss tt ff; do \
 	  case $$corner in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; ff) libs="$(FF_LIBS)" ;; esac; \
-	  for build in eco lp; do \
-	    if [ $$build = eco ]; then top=$(ECO_TOP)/views; slice=$(ECO_SLICE)/views; else top=$(LP_TOP)/views; slice=$(LP_SLICE)/views; fi; \
+	  for build in part lp; do \
+	    if [ $$build = part ]; then top=$(T)/views; slice=$(S)/views; else top=$(LP_TOP)/views; slice=$(LP_SLICE)/views; fi; \
 	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SDC=$(TOP_SDC) CLOCK_TOP=$$top CLOCK_SLICE=$$slice \
 	      sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl > $(LP)/clock/$${build}_$$corner.txt 2>&1 \
 	      || { tail -5 $(LP)/clock/$${build}_$$corner.txt; exit 1; }; \
 	  done; \
-	  python3 scripts/clock_compare.py $(LP)/clock/eco_$$corner.txt $(LP)/clock/lp_$$corner.txt --limit $(LP_PORT_SKEW) \
+	  python3 scripts/clock_compare.py $(LP)/clock/part_$$corner.txt $(LP)/clock/lp_$$corner.txt --limit $(LP_PORT_SKEW) \
 	    --groups completion egress register --shown core_clk top u_slice0 u_slice1 u_slice2 u_slice3 || exit 1; \
 	done
 
@@ -187,7 +192,7 @@ lp-clock-report-case:
 	@CLOCK_CORNER=ss CLOCK_LIBS="$(SS_LIBS)" CLOCK_SDC=constraints/rob_top_1ghz.sdc CLOCK_TOP=$(GRADE)/rob_top/views \
 	  CLOCK_SLICE=$(GRADE)/rob_slice/views sta -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
 	  > $(LP)/clock/grade_ss.txt 2>&1 || { tail -5 $(LP)/clock/grade_ss.txt; exit 1; }
-	@if python3 scripts/clock_compare.py $(LP)/clock/eco_ss.txt $(LP)/clock/grade_ss.txt --limit $(LP_PORT_SKEW) \
+	@if python3 scripts/clock_compare.py $(LP)/clock/part_ss.txt $(LP)/clock/grade_ss.txt --limit $(LP_PORT_SKEW) \
 	  --groups completion egress register > $(LP)/clock/case.log; then echo "the grade's arrivals passed"; exit 1; fi
 	@grep "^CLOCK COMPARE FAIL" $(LP)/clock/case.log
 lp-gate-slack-case: $(LP)/rob_slice/3_clock.odb
@@ -199,13 +204,13 @@ lp-gate-slack-case: $(LP)/rob_slice/3_clock.odb
 	  > /dev/null && grep -q "^GATE SLACK PASS" $(LP)/gate_slack_case/reports/gate_slack.txt; then \
 	  echo "the gate timing passed a 150 ps limit"; exit 1; fi
 	@grep "^GATE SLACK FAIL" $(LP)/gate_slack_case/reports/gate_slack.txt
-# power at TT on the workload, the 900 MHz part (revision 0x02) first, and the cells of each slice
+# power at TT on the workload, the 900 MHz part first, and the cells of each slice
 lp-power:
-	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top_eco $(BUILD)/signoff/rob_slice_eco \
+	python3 scripts/power_compare.py --before $(BUILD)/signoff/rob_top $(BUILD)/signoff/rob_slice \
 	  --after $(BUILD)/signoff/rob_top_lp $(BUILD)/signoff/rob_slice_lp
 	python3 scripts/power_groups.py $(BUILD)/signoff/rob_slice_lp $(LP_SLICE)/5_eco.def --top 12
 lp-cells:
-	python3 scripts/cell_counts.py rob_slice $(ECO_SLICE)/5_eco.def $(LP_SLICE)/5_eco.def
+	python3 scripts/cell_counts.py rob_slice $(S)/5_eco.def $(LP_SLICE)/5_eco.def
 	@grep -H "slvt" $(BUILD)/rob_slice/reports/5_eco.summary $(LP_SLICE)/reports/5_eco.summary
 
 # the hand-off views read back by their consumers, as for the derivative (scripts/read_views.py)
@@ -224,9 +229,9 @@ lp-read-views:
 lp-signoff: eco-rtl
 	$(MAKE) lp-slice lp-top lp-views-top lp-handoff
 	$(MAKE) -j1 -k lp-signoff-slice lp-signoff-top; status=$$?; \
-	  for target in lp-top-kept lp-top-kept-case lp-drop-in lp-drop-in-cases lp-clock-slew lp-gate-slack lp-gate-slack-case \
-	    lp-grant-trial lp-clock-report lp-clock-report-case lp-change-benches lp-change-benches-case lp-scan-shift lp-fourstate \
-	    lp-clock-slew-case lp-flat-timing lp-flat-ir lp-engine lp-read-views lp-lockstep lp-lockstep-cases lp-activity-lp \
+	  for target in lp-top-kept lp-top-kept-case lp-drop-in lp-clock-slew lp-gate-slack lp-gate-slack-case \
+	    lp-grant-trial lp-clock-report lp-change-benches lp-scan-shift lp-fourstate \
+	    lp-clock-slew-case lp-flat-timing lp-select-paths lp-flat-ir lp-engine lp-read-views lp-lockstep lp-lockstep-cases lp-activity-lp \
 	    lp-power lp-cells; do $(MAKE) $$target || status=1; done; exit $$status
 lp-release-signoff:
 	signoff run signoff/rob_slice_lp.toml --release --out $(BUILD)/signoff/release_rob_slice_lp -j $(THREADS) \
@@ -255,34 +260,30 @@ lp-images: $(LP_SLICE)/5_eco.odb
 	FLOW_LEFS="$(LEFS)" IMAGE_DEF=$(LP_SLICE)/5_eco.def IMAGE_PNG=runs/rob_slice_lp.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
 
-# the kept top's database, netlist and synthesized netlist, equal to the released ones; the base
-# layout-8 top, without revision 0x02's change, must fail
-LP_KEPT_REFERENCE ?= $(ECO_TOP)
+# the kept top's database, netlist and synthesized netlist, equal to the 900 MHz part's; a copy
+# whose DEF differs by one line must fail
+LP_KEPT_REFERENCE ?= $(T)
 .PHONY: lp-top-kept lp-top-kept-case
 lp-top-kept: $(LP_TOP)/5_eco.odb
 	@for file in 5_eco.def 5_eco.odb synth/rob_top.v; do \
 	  cmp -s $(LP_KEPT_REFERENCE)/$$file $(LP_TOP)/$$file || { echo "low-power top: $$file differs from $(LP_KEPT_REFERENCE)/$$file"; exit 1; }; \
 	  echo "low-power top: $$file equal to $(LP_KEPT_REFERENCE)/$$file ($$(md5sum < $(LP_TOP)/$$file | cut -c1-8))"; done
 lp-top-kept-case: $(LP_TOP)/5_eco.odb
-	@if $(MAKE) -s --no-print-directory lp-top-kept LP_KEPT_REFERENCE=$(BUILD)/rob_top > $(LP)/top_kept_case.log 2>&1; then \
-	  echo "the kept-top check passed the base top"; exit 1; fi
+	@rm -rf $(LP)/top_kept_case; mkdir -p $(LP)/top_kept_case/synth
+	@cp $(T)/5_eco.odb $(LP)/top_kept_case/; cp $(T)/synth/rob_top.v $(LP)/top_kept_case/synth/
+	@sed '1a # changed' $(T)/5_eco.def > $(LP)/top_kept_case/5_eco.def
+	@if $(MAKE) -s --no-print-directory lp-top-kept LP_KEPT_REFERENCE=$(LP)/top_kept_case > $(LP)/top_kept_case.log 2>&1; then \
+	  echo "the kept-top check passed a changed DEF"; exit 1; fi
 	@grep "differs" $(LP)/top_kept_case.log
 	@echo "kept top case: failed as it must"
 
-# revision 0x02's own benches on both netlists of both levels (synthesized and final); the base
-# layout-8 netlists, of revision 0x01, must fail them
-.PHONY: lp-change-benches lp-change-benches-case lp-scan-shift lp-fourstate
+# revision 0x02's own benches on both netlists of both levels (synthesized and final)
+.PHONY: lp-change-benches lp-scan-shift lp-fourstate
 lp-change-benches: lp-views-top eco-rtl
 	ENGINE_DIR=$(LP)/engine/synthesized ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
 	  tools/engine/change_benches.sh $(LP_TOP)/synth/rob_top.v $(LP_SLICE)/synth/rob_slice.v
 	ENGINE_DIR=$(LP)/engine/final ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
 	  tools/engine/change_benches.sh $(LP_TOP)/views/rob_top.v $(LP_SLICE)/views/rob_slice.v
-lp-change-benches-case: eco-rtl
-	@if ENGINE_DIR=$(LP)/engine/base ENGINE_THREADS=$(THREADS) ENGINE_BENCH_DIR=$(abspath $(ECO)/tb) \
-	  tools/engine/change_benches.sh $(T)/views/rob_top.v $(S)/views/rob_slice.v > $(LP)/engine/base.log 2>&1; then \
-	  echo "revision 0x02's benches passed the base netlists"; exit 1; fi
-	@grep "ID read 524f4201" $(LP)/engine/base.log | head -1
-	@echo "change benches case: failed as they must"
 
 # every chain of the low-power slice and top shifted alone, and the four-state run on its RTL
 lp-scan-shift: lp-views-top

@@ -13,8 +13,7 @@ spare_check = mkdir -p $(SPARE_WORK); \
   grep -E "^(MISS|USED|STOCK|SPARES) " $(SPARE_WORK)/$(1)$(if $(4),_eco).log || tail -5 $(SPARE_WORK)/$(1)$(if $(4),_eco).log; \
   [ $$status -eq 0 ] && grep -q "^SPARES PASS" $(SPARE_WORK)/$(1)$(if $(4),_eco).log
 
-.PHONY: check-spares check-spares-slice check-spares-top spare-cases spare-map eco-check-spares eco-spare-cases \
-  eco-spare-map
+.PHONY: check-spares check-spares-slice check-spares-top spare-cases spare-map
 
 # both levels are checked before the target fails
 check-spares: $(S)/5_eco.odb $(T)/5_eco.odb
@@ -61,29 +60,3 @@ spare-map: $(S)/5_eco.odb $(T)/5_eco.odb
 	  --lefs "$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	  --level rob_slice $(S)/reports/spares.plan $(S)/5_eco.def \
 	  --level rob_top $(T)/reports/spares.plan $(T)/5_eco.def
-
-# Changed layouts, each against its release's plan and the change file that made it. The top reads the changed
-# slice's abstract where its views were written.
-SPARE_ECO = $(BUILD)/eco
-SPARE_SLICE_CHANGE ?= eco/rob_slice.eco
-SPARE_TOP_CHANGE ?= eco/rob_top.eco
-SPARE_ECO_TOP_LEFS = $(LEFS) $(firstword $(wildcard $(SPARE_ECO)/rob_slice/views/rob_slice.lef) $(S)/views/rob_slice.lef)
-
-eco-check-spares: $(BUILD)/eco/rob_slice/5_eco.odb $(BUILD)/eco/rob_top/5_eco.odb
-	@failed=0; \
-	{ $(call spare_check,rob_slice,$(SPARE_ECO)/rob_slice/5_eco.def,$(LEFS),$(SPARE_SLICE_CHANGE)); } || failed=1; \
-	{ $(call spare_check,rob_top,$(SPARE_ECO)/rob_top/5_eco.def,$(SPARE_ECO_TOP_LEFS),$(SPARE_TOP_CHANGE)); } || failed=1; \
-	exit $$failed
-
-# the cases of tests/cases/spares/eco_cases.txt on the changed slice, then the changed slice itself
-eco-spare-cases: $(BUILD)/eco/rob_slice/5_eco.odb
-	@$(call spare_cases,tests/cases/spares/eco_cases.txt,$(SPARE_ECO)/rob_slice/5_eco.def,$(SPARE_SLICE_CHANGE))
-	@$(call spare_check,rob_slice,$(SPARE_ECO)/rob_slice/5_eco.def,$(LEFS),$(SPARE_SLICE_CHANGE))
-	@echo "eco spare cases: failed as they must, and the changed layout passed"
-
-eco-spare-map: $(BUILD)/eco/rob_slice/5_eco.odb $(BUILD)/eco/rob_top/5_eco.odb
-	@mkdir -p $(BUILD)/docs
-	python3 scripts/spare_map.py --run $(BUDGET_RUN) --out $(BUILD)/docs/spares_eco.rst \
-	  --lefs "$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-	  --level rob_slice $(S)/reports/spares.plan $(SPARE_ECO)/rob_slice/5_eco.def --change rob_slice $(SPARE_SLICE_CHANGE) \
-	  --level rob_top $(T)/reports/spares.plan $(SPARE_ECO)/rob_top/5_eco.def --change rob_top $(SPARE_TOP_CHANGE)

@@ -49,3 +49,10 @@ reason = "every flop becomes its scan twin after the floorplan, and the chains a
 # the specification's macro power estimates, added to each bank's own
 [power]
 macro_mw.fakeram7_128x64 = 4.0
+
+# revision 0x02: STICKY bit 4 CONFLICT at exact edges (sweeps over one forced conflict) and under
+# colliding traffic with clears and a core reset
+[[extra_bench]]
+top = "rob_slice_revision_tb"
+files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_slice_revision_tb.sv"]
+plusargs = ["+test=edges", "+test=traffic"]

@@ -7,12 +7,12 @@ synth = "build/lp/rob_slice/synth/rob_slice.v"
 def = "build/lp/rob_slice/5_eco.def"
 gds = "build/lp/rob_slice/6_final.gds"
 
-# The low-power build is a drop-in for the released slice: outline, pins, pin order and
-# ports as in layout-8 with revision 0x02's change, with a new placement and tree.
+# The low-power build is a drop-in for the 900 MHz slice: outline, pins, pin order and ports
+# as there, with a new placement and tree.
 [frozen]
-start = "build/eco/rob_slice/5_eco.def"
+start = "build/rob_slice/5_eco.def"
 keep = ["outline", "pins", "pin_order", "ports"]
-reason = "drop-in for the 900 MHz slice: the released outline, pin shapes, pin order and ports of layout-8"
+reason = "drop-in for the 900 MHz slice: its outline, pin shapes, pin order and ports"
 
 # the power aim of the low-power build (the plan document, The low-power build)
 [[goal]]

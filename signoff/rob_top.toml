@@ -75,8 +75,16 @@ reason = "read data held on core_clk from the acknowledge until the next access"
 [power.macro_mw]
 fakeram_256x64 = 6.0
 
-# two marches in a row and a core reset after them, clean and with a stuck macro
+# two marches in a row and a core reset after them, clean and with a stuck macro; the copy patched
+# by eco/bench.patch, which expects the ID of revision 0x02
 [[extra_bench]]
 top = "rob_top_march_twice_tb"
-files = ["tb/rob_top_march_twice_tb.sv"]
+files = ["build/eco/tb/rob_top_march_twice_tb.sv"]
 plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_stuck=u_fifo0.u_sram1"]
+
+# revision 0x02 (doc/interface.rst, Revisions): the ID; every port's parity counter to 0xFFFF and
+# held there, with writes at 0xFFFE and 0xFFFF on the edge of a count; CONFLICT in all four slices
+[[extra_bench]]
+top = "rob_top_revision_tb"
+files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
+plusargs = ["+test=id", "+test=conflict", "+test=parity"]

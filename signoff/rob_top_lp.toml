@@ -1,22 +1,21 @@
 include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
 design = "designs/rob_top_lp.json"
 
-# the low-power build's top: layout-8's top with revision 0x02's change, its database kept,
-# with the low-power slice inside (make lp-top)
+# the low-power build's top: the 900 MHz part's top database kept, with the low-power slice
+# inside (make lp-top)
 [files]
 synth = "build/lp/rob_top/synth/rob_top.v"
 def = "build/lp/rob_top/5_eco.def"
 gds = "build/lp/rob_top/6_final.gds"
 
-# The top is layout-8's with revision 0x02's change, kept whole: the low-power slice has the
-# released outline, pins and ports, so only the slice's views and stream change. The database
-# is a copy (make lp-top-kept compares it with the changed top's), and is held here to the
-# same table as revision 0x02's change against the base layout-8 top.
+# The top is the 900 MHz part's, kept whole: the low-power slice has its outline, pins and
+# ports, so only the slice's views and stream change. The database is a copy (make lp-top-kept
+# compares it with the 900 MHz part's), and is held here to it with every layer.
 [frozen]
 start = "build/rob_top/5_eco.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "layout-8's top with revision 0x02's metal-only change, kept: cells, pins and outline as released, with M4 to M9 and their vias held"
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the 900 MHz part's top kept: cells, pins, outline and every layer as there"
 
 # the power aim of the low-power build (the plan document, The low-power build)
 [[goal]]
