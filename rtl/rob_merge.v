@@ -13,6 +13,7 @@ module rob_merge (
   localparam [10:0] CAPACITY = 11'd512;
 
   reg [1:0]  ready;
+  reg        single_turn;
   reg [1:0]  spare_valid;
   reg [63:0] spare_desc0;
   reg [63:0] spare_desc1;
@@ -26,6 +27,7 @@ module rob_merge (
   wire [10:0] occupancy;
   wire        room_both;
   wire        room_one;
+  wire        single_one;
   wire [1:0]  ready_next;
 
   // a slice's offer or the one parked from an earlier cycle
@@ -69,14 +71,25 @@ module rob_merge (
   assign occupancy = {1'b0, fifo_level} + {10'd0, spare_valid[0]} + {10'd0, spare_valid[1]} + {10'd0, arrive[0]} + {10'd0, arrive[1]};
   assign room_both = occupancy <= CAPACITY - 11'd2;
   assign room_one = occupancy == CAPACITY - 11'd1;
-  assign ready_next[0] = !spare_next[0] & (room_both | room_one);
-  assign ready_next[1] = !spare_next[1] & (room_both | (room_one & !ready_next[0]));
+
+  // a single free entry alternates between offering slices, so a fifo that
+  // drains one a cycle cannot starve either of them
+  assign single_one = !spare_next[1] & (spare_next[0] | (slice_valid[1] & (single_turn | !slice_valid[0])));
+  assign ready_next[0] = !spare_next[0] & (room_both | (room_one & !single_one));
+  assign ready_next[1] = !spare_next[1] & (room_both | (room_one & single_one));
 
   always @(posedge clk) begin
     if (reset | hold)
       ready <= 2'b00;
     else
       ready <= ready_next;
+  end
+
+  always @(posedge clk) begin
+    if (reset | hold)
+      single_turn <= 1'b0;
+    else if (room_one)
+      single_turn <= !single_one;
   end
 
   assign slice_ready = ready;
