@@ -332,10 +332,11 @@ flat-timing: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
 # on the flat engine; the case holds them as the constraints once did, and must fail
 SELECT_SLICE_PINS := u_march.active_q*/QN
 SELECT_TOP_PINS := u_fifo_march.active_q*/QN
+SELECT_LOGS = $(FLAT_LOGS)
 SELECT_FLAT_PINS := $(SELECT_TOP_PINS) $(foreach slice,0 1 2 3,u_slice$(slice)/$(SELECT_SLICE_PINS))
 select_run = SELECT_LIBS="$(2)" SELECT_SDC=$(3) SELECT_PINS="$(4)" SELECT_TOP=$(5) SELECT_NETLISTS="$(6)" SELECT_SPEFS="$(7)" \
-  sta -no_splash -exit -threads $(THREADS) scripts/select_paths.tcl > $(FLAT_LOGS)/select_$(1).log 2>&1; \
-  grep -h -E "^select |^Error" $(FLAT_LOGS)/select_$(1).log; grep -q "^SELECT PATHS PASS" $(FLAT_LOGS)/select_$(1).log
+  sta -no_splash -exit -threads $(THREADS) scripts/select_paths.tcl > $(SELECT_LOGS)/select_$(1).log 2>&1; \
+  grep -h -E "^select |^Error" $(SELECT_LOGS)/select_$(1).log; grep -q "^SELECT PATHS PASS" $(SELECT_LOGS)/select_$(1).log
 select-paths: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
 	@failed=0; for corner in ss ff; do \
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
@@ -346,7 +347,7 @@ select-paths: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
 select-paths-case: $(FLAT_TOP_VIEWS)/rob_top_ss.lib
 	@if SELECT_CASE=tests/cases/select_held.tcl $(call select_run,case,$(SS_LIBS),$(SLICE_SDC),$(SELECT_SLICE_PINS),rob_slice,$(FLAT_SLICE_VIEWS)/rob_slice.v,- $(FLAT_SLICE_VIEWS)/rob_slice.spef); then \
 	  echo "the select check passed tests/cases/select_held.tcl"; exit 1; fi
-	@grep -q "no timed path" $(FLAT_LOGS)/select_case.log
+	@grep -q "no timed path" $(SELECT_LOGS)/select_case.log
 	@echo "tests/cases/select_held.tcl: failed as it must"
 
 # whole sign-off of each level, one at a time; a grade's build names its own configurations
@@ -393,6 +394,17 @@ check-macros-case: $(S)/1_floorplan.odb
 	  echo "the macro check passed tests/cases/bad_macro_grid.tcl"; exit 1; fi
 	@grep "FLOW-FAIL macro .* is off the placement site grid" $(S)/logs/check_macros_case.log
 	@echo "tests/cases/bad_macro_grid.tcl: failed as it must"
+
+# the same on the slice's synthesized netlist with ideal wires, for CI
+select-paths-synth: SELECT_LOGS = $(S)/logs
+select-paths-synth: export SELECT_IDEAL = 1
+select-paths-synth: $(S)/synth/rob_slice.v
+	@mkdir -p $(S)/logs
+	@$(call select_run,synth,$(SS_LIBS),$(SLICE_SDC),$(SELECT_SLICE_PINS),rob_slice,$(S)/synth/rob_slice.v,)
+	@if SELECT_CASE=tests/cases/select_held.tcl $(call select_run,synth_case,$(SS_LIBS),$(SLICE_SDC),$(SELECT_SLICE_PINS),rob_slice,$(S)/synth/rob_slice.v,); then \
+	  echo "the select check passed tests/cases/select_held.tcl"; exit 1; fi
+	@grep -q "no timed path" $(S)/logs/select_synth_case.log
+	@echo "tests/cases/select_held.tcl: failed as it must"
 
 # the read path rule alone on both final layouts
 check-read-path: $(S)/5_eco.odb $(T)/5_eco.odb

@@ -21,13 +21,16 @@ foreach {path spef} $::env(SELECT_SPEFS) {
 proc read_constraints {file} {
   source $file
 }
-set ::clock_tree_built 1
+# a synthesized netlist has no tree yet, so its clocks stay ideal there
+set ::clock_tree_built [expr {![info exists ::env(SELECT_IDEAL)]}]
 set ::env(SIGNOFF_MODE) bist
 read_constraints $::env(SELECT_SDC)
 if {[info exists ::env(SELECT_CASE)]} {
   source $::env(SELECT_CASE)
 }
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 set failed 0
 foreach pattern $::env(SELECT_PINS) {
