@@ -257,12 +257,6 @@ written with 0. A bit that is set on the same edge as a write clears it stays se
 new event wins over a clear. Core reset clears every sticky bit. (``PARITY_STICKY`` at
 the top differs: there a clear wins over an error on the same edge.)
 
-In both revisions a ``DUPLICATE``, ``STALE`` or ``UNIMPLEMENTED`` event in the cycle in
-which a write clears that event's own counter (``DUPLICATE_COUNT``, ``STALE_COUNT`` or
-``UNIMPL_COUNT``) sets its sticky bit only if the slice's counters are clocked on the
-next edge for another reason (another event, or a status register access). On an
-otherwise idle slice the bit stays clear. ``CONFLICT`` and ``WINDOW_WAIT`` are not
-affected.
 A completion that passes the window check and is then cancelled by a disable
 counts in both ``ACCEPT_COUNT`` and ``DISABLED_COUNT``. Counters and
 ``WAIT_STATUS`` follow their events by one cycle.
