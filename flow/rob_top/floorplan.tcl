@@ -64,7 +64,8 @@ place_macro -macro_name u_slice1 -location [list $east $north] -orientation R180
 
 # FIFO macros at the east end of the spine: each port's pair faces a common channel
 # with its input flops, eg0 along the north side and eg1 along the south side, with
-# a column for the egress registers between them and the east edge
+# a column for the egress registers between them and the east edge. Each lies on the
+# placement site grid.
 set fifo_width 16.72
 set fifo_height 42.0
 set fifo_channel 10.044
@@ -76,7 +77,7 @@ set north_y [snap_down [expr {$spine_top - 1.08 - $fifo_height}] 0.048]
 set south_y [snap_up [expr {$spine_bottom + 1.08}] 0.048]
 foreach {port x y} [list 0 $eg0_x $north_y 1 $eg1_x $south_y] {
   place_macro -macro_name u_fifo$port.u_sram0.u_macro -location [list $x $y] -orientation MY -exact
-  place_macro -macro_name u_fifo$port.u_sram1.u_macro -location [list [expr {$x + $fifo_width + $fifo_channel}] $y] \
+  place_macro -macro_name u_fifo$port.u_sram1.u_macro -location [list [snap_up [expr {$x + $fifo_width + $fifo_channel}] 0.054] $y] \
     -orientation R0 -exact
 }
 
