@@ -406,6 +406,11 @@ select-paths-synth: $(S)/synth/rob_slice.v
 	@grep -q "no timed path" $(S)/logs/select_synth_case.log
 	@echo "tests/cases/select_held.tcl: failed as it must"
 
+# each fault's bench on every part's RTL, and on a copy with the fault put back, where it must fail
+.PHONY: fault-benches
+fault-benches:
+	tools/fault_benches.sh $(BUILD)/fault_benches
+
 # the read path rule alone on both final layouts
 check-read-path: $(S)/5_eco.odb $(T)/5_eco.odb
 	CHECK_RULES=read_path CHECK_LEVEL=rob_slice CHECK_DEF=$(S)/5_eco.def $(CHECK_RUN) scripts/check_floorplan.tcl

@@ -56,3 +56,9 @@ macro_mw.fakeram7_128x64 = 4.0
 top = "rob_slice_revision_tb"
 files = ["build/d128/tb/rob_model.sv", "build/d128/tb/rob_slice_revision_tb.sv"]
 plusargs = ["+test=edges", "+test=traffic"]
+
+# a sticky bit's event against a clear of its own counter, swept over the edges, idle and under traffic
+[[extra_bench]]
+top = "rob_slice_sticky_tb"
+files = ["tb/rob_slice_sticky_tb.sv"]
+plusargs = ["+test=clear_sweep", "+test=traffic"]

@@ -107,3 +107,9 @@ plusargs = ["+test=id", "+test=conflict", "+test=parity"]
 top = "rob_top_grade_tb"
 files = ["build/eco/tb/rob_model.sv", "grade/tb/rob_top_grade_tb.sv"]
 plusargs = ["+test=window_edge", "+test=late_copy", "+test=restart", "+test=disable", "+test=credits", "+test=rates"]
+
+# the egress merge under back-pressure: a port's backlog after it opens, and random ready
+[[extra_bench]]
+top = "rob_top_merge_tb"
+files = ["tb/rob_top_merge_tb.sv"]
+plusargs = ["+test=backlog", "+test=random_ready"]

@@ -99,3 +99,9 @@ plusargs = ["+test=id", "+test=conflict", "+test=parity"]
 top = "rob_top_d128_tb"
 files = ["build/d128/tb/rob_model.sv", "build/d128/tb/rob_top_d128_tb.sv"]
 plusargs = ["+test=upper_locals", "+test=fairness", "+test=wrap", "+test=no_unimpl", "+test=rates"]
+
+# the egress merge under back-pressure: a port's backlog after it opens, and random ready
+[[extra_bench]]
+top = "rob_top_merge_tb"
+files = ["tb/rob_top_merge_tb.sv"]
+plusargs = ["+test=backlog", "+test=random_ready"]

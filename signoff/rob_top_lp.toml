@@ -105,3 +105,9 @@ plusargs = ["+seed=1", "+seed=4 +bist_stuck=u_slice1.g_bank[6]", "+seed=2 +bist_
 top = "rob_top_revision_tb"
 files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
 plusargs = ["+test=id", "+test=conflict", "+test=parity"]
+
+# the egress merge under back-pressure: a port's backlog after it opens, and random ready
+[[extra_bench]]
+top = "rob_top_merge_tb"
+files = ["tb/rob_top_merge_tb.sv"]
+plusargs = ["+test=backlog", "+test=random_ready"]
