@@ -24,8 +24,8 @@ cells="models/fakeram7_128x64.v models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t
 cells="$cells $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # one line a run: name, file list, top, plusargs; the units and benches taken by name from the folders
-python3 - "$rtl" "$benches" designs/rob_slice_eco.json signoff/rob_slice_eco.toml \
-  designs/rob_top_eco.json signoff/rob_top_eco.toml > "$work/runs.txt" <<'EOF' || { echo "locked bench: cannot read the bench lists"; exit 1; }
+python3 - "$rtl" "$benches" designs/rob_slice.json signoff/rob_slice.toml \
+  design.json signoff/rob_top.toml > "$work/runs.txt" <<'EOF' || { echo "locked bench: cannot read the bench lists"; exit 1; }
 import json, os, sys, tomllib
 
 rtl, benches = sys.argv[1], sys.argv[2]
