@@ -34,15 +34,17 @@ expect_failure() {
   return 0
 }
 
+# revision 0x02's benches, patched from the locked ones, which every part's sign-off runs
+step revision_benches make eco-rtl
+
 # function: lock, design, benches and mutants
 step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_slice
 step top_function signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_rob_top
 
-# revision 0x02: the change's benches on the patched RTL and on the released one, and the
-# function checks of the change's configurations
+# revision 0x02's own benches on the RTL, and each fault's bench on every part's RTL and on
+# the fault put back
 step change_bench make eco-bench
-step change_slice_function signoff run signoff/rob_slice_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_slice_eco
-step change_top_function signoff run signoff/rob_top_eco.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_rob_top_eco
+step fault_benches make fault-benches
 
 # the 1 GHz grade: its benches on its RTL, and its own bench against the 900 MHz RTL
 step grade_bench make grade-bench
@@ -63,6 +65,9 @@ step lp_top_function signoff run signoff/rob_top_lp.toml --only lock,design,benc
 
 # flow through global placement of the slice, and the netlist proved equal to the RTL
 step slice_flow make ci-flow THREADS="$threads"
+
+# the memory test select's paths timed in bist on the synthesized slice, and failing when held
+step select_paths make select-paths-synth THREADS="$threads"
 
 # constraints and taps of both levels
 step early make ci-early THREADS="$threads"
