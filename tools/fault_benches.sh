@@ -1,12 +1,18 @@
 #!/bin/bash
 # The benches of tests/cases/faults/benches.txt in Poppy: every test on the RTL of each part
 # must end with BENCH PASS, and on a copy of the RTL with the line's fault patch applied at
-# least one test must fail with an error or BENCH FAIL.
+# least one test must fail with an error or BENCH FAIL. With --bench, one bench alone on the
+# 900 MHz part's RTL, as sign-off's fault check runs it on a copy with the fault put back.
 #
-#   tools/fault_benches.sh WORKDIR
+#   tools/fault_benches.sh [--bench TOP] WORKDIR
 set -u
+only=""
+if [ "${1:-}" = "--bench" ]; then
+  only=$2
+  shift 2
+fi
 if [ $# -ne 1 ]; then
-  echo "usage: tools/fault_benches.sh WORKDIR"
+  echo "usage: tools/fault_benches.sh [--bench TOP] WORKDIR"
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -63,8 +69,9 @@ failed=0
 lines=0
 while read -r patch bench level tests; do
   case "$patch" in ''|\#*) continue ;; esac
-  lines=$((lines + 1))
   top=$(basename "$bench" .sv)
+  [ -z "$only" ] || [ "$top" = "$only" ] || continue
+  lines=$((lines + 1))
   case $level in
     top) parts=$top_parts ;;
     slice) parts=$slice_parts ;;
@@ -73,6 +80,7 @@ while read -r patch bench level tests; do
   esac
 
   # every test on each part's RTL must pass
+  [ -z "$only" ] || parts=${parts%% *}
   for part in $parts; do
     design=${part%%:*}
     period=${part##*:}
@@ -85,6 +93,8 @@ while read -r patch bench level tests; do
       [ "$result" = pass ] || failed=1
     done
   done
+
+  [ -z "$only" ] || continue
 
   # with the fault put back into a copy of rtl/, the first part must fail at least one test
   copy="$work/faults/$(basename "$patch" .patch)"
@@ -117,11 +127,11 @@ while read -r patch bench level tests; do
 done < tests/cases/faults/benches.txt
 
 if [ $lines -eq 0 ]; then
-  echo "fault benches: tests/cases/faults/benches.txt lists no bench"
+  echo "fault benches: tests/cases/faults/benches.txt lists no bench ${only}"
   failed=1
 fi
 if [ $failed -ne 0 ]; then
-  echo "FAULT BENCHES FAIL"
+  echo "FAULT BENCHES FAIL${only:+: $only did not pass on the RTL}"
   exit 1
 fi
-echo "FAULT BENCHES PASS"
+echo "FAULT BENCHES PASS${only:+: $only on the RTL}"
