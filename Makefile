@@ -407,9 +407,12 @@ select-paths-synth: $(S)/synth/rob_slice.v
 	@echo "tests/cases/select_held.tcl: failed as it must"
 
 # each fault's bench on every part's RTL, and on a copy with the fault put back, where it must fail
-.PHONY: fault-benches
+.PHONY: fault-benches fault-bench
 fault-benches:
 	tools/fault_benches.sh $(BUILD)/fault_benches
+# one of them alone on the 900 MHz part's RTL, for sign-off's fault check
+fault-bench:
+	tools/fault_benches.sh --bench $(FAULT_BENCH) $(BUILD)/fault_bench_$(FAULT_BENCH)
 
 # the read path rule alone on both final layouts
 check-read-path: $(S)/5_eco.odb $(T)/5_eco.odb

@@ -66,4 +66,5 @@ plusargs = ["+test=clear_sweep", "+test=traffic"]
 # the lost sticky bit put back must fail the sticky bench
 [[fault]]
 patch = "tests/cases/faults/sticky_lost.patch"
-fails = "bench"
+command = "make fault-bench FAULT_BENCH=rob_slice_sticky_tb"
+says = "FAULT BENCHES FAIL: rob_slice_sticky_tb did not pass on the RTL"

@@ -98,4 +98,5 @@ plusargs = ["+test=backlog", "+test=random_ready"]
 # the starving merge put back must fail the merge bench
 [[fault]]
 patch = "tests/cases/faults/merge_starves.patch"
-fails = "bench"
+command = "make fault-bench FAULT_BENCH=rob_top_merge_tb"
+says = "FAULT BENCHES FAIL: rob_top_merge_tb did not pass on the RTL"
