@@ -73,8 +73,8 @@ module rob_csr_front (
 
   assign core_in_reset = !core_pin_high | core_reset_done;
 
-  // a new access waits until the previous handshake is back at zero
-  assign start = (state == IDLE) & csr_req & !ack & !ack_seen;
+  // a new access starts out of reset, once the previous handshake is back at zero
+  assign start = !reg_reset & (state == IDLE) & csr_req & !ack & !ack_seen;
 
   always @(posedge reg_clk) begin
     if (reg_reset) begin
@@ -101,7 +101,12 @@ module rob_csr_front (
           end
         end
         default: begin
-          if (!ack_seen && !core_in_reset && elapsed >= MINIMUM_CYCLES) begin
+          // data read before a core reset may be returned only within 12 core_clk
+          // cycles of it, so an access that sees the reset here starts again from
+          // the held request and is served after the reset
+          if (core_in_reset) begin
+            state <= IDLE;
+          end else if (!ack_seen && elapsed >= MINIMUM_CYCLES) begin
             state <= IDLE;
             ack <= 1'b1;
           end
@@ -118,11 +123,13 @@ module rob_csr_front (
       read_data_out <= read_data_hold;
   end
 
-  // request fields, held for the core side until the handshake returns to zero
+  // request fields, held for the core side until the handshake returns to zero.
+  // the gate stays shut in reset, because a request cut short by the reset may
+  // still be crossing with them, and the fields need no reset
   rob_clock_gate u_field_gate (
     .clk         (reg_clk),
     .enable      (start),
-    .reset       (reg_reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (field_clk)
   );
