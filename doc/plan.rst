@@ -322,8 +322,13 @@ The register front end on ``reg_clk`` passes each access to the core clock by
 a four-phase handshake of synchronised levels, with the request fields and the
 read data held in registers that the handshake qualifies. The read-data
 register is loaded only in the core domain, outside every gated group and
-without reset, and its load enable is low during core reset. The core side
-serves the top's registers and the slices through the register bus.
+without reset, and its load enable is low during core reset. The request-field
+registers have no reset, and their clock gate opens only when an access
+starts, never in register reset, because a request cut short by that reset
+may still be crossing with them. An access whose acknowledge has been seen
+when the front end sees a core reset starts again from the held request and is
+served after the reset. The core side serves the top's registers and the
+slices through the register bus.
 
 The BIST controller starts one engine in each slice and one for the four FIFO
 macros through the four-phase ``mb_*`` handshake, collects their fail bits and
@@ -341,7 +346,8 @@ synchronised by two flip-flops. The core reset passes one distribution
 register in the top and the slice's own input register (``rst_n`` is
 registered in the slice), and the top's port logic uses a reset of the same
 depth, so no port accepts while a slice is in reset. Each clock-gate wrapper
-ORs the synchronised reset into its enable.
+ORs the synchronised reset into its enable, and only the gate of the register
+front end's request fields ties that input low.
 
 Scan
 ----

@@ -89,6 +89,12 @@ top = "rob_top_revision_tb"
 files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
 plusargs = ["+test=id", "+test=conflict", "+test=parity"]
 
+# a register access met by a core reset, swept over the reset's start, for reads and writes
+[[extra_bench]]
+top = "rob_top_csr_reset_tb"
+files = ["tb/rob_top_csr_reset_tb.sv"]
+plusargs = ["+test=read_sweep", "+test=write_sweep"]
+
 # the egress merge under back-pressure: a port's backlog after it opens, and random ready
 [[extra_bench]]
 top = "rob_top_merge_tb"
@@ -100,3 +106,17 @@ plusargs = ["+test=backlog", "+test=random_ready"]
 patch = "tests/cases/faults/merge_starves.patch"
 command = "make fault-bench FAULT_BENCH=rob_top_merge_tb"
 says = "FAULT BENCHES FAIL: rob_top_merge_tb did not pass on the RTL"
+
+# the acknowledge after a core reset with the data from before it, put back, must fail the
+# register reset bench
+[[fault]]
+patch = "tests/cases/faults/csr_reset_ack.patch"
+command = "make fault-bench FAULT_BENCH=rob_top_csr_reset_tb"
+says = "FAULT BENCHES FAIL: rob_top_csr_reset_tb did not pass on the RTL"
+
+# the request fields reloaded in register reset, put back, must fail the front end's bench with
+# a delayed request wire
+[[fault]]
+patch = "tests/cases/faults/csr_field_reload.patch"
+command = "make fault-bench FAULT_BENCH=rob_csr_front_tb"
+says = "FAULT BENCHES FAIL: rob_csr_front_tb did not pass on the RTL"

@@ -108,6 +108,12 @@ top = "rob_top_grade_tb"
 files = ["build/eco/tb/rob_model.sv", "grade/tb/rob_top_grade_tb.sv"]
 plusargs = ["+test=window_edge", "+test=late_copy", "+test=restart", "+test=disable", "+test=credits", "+test=rates"]
 
+# a register access met by a core reset, swept over the reset's start, for reads and writes
+[[extra_bench]]
+top = "rob_top_csr_reset_tb"
+files = ["tb/rob_top_csr_reset_tb.sv"]
+plusargs = ["+test=read_sweep", "+test=write_sweep"]
+
 # the egress merge under back-pressure: a port's backlog after it opens, and random ready
 [[extra_bench]]
 top = "rob_top_merge_tb"

@@ -100,6 +100,12 @@ top = "rob_top_d128_tb"
 files = ["build/d128/tb/rob_model.sv", "build/d128/tb/rob_top_d128_tb.sv"]
 plusargs = ["+test=upper_locals", "+test=fairness", "+test=wrap", "+test=no_unimpl", "+test=rates"]
 
+# a register access met by a core reset, swept over the reset's start, for reads and writes
+[[extra_bench]]
+top = "rob_top_csr_reset_tb"
+files = ["tb/rob_top_csr_reset_tb.sv"]
+plusargs = ["+test=read_sweep", "+test=write_sweep"]
+
 # the egress merge under back-pressure: a port's backlog after it opens, and random ready
 [[extra_bench]]
 top = "rob_top_merge_tb"

@@ -106,6 +106,12 @@ top = "rob_top_revision_tb"
 files = ["build/eco/tb/rob_model.sv", "build/eco/tb/rob_top_revision_tb.sv"]
 plusargs = ["+test=id", "+test=conflict", "+test=parity"]
 
+# a register access met by a core reset, swept over the reset's start, for reads and writes
+[[extra_bench]]
+top = "rob_top_csr_reset_tb"
+files = ["tb/rob_top_csr_reset_tb.sv"]
+plusargs = ["+test=read_sweep", "+test=write_sweep"]
+
 # the egress merge under back-pressure: a port's backlog after it opens, and random ready
 [[extra_bench]]
 top = "rob_top_merge_tb"
