@@ -62,8 +62,15 @@ cells).
        unasked and BIST holds every ``cpl<i>_ready`` low after reset.
      - high
      - Each clock-gate wrapper ORs the synchronised reset into its enable.
+       The register front end's request-field gate (``u_field_gate``) does
+       not: its reset input is tied low, so it stays shut in register reset,
+       where a request cut short may still be crossing with the fields, and
+       no access starts in reset.
      - Top bench resets from a random start state, netlist runs of the
-       bench, and the four-state reset simulation.
+       bench, and the four-state reset simulation. The field gate:
+       ``tb/rob_csr_front_tb.sv`` tests ``delayed_request`` and
+       ``late_stage``, and its fault patch
+       (``tests/cases/faults/csr_field_reload.patch``).
    * - R5
      - About 190 mW at the typical corner on 0.065 mm2 gives an
        estimated 3.1% drop across the die and 4.8% around the FIFO macros,
@@ -329,11 +336,14 @@ Revision 0x02
 -------------
 
 The metal-only change of revision 0x02 (the Revisions section of the interface
-document) was given, with its specification, RTL patches and change files, to a
-reviewer who had no part in it. The reviewer traced every pin path of the change
-files in the released netlists, compared the changed netlists with the patched RTL
-gate by gate on random and exhaustive inputs, and timed the changed paths. M1 to M5
-are its findings. F1 and O1 were found while the change's benches were written.
+document), which the layouts of releases 1.3 to 1.6 carried, was given, with its
+specification, RTL patches and change files, to a reviewer who had no part in it.
+The reviewer traced every pin path of the change files in the released netlists,
+compared the changed netlists with the patched RTL gate by gate on random and
+exhaustive inputs, and timed the changed paths. M1 to M5 are its findings. F1 and
+O1 were found while the change's benches were written. The 900 MHz part is built
+from the sources, which hold revision 0x02, and the change's own checks run at
+commit ``80a12e9``.
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +365,17 @@ are its findings. F1 and O1 were found while the change's benches were written.
        and counter clear on every edge around it), the top's takes every
        port's counter to 0xFFFF with writes at 0xFFFE and 0xFFFF on the edge
        of a count, and sets ``CONFLICT`` in each slice.
-     - ``make eco-bench`` (pass on the patched RTL, fail on the released
-       one); bench, coverage, mutants and gatesim of the change's sign-off.
+     - ``make eco-bench`` (pass on the RTL); bench, coverage, mutants and
+       gatesim of the sign-off of every part.
    * - M2
      - A spare flip-flop shifted in as 1 captures 1 in revision 0x02 and 0 in
        0x01, and the changed read and enable logic captures other values, so
        scan patterns of 0x01 fail good 0x02 parts.
      - medium
-     - The Revisions section states that patterns are generated again from
-       the changed netlists.
-     - ``make eco-scan-shift`` and the engine shift run on the changed
-       netlists (the chains are unchanged); pattern generation is not part
-       of this project.
+     - The Revisions section states that patterns are made for each part
+       from its own netlists.
+     - ``make scan-shift`` and the engine shift run on each part's own
+       netlists; pattern generation is not part of this project.
    * - M3
      - In both revisions, a duplicate in cycle N with a write to
        ``DUPLICATE_COUNT`` acting at edge N+1 leaves ``STICKY`` bit 0 clear
@@ -374,28 +383,33 @@ are its findings. F1 and O1 were found while the change's benches were written.
        which the clear drops, and not the flag that sets the sticky bit. The
        same holds for ``STALE`` and ``UNIMPLEMENTED``.
      - low
-     - Not changed in revision 0x02, which changes nothing else. The slice
-       sticky bits paragraph of the interface states the limit. A later RTL
-       revision can add the three flags to the counters' gate enable.
-     - Open. Listed in the README.
+     - Fixed in the RTL: the counters' clock gate enable takes
+       ``duplicate_flag``, ``stale_flag`` and ``unimplemented_flag``, so
+       the event sets its sticky bit whatever the clear. The interface lists
+       the loss among the differences of the earlier parts.
+     - ``tb/rob_slice_sticky_tb.sv`` tests ``clear_sweep`` and ``traffic``
+       in the sign-off of every slice, and its fault patch
+       (``tests/cases/faults/sticky_lost.patch``), which the bench must
+       fail.
    * - M4
      - doc/eco.rst said a change's masks start at M3, while its wires use the
        M1 enclosures of new pin vias, V1, M2, V2 and M3.
      - low
      - Corrected: M1 to M3 with V1 and V2 change, V3 and above stay.
-     - Frozen check of the change (layers V3 and above unchanged).
+     - Frozen check of the change (layers V3 and above unchanged), at commit
+       ``80a12e9``.
    * - M5
      - doc/eco.rst gave the spare flip-flop's clock as a tree sink, while the
        slice's spare flip-flops are hung on the nearest leaf.
      - low
      - Corrected.
-     - Frozen ``clock_tree`` of the change.
+     - Frozen ``clock_tree`` of the change, at commit ``80a12e9``.
    * - F1
      - The top change configuration ran the released march-twice bench,
        which expects ID 0x524F_4201, on the patched RTL.
      - medium
      - The configuration runs the copy that the bench patch changes.
-     - The change's sign-off (bench, coverage, mutants).
+     - Sign-off of every top (bench, coverage, mutants).
    * - O1
      - The interface said a counter cleared in the cycle in which it counts
        reads 0. A slice counter also loses an event to a write one edge
@@ -821,7 +835,7 @@ before its RTL was written. Findings W1 to W3:
        alone are gated (the pending register on a check, each spare entry on
        a push at its pointer, each bank's data register on the march or a
        completion pending for the bank). Skid spares and every top unit stay
-       ungated, so layout-8's top can be kept.
+       ungated, so the 900 MHz part's top can be kept.
      - Clock-stage and sign-off timing of the low-power slice, the gating
        checks in every mode; the top's sign-off with the new slice's views.
    * - W3
@@ -859,12 +873,12 @@ identity with layout-8 and the slice's sign-off sound. Findings L1 to L5:
        itself (a copy), and the levels check read the slice's report, which
        still failed its record item.
      - high
-     - The top is held to the change's own frozen table against the base
-       layout-8 top, which the kept top passes (19 of 19 in a development
-       run), and ``make lp-top-kept`` compares the copy with the changed
-       top's database, with a failing case. The slice is signed off with
-       ``--record`` before the top.
-     - Sign-off of ``rob_top_lp`` in run release-1.6.
+     - The top's frozen table compares it with the 900 MHz part's top on
+       every layer, and ``make lp-top-kept`` compares the copy with that
+       top's database, with a failing case (a copy whose DEF differs by one
+       line). The slice is signed off with ``--record`` before the top.
+     - Sign-off of ``rob_top_lp`` (frozen), ``make lp-top-kept`` and
+       ``make lp-top-kept-case``.
    * - L2
      - Revision 0x02's own benches ran on RTL alone: the sign-off's
        extra benches feed coverage and mutants, and its gate-level runs
@@ -872,9 +886,7 @@ identity with layout-8 and the slice's sign-off sound. Findings L1 to L5:
      - medium
      - ``make lp-change-benches`` runs the slice's STICKY bench, the ID,
        CONFLICT and parity bench and both marches on the synthesized and
-       the final netlists of both levels; the base netlists of revision
-       0x01 fail them (``make lp-change-benches-case``). The record is
-       corrected.
+       the final netlists of both levels. The record is corrected.
      - ``make lp-change-benches`` in run release-1.6.
    * - L3
      - The drop-in check compares the views' insertion tables alone. The

@@ -5,75 +5,51 @@ The engine is handed to chip integration as two levels, ``rob_slice`` and
 ``rob_top``. The top's GDS contains the slice's GDS as a cell, placed four
 times, so the slice views are needed only for analysis of a slice on its own.
 ``make handoff`` copies every view into ``build/handoff/rob_slice/`` and
-``build/handoff/rob_top/``. The run column names the layout run whose final
-database the view comes from. Release 1.2 rebuilt both levels as layout-8,
-with spare cells, and kept every pin of both levels where release 1.1 had it.
-Release 1.3 is revision 0x02 of the engine, a change of metal alone on layout-8
-(section Revision 0x02 below). Release 1.4 adds the 1 GHz grade of revision 0x02, a
-layout of its own on the same outlines and pins (section The 1 GHz grade below).
+``build/handoff/rob_top/``. These are the views of the 900 MHz part, revision
+0x02, a layout of its own at both levels built from the sources on layout-8's
+outlines, pin places and pin order. Every view comes from the final database of
+run FIGURE(run of the 900 MHz layout). Views of another part or release must not
+be mixed with them.
 
 Slice
 -----
 
-==================  =======================  ===============  ========
-View                File                     Make target      Run
-==================  =======================  ===============  ========
-layout              ``rob_slice.gds``        ``gds-slice``    layout-8
-abstract            ``rob_slice.lef``        ``views-slice``  layout-8
-timing, SS          ``rob_slice_ss.lib``     ``views-slice``  layout-8
-timing, TT          ``rob_slice_tt.lib``     ``views-slice``  layout-8
-timing, FF          ``rob_slice_ff.lib``     ``views-slice``  layout-8
-final netlist       ``rob_slice.v``          ``views-slice``  layout-8
-parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``  layout-8
-parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``  layout-8
-parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``  layout-8
-constraints, func   ``rob_slice_func.sdc``   ``handoff``      layout-8
-constraints, bist   ``rob_slice_bist.sdc``   ``handoff``      layout-8
-constraints, shift  ``rob_slice_shift.sdc``  ``handoff``      layout-8
-==================  =======================  ===============  ========
+==================  =======================  ===============
+View                File                     Make target
+==================  =======================  ===============
+layout              ``rob_slice.gds``        ``gds-slice``
+abstract            ``rob_slice.lef``        ``views-slice``
+timing, SS          ``rob_slice_ss.lib``     ``views-slice``
+timing, TT          ``rob_slice_tt.lib``     ``views-slice``
+timing, FF          ``rob_slice_ff.lib``     ``views-slice``
+final netlist       ``rob_slice.v``          ``views-slice``
+parasitics, SS      ``rob_slice_ss.spef``    ``views-slice``
+parasitics, TT      ``rob_slice_tt.spef``    ``views-slice``
+parasitics, FF      ``rob_slice_ff.spef``    ``views-slice``
+constraints, func   ``rob_slice_func.sdc``   ``handoff``
+constraints, bist   ``rob_slice_bist.sdc``   ``handoff``
+constraints, shift  ``rob_slice_shift.sdc``  ``handoff``
+==================  =======================  ===============
 
 Top
 ---
 
-==================  =====================  =============  ========
-View                File                   Make target    Run
-==================  =====================  =============  ========
-layout              ``rob_top.gds``        ``gds-top``    layout-8
-abstract            ``rob_top.lef``        ``views-top``  layout-8
-timing, SS          ``rob_top_ss.lib``     ``views-top``  layout-8
-timing, TT          ``rob_top_tt.lib``     ``views-top``  layout-8
-timing, FF          ``rob_top_ff.lib``     ``views-top``  layout-8
-final netlist       ``rob_top.v``          ``views-top``  layout-8
-parasitics, SS      ``rob_top_ss.spef``    ``views-top``  layout-8
-parasitics, TT      ``rob_top_tt.spef``    ``views-top``  layout-8
-parasitics, FF      ``rob_top_ff.spef``    ``views-top``  layout-8
-constraints, func   ``rob_top_func.sdc``   ``handoff``    layout-8
-constraints, bist   ``rob_top_bist.sdc``   ``handoff``    layout-8
-constraints, shift  ``rob_top_shift.sdc``  ``handoff``    layout-8
-==================  =====================  =============  ========
-
-Revision 0x02
--------------
-
-``make eco-handoff`` writes the views of revision 0x02 into
-``build/eco/handoff/rob_slice/`` and ``build/eco/handoff/rob_top/``, with the same
-file names as above. The change alters the metal of both levels, so the GDS of
-each level (the top's with the changed slice as its cell), the netlists, the
-parasitics and the timing views written from the changed databases, and the
-constraints written from them, are new for revision 0x02. The
-LEF abstracts of both levels are identical to layout-8's, byte for byte, since the
-change keeps pins, pin order, outline and the held layers (frozen check). Views of revision 0x01 must not be mixed
-with those of 0x02: the top's views of 0x02 were timed with the changed slice's.
-
-==================  =============================  ====================  ==============
-View                Source                         Make target           Run
-==================  =============================  ====================  ==============
-layout              ``build/eco/<level>/``         ``eco-gds-slice``,    release-1.3
-                    ``6_final.gds``                ``eco-gds-top``
-abstract, timing,   ``build/eco/<level>/views``    ``eco-views-slice``,  release-1.3
-netlist, SPEF                                      ``eco-views-top``
-constraints         written by ``eco-handoff``     ``eco-handoff``       release-1.3
-==================  =============================  ====================  ==============
+==================  =====================  =============
+View                File                   Make target
+==================  =====================  =============
+layout              ``rob_top.gds``        ``gds-top``
+abstract            ``rob_top.lef``        ``views-top``
+timing, SS          ``rob_top_ss.lib``     ``views-top``
+timing, TT          ``rob_top_tt.lib``     ``views-top``
+timing, FF          ``rob_top_ff.lib``     ``views-top``
+final netlist       ``rob_top.v``          ``views-top``
+parasitics, SS      ``rob_top_ss.spef``    ``views-top``
+parasitics, TT      ``rob_top_tt.spef``    ``views-top``
+parasitics, FF      ``rob_top_ff.spef``    ``views-top``
+constraints, func   ``rob_top_func.sdc``   ``handoff``
+constraints, bist   ``rob_top_bist.sdc``   ``handoff``
+constraints, shift  ``rob_top_shift.sdc``  ``handoff``
+==================  =====================  =============
 
 The 1 GHz grade
 ---------------
@@ -83,8 +59,8 @@ The 1 GHz grade
 file names and targets as above, run from the grade's build (``build/1ghz``). The
 grade is a layout of its own at both levels, so its GDS, netlists, parasitics,
 timing views and constraints are all new. Its constraints give ``core_clk`` a
-period of 1.000 ns in ``func`` and ``bist``. Its LEF abstracts are identical to
-layout-8's, byte for byte, since the grade keeps the outlines, pins and pin order.
+period of 1.000 ns in ``func`` and ``bist``. Its LEF abstracts have the 900 MHz
+part's outlines, pins and pin order, which the grade keeps.
 Views of the grade must not be mixed with those of the 900 MHz part: the grade's
 top was timed with the grade's slice views.
 
@@ -96,18 +72,20 @@ The 512-domain derivative
 same file names as above, from the derivative's build (``build/d128``). Both
 levels are layouts of their own on new outlines, with 36 scan pin pairs at the
 top and seven at each slice, so every view is new, the LEF abstracts included.
-Views of the derivative must not be mixed with those of the released parts.
+Views of the derivative must not be mixed with those of the other parts. Every
+view comes from the final databases of run
+FIGURE(run of the derivative from the current sources).
 
-=================  =======================  ========================  ===========
-View               Source                   Make target               Run
-=================  =======================  ========================  ===========
-layout             ``build/d128/<level>/``  ``d128-do-gds-slice``,    release-1.5
+=================  =======================  ========================
+View               Source                   Make target
+=================  =======================  ========================
+layout             ``build/d128/<level>/``  ``d128-do-gds-slice``,
                    ``6_final.gds``          ``d128-do-gds-top``
-abstract, timing,  ``build/d128/<level>/``  ``d128-do-views-slice``,  release-1.5
+abstract, timing,  ``build/d128/<level>/``  ``d128-do-views-slice``,
 netlist, SPEF      ``views``                ``d128-do-views-top``
-constraints        written by               ``d128-handoff``          release-1.5
+constraints        written by               ``d128-handoff``
                    ``d128-handoff``
-=================  =======================  ========================  ===========
+=================  =======================  ========================
 
 ``make d128-read-views`` reads each of these views once with the tool that
 takes it at integration and fails on any difference. The timer reads every
@@ -130,37 +108,36 @@ The low-power build
 -------------------
 
 The low-power build's views are written by ``make lp-handoff`` into
-``build/handoff_lp/rob_slice/`` and ``build/handoff_lp/rob_top/``, with the
-same file names as above, from its build (``build/lp``). The slice is a new
-layout on layout-8's outline and pins, so all of its views are new, and its
-LEF's outline and pins equal layout-8's (``make lp-drop-in``). The top's
-database is the released one with revision 0x02's change; its stream is merged
-again with the new slice's, and its timing views, netlist and SPEF are written
-again with the new slice's views, so they are new files too, and its LEF
-equals the released top's. Views of the low-power build must not be mixed with
-those of the 900 MHz part. ``make lp-read-views`` reads them as for the
-derivative.
+``build/handoff_lp/rob_slice/`` and ``build/handoff_lp/rob_top/``, with the same
+file names as above, from its build (``build/lp``). The slice is a layout of its
+own on the 900 MHz slice's outline and pins, so all of its views are new, and
+its LEF's outline and pins equal the 900 MHz slice's (``make lp-drop-in``). The
+top's database is a copy of the 900 MHz part's. Its stream is merged again with
+the low-power slice's, and its timing views, netlist and SPEF are written again
+with the low-power slice's views, so they are new files too, and its LEF's
+outline and pins equal the 900 MHz top's. Views of the low-power build must not
+be mixed with those of the 900 MHz part. Every view comes from the final
+databases of run FIGURE(run of the low-power build from the current sources).
+``make lp-read-views`` reads them as for the derivative.
 
-=================  =======================  ========================  ===========
-View               Source                   Make target               Run
-=================  =======================  ========================  ===========
-layout             ``build/lp/<level>/``    ``lp-do-gds-slice``,      release-1.6
+=================  =======================  ========================
+View               Source                   Make target
+=================  =======================  ========================
+layout             ``build/lp/<level>/``    ``lp-do-gds-slice``,
                    ``6_final.gds``          ``lp-top``
-abstract, timing,  ``build/lp/<level>/``    ``lp-do-views-slice``,    release-1.6
+abstract, timing,  ``build/lp/<level>/``    ``lp-do-views-slice``,
 netlist, SPEF      ``views``                ``lp-views-top``
-constraints        written by               ``lp-handoff``            release-1.6
+constraints        written by               ``lp-handoff``
                    ``lp-handoff``
-=================  =======================  ========================  ===========
+=================  =======================  ========================
 
 Notes on the views
 ------------------
 
 Every layout stream leaves out the DEF's placement blockages, which the
 reader draws on layer 31/0, a layer that the kit's layer map does not name.
-The streams of release 1.5 and before, for layout-8, revision 0x02 and the 1
-GHz grade, carried them (8 shapes in the slice, 36 in the top); from release
-1.6 each of these streams differs from its release 1.5 stream on 31/0 alone,
-compared layer by layer in the release run (``make release-gds-compare-recipe``).
+The streams of layout-8, of its metal-only change and of the 1 GHz grade in
+releases 1.5 and earlier carry them (8 shapes in the slice, 36 in the top).
 
 The timing views are abstracts written at each corner from the routed
 layout, with their arcs counted from the clock pin and no driving cell on

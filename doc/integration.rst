@@ -43,25 +43,28 @@ the same insertion delay as the block's port registers. The chip's clock tree
 must match it within the port skew that sign-off allows (5% of the period or
 30 ps), or the difference comes out of the outside budget.
 
-The insertion delays below are the mean arrivals at the port registers,
-measured in func mode on the flat design of run release-1.2 (layout-8) without
-derates, with the range in parentheses. The completion ports' capture
-registers are clocked ahead of the block's other registers by design, so that
-their inputs meet hold (Plan, Completion inputs): most of them by about 35 ps
-at SS and 17 ps at FF, a few at the block's mean.
+The insertion delays below are the mean arrivals at the port registers, measured
+in func mode on the flat design of run FIGURE(run of the 900 MHz layout) without
+derates, with the range in parentheses. The completion ports' capture registers
+are clocked ahead of the block's other registers by design, so that their inputs
+meet hold (plan document, Completion inputs): most of them by about
+FIGURE(capture register lead at SS) at SS and
+FIGURE(capture register lead at FF) at FF, a few at the block's mean.
 
-======  ========================  ========================  =======================
-Corner  Completion ports (ps)     Egress ports (ps)         Register port (ps)
-======  ========================  ========================  =======================
-SS      470.6 (465.6 to 503.5)    507.5 (497.2 to 515.2)    170.2 (163.0 to 175.9)
-TT      333.7 (329.8 to 355.6)    358.8 (351.8 to 363.6)    119.4 (114.3 to 123.4)
-FF      254.3 (251.0 to 269.9)    272.5 (267.3 to 275.7)    89.9 (86.0 to 93.1)
-======  ========================  ========================  =======================
+======  ==============================  ==============================  ==============================
+Corner  Completion ports (ps)           Egress ports (ps)               Register port (ps)
+======  ==============================  ==============================  ==============================
+SS      FIGURE(completion ports, SS)    FIGURE(egress ports, SS)        FIGURE(register port, SS)
+TT      FIGURE(completion ports, TT)    FIGURE(egress ports, TT)        FIGURE(register port, TT)
+FF      FIGURE(completion ports, FF)    FIGURE(egress ports, FF)        FIGURE(register port, FF)
+======  ==============================  ==============================  ==============================
 
 The port budgets count from the mean arrival of all of the block's core clock
-registers (505.2 ps at SS, 357.4 ps at TT and 271.7 ps at FF with the
-constraints' derates), not from the mean of one port group, so the chip's
-clock tree should deliver the cluster and transmitter clocks at those means.
+registers (FIGURE(mean core clock arrival, SS) at SS,
+FIGURE(mean core clock arrival, TT) at TT and
+FIGURE(mean core clock arrival, FF) at FF with the constraints' derates), not
+from the mean of one port group, so the chip's clock tree should deliver the
+cluster and transmitter clocks at those means.
 
 The completion and egress ports are on ``core_clk``, the register port on
 ``reg_clk``. ``make clock-report`` prints the same figures for every corner.
@@ -115,15 +118,16 @@ The static IR-drop limit of 3% is split into 2.5% in the top's grid and 0.5%
 in each slice, because the two drops add along a path from a bump to a slice
 cell. The sign-off command's own check loads each slice at one point and
 cannot judge the split, so ``make flat-ir`` solves both levels' grids
-together at each instance's power. On layout-8 it reads 1.86% on VDD and 2.07%
-on VSS at the worst instance, 1.75% at most in the top's grid at the slices'
-pins, and 0.40% at most inside a slice.
+together at each instance's power. It reads FIGURE(flat drop, VDD worst) on
+VDD and FIGURE(flat drop, VSS worst) on VSS at the worst instance,
+FIGURE(flat drop, top grid at the slices' pins) at most in the top's grid at the
+slices' pins, and FIGURE(flat drop, inside a slice) at most inside a slice.
 
-The power at TT from the workload of the top testbench is 278.0 mW, of which
-268.5 mW is in the macros and slices with the specification's estimates of
-4 mW a bank and 6 mW a FIFO macro, and 9.5 mW in the top's own cells (run
-release-1.2; 277.3 and 9.1 mW in release 1.1, before the spares, whose flops
-are clocked).
+The power at TT from the workload of the top testbench is
+FIGURE(engine power at TT), of which FIGURE(power in macros and slices) is in
+the macros and slices with the specification's estimates of 4 mW a bank and 6 mW
+a FIFO macro, and FIGURE(power in the top's own cells) in the top's own cells,
+spare flops included, since they are clocked.
 
 Memory models
 -------------
@@ -150,16 +154,15 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry clusters of spare cells for changes of function in the metal
-layers alone (Plan, Spare cells): 28 clusters in each slice and 54 at the top,
-each with two inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR, a
+layers alone (plan document, Spare cells): FIGURE(spare clusters in each slice)
+clusters in each slice and FIGURE(spare clusters at the top) at the top, each
+with two inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR, a
 buffer, a scan flop on ``core_clk``, a clock gate and a tie-high and tie-low
-cell. doc/spares.rst maps them. The low byte of the ID register (address
-``0x000``), the revision, is 0x01 and comes from eight kept tie cells, so that
-a new revision is a metal-only change. doc/eco.rst describes the stage that
-makes such a change on the released layouts, its change files and the layers
-it may use (M2 and M3 with the vias below them). A changed block keeps its
-cells, pins, pin order and outline, so the chip's placement and routes to it
-stand, and only its views are delivered again.
+cell. The spare cells document maps them. The low byte of the ID register
+(address ``0x000``), the revision, is 0x02 and comes from eight kept tie cells,
+so that a later revision can be made in metal alone (Metal-only changes). A block changed that way keeps its cells, pins, pin order and
+outline, so the chip's placement and routes to it stand, and only its views
+are delivered again.
 
 The top's pins are where releases 1.0 and 1.1 put them. The slice's did not
 move either.
@@ -167,22 +170,21 @@ move either.
 Revision 0x02
 -------------
 
-Release 1.3 is revision 0x02, made with metal alone on layout-8. Its registers
-differ from revision 0x01 in three points (interface document, Revisions):
-``ID`` reads 0x524F_4202, each ``PARITY_COUNT[i]`` holds at 0xFFFF, and each
-slice's ``STICKY`` has bit 4 ``CONFLICT``. Nothing else changes at any port or
-register. Software tells the revisions apart by ``ID``.
+The 900 MHz part is revision 0x02, a layout of its own at both levels built
+from the sources. Its registers differ from revision 0x01 in three points
+(interface document, Revisions): ``ID`` reads 0x524F_4202, each
+``PARITY_COUNT[i]`` holds at 0xFFFF, and each slice's ``STICKY`` has bit 4
+``CONFLICT``. Software tells the revisions apart by ``ID``. The parts of
+releases 1.3 to 1.6 read the same ``ID`` and differ from this layout in the
+egress merge, the slice sticky bits and the register port's behaviour in a
+reset, as the interface document lists under Revisions.
 
-The block's outline, pins, pin order, cells and clock tree are those of layout-8,
-and every wire from V3 upwards is as released, so the chip's floorplan, routes to
-the block and supply connections stand. The change's wires are on M1 to M3. The
-integrator takes every view of both levels again (Hand-off, Revision 0x02): the
-GDS, netlists, parasitics and timing views are new. The insertion delays and port
-budgets above do not move, since the clock tree and the port paths are unchanged.
-Scan patterns of revision 0x01 do not apply, because a spare flop of each slice
-now holds ``CONFLICT`` and the changed logic captures other values; patterns are
-generated again from the changed netlists, whose chains are unchanged in length
-and order.
+The block keeps layout-8's outlines, pins, pin order and bumps, so the chip's
+floorplan, routes to the block and supply connections stand. Its cells, clock
+trees and wires are new, so the integrator takes every view of both levels
+again (Hand-off), and the chip's tree is balanced to the insertion delays given
+under Clocks. Scan patterns are generated from this layout's own netlists,
+whose chains placement stitched anew (Scan, Pin map).
 
 The 1 GHz grade
 ---------------
@@ -214,7 +216,7 @@ FF      239.5 (237.5 to 241.2)    243.7 (240.9 to 248.7)    84.4 (83.1 to 85.9)
 
 The port budgets count from the mean arrival of all of the grade's core clock registers
 (402.9 ps at SS, 299.2 ps at TT and 239.4 ps at FF with the constraints' derates, against
-505.2, 357.4 and 271.7 ps in the 900 MHz part), and from 140.8, 104.0 and 83.1 ps on
+the 900 MHz part's means given under Clocks), and from 140.8, 104.0 and 83.1 ps on
 ``reg_clk``. The completion capture registers are not led ahead of the mean in the grade,
 because a lead of one level would take a port register beyond the flow's limit of
 39.5 ps, inside the 50 ps window that sign-off allows at 1 GHz.
@@ -249,8 +251,8 @@ VSS    48     28.16 to 308.16, 40 um apart        13.08 to 213.08, 40 um apart
 =====  =====  ==================================  ==========================
 
 The mean arrival of the block's core clock registers, with the constraints'
-derates, is 549.5 ps at SS, 388.7 ps at TT and 295.3 ps at FF (505.2, 357.4
-and 271.7 ps in the released part), and 165.8, 116.8 and 88.3 ps on
+derates, is 549.5 ps at SS, 388.7 ps at TT and 295.3 ps at FF (the 900 MHz
+part's are given under Clocks), and 165.8, 116.8 and 88.3 ps on
 ``reg_clk``, so the chip's tree is balanced to the derivative's figures. The
 port registers stand within 19.2 ps of that mean at SS. Both
 parts read the same ``ID``. Software tells them apart by a slice's
@@ -268,47 +270,55 @@ The low-power build
 The low-power build (plan document, The low-power build) is a drop-in for the
 900 MHz part of revision 0x02. Its outlines, pins, pin order, bumps, clocks,
 modes, port budgets, registers and ``ID`` (0x524F_4202) are those of the
-released part, and it behaves the same cycle for cycle, so the chip's floorplan,
+900 MHz part, and it behaves the same cycle for cycle, so the chip's floorplan,
 routes, software and performance model stand and software cannot tell the two
-apart. The top's database is the released one; only the slice inside is new.
-The integrator takes every view of both levels again (hand-off document, The
-low-power build).
+apart. The top's database is the 900 MHz part's, kept whole, and only the slice
+inside is new. The integrator takes every view of both levels again (hand-off
+document, The low-power build).
 
 What differs for the chip:
 
-==============================  ==========================  ==========================
-Item                            900 MHz part (0x02)         Low-power build
-==============================  ==========================  ==========================
-Power at TT, workload           277.9 mW (slice 58.6 mW)    263.2 mW (slice 54.9 mW)
-Flat drop, worst                1.86 % VDD, 2.07 % VSS      1.84 % VDD, 2.06 % VSS
-Slice view, insertion at SS     203.3 to 354.8 ps           210.0 to 358.3 ps
-Slice view, insertion at FF     113.3 to 188.8 ps           121.5 to 191.9 ps
-Port registers, mean at SS      470.6 / 507.5 / 170.2 ps    the same
-Budget reference at SS          505.2 ps                    515.0 ps
-==============================  ==========================  ==========================
+===============================  =====================================  =====================================
+Item                             900 MHz part                           Low-power build
+===============================  =====================================  =====================================
+Power at TT, workload (engine)   FIGURE(900 MHz engine power at TT)     FIGURE(low-power engine power at TT)
+Power at TT, workload (slice)    FIGURE(900 MHz slice power at TT)      FIGURE(low-power slice power at TT)
+Flat drop, worst                 as under Supply                        FIGURE(low-power flat drop, VDD and VSS worst)
+Slice view, insertion at SS      FIGURE(900 MHz slice insertion, SS)    FIGURE(low-power slice insertion, SS)
+Slice view, insertion at FF      FIGURE(900 MHz slice insertion, FF)    FIGURE(low-power slice insertion, FF)
+Port registers, mean at SS       as under Clocks                        FIGURE(low-power port register means, SS)
+Budget reference at SS           as under Clocks                        FIGURE(low-power budget reference, SS)
+===============================  =====================================  =====================================
 
-The port registers (completion, egress and register ports) are the top's and
-arrive as in the released part at every corner, so the chip's tree stays
-balanced to the arrivals given under Clocks. The slices' own registers arrive
-about 15 ps later on average at SS (6 ps at TT, 3.5 ps at FF), which moves the
-port budgets' reference, the mean arrival of all core clock registers, from
-505.2 to 515.0 ps at SS, 357.4 to 362.5 ps at TT and 271.7 to 274.7 ps at FF.
-The block meets its port budgets from that reference, and the difference lies
-well inside the port skew that sign-off allows (55.5 ps). The slice's
-``core_clk`` pin loads the top's tree with 3.25 fF instead of 1.40 fF.
-Figures are from run release-1.6 (the sign-off of both levels, the flat
-checks and ``make lp-clock-report``), the same as the development build's.
+The port registers (completion, egress and register ports) are the top's, on
+the 900 MHz part's tree, and ``make lp-clock-report`` holds their arrivals at
+every corner within the port skew that sign-off allows (55.5 ps) of the 900 MHz
+part's, so the chip's tree stays balanced to the arrivals given under Clocks.
+The slices' own registers arrive on the low-power slice's tree
+(FIGURE(low-power slice register shift against the 900 MHz part at SS, TT and FF)),
+which moves the port budgets' reference, the mean arrival of all core clock
+registers, to FIGURE(low-power budget reference at SS, TT and FF). Sign-off
+judges the block's port budgets from that reference. The slice's ``core_clk``
+pin loads the top's tree with FIGURE(low-power slice clock pin capacitance)
+instead of FIGURE(900 MHz slice clock pin capacitance). Figures are from run
+FIGURE(run of the low-power build from the current sources) (the sign-off of
+both levels, the flat checks and ``make lp-clock-report``).
 
 Open items
 ----------
 
-The items below are open at release 1.2. signoff/pending holds the first with
-its figures.
+The items below are open. ``signoff/pending`` holds the first two with their
+figures.
 
 - The sign-off command's static drop check at the top loads each slice at one
-  point at its centre and reads 4.18% on VSS at ``u_slice1``, against 2.5%.
-  ``make flat-ir`` solves both levels together and passes (1.86% VDD, 2.07%
-  VSS). The top is therefore not signed off by the command.
+  point at its centre and reads
+  FIGURE(command's drop check at the top, worst rail and instance) against
+  2.5%. ``make flat-ir`` solves both levels together and passes (Supply). The
+  top is therefore not signed off by the command.
+- A slice releases 892 descriptors per 1,000 cycles on in-order completions over
+  64 domains taken at random, against the goal of one a cycle (990 at least),
+  since a completion written into the bank that the picker reads takes the
+  picker's grant in that cycle (interface document, Bank conflicts).
 - The SRAM views are typical-only, so every timing, power and drop figure
   that rests on a macro is an estimate.
 - The chip's clock tree must deliver the transmitter and cluster clocks with
@@ -318,6 +328,5 @@ its figures.
   each slice pin. In the layout some groups are driven through repeaters or a
   gate instead (Partition budgets). Flat timing shows every group with
   positive slack at SS and FF, but the derivation's premise does not hold.
-- The DRC deck runs on sampled windows: four draws of the slice cover 66 of its
-  128 windows and three draws of the top 233 of its 782, each with no judged
-  marker (runs/drc_draws.rst names the layouts).
+- The DRC deck runs on a sampled draw of windows, so a sign-off run does not
+  check the whole layout.

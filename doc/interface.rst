@@ -7,9 +7,10 @@ release each order domain's descriptors in sequence. This document specifies
 what is seen at the ports and registers, fully enough to verify the engine
 from it. The plan (doc/plan.rst) gives the structure behind it.
 
-This document specifies revision 0x02 of the engine, which is revision 0x01 with
-one metal-only change (section Revisions). A statement holds for both revisions
-unless it names one.
+This document specifies revision 0x02 of the engine. Section Revisions gives
+the points in which revision 0x01, and the parts of releases 1.3 to 1.6 that
+also read revision 0x02, differ from it. Every other statement holds for them
+too.
 
 All transfers use valid and ready. A transfer happens at a rising edge of
 ``core_clk`` at which both are high. A source that has raised valid keeps it
@@ -249,7 +250,7 @@ Counters are 32 bits and wrap. A write of any value to a counter clears it.
 Slice sticky bits. ``DUPLICATE``, ``STALE``, ``UNIMPLEMENTED`` and ``WINDOW_WAIT``
 are set at the ``core_clk`` edge at which the counter of their event
 (``DUPLICATE_COUNT``, ``STALE_COUNT``, ``UNIMPL_COUNT``, ``WAIT_CYCLES``) counts the
-event. ``CONFLICT`` (revision 0x02) is set at the edge that ends a cycle in which a
+event, whether or not a write clears that counter and drops the count. ``CONFLICT`` (revision 0x02) is set at the edge that ends a cycle in which a
 write waits for a read, which is one edge before ``CONFLICT_COUNT`` counts that cycle,
 and it is set whether or not ``CONFLICT_COUNT`` is cleared then. A write to ``STICKY``
 clears, at the edge at which it acts, each bit written with 1 and keeps each bit
@@ -268,7 +269,7 @@ Revisions
 ~~~~~~~~~
 
 The low byte of ``ID`` gives the revision. Revision 0x02 differs from 0x01 in three
-points and in nothing else at any port or register:
+register points:
 
 * ``ID`` reads 0x524F_4202 (0x524F_4201 in revision 0x01).
 * Each ``PARITY_COUNT[i]`` holds at 0xFFFF. A parity discard at port ``i`` whose
@@ -282,11 +283,27 @@ points and in nothing else at any port or register:
   wins over a clear on the same edge, as for bits 0 to 3 (timing under Sticky bits). In
   revision 0x01 bit 4 reads 0 and a write to it has no effect.
 
-Revision 0x02 is built on the base layers of revision 0x01 with a change of metal
-alone (doc/eco.rst). Software tells the two apart by the ``ID`` register. Scan
-patterns made for revision 0x01 do not apply to 0x02, since a spare flip-flop of each
-slice now holds ``CONFLICT`` and the changed read and enable logic captures other
-values; patterns are generated again from the changed netlists.
+Software tells the two revisions apart by the ``ID`` register. Scan patterns are
+made for each part from its own netlists, since the chains and the captured values
+differ between layouts.
+
+The parts of revision 0x01 (release 1.2 and earlier) and those of releases 1.3 to
+1.6, which read ``ID`` 0x524F_4202, also differ from this specification in these
+points, which ``ID`` does not show:
+
+* The egress merge gives a single free entry of the release FIFO to the port's
+  first slice whenever that slice has no descriptor parked, so while the FIFO drains
+  one descriptor a cycle the second slice can release nothing, against the
+  round-robin rule above.
+* A ``DUPLICATE``, ``STALE`` or ``UNIMPLEMENTED`` event in the cycle in which a
+  write clears the event's own counter sets its sticky bit only if the slice's
+  counters are clocked on the next edge for another reason. On an otherwise idle
+  slice the bit stays clear.
+* An access whose acknowledge from the core has reached the register front end
+  when the core reset does is acknowledged after the reset ends, with the data read
+  before the reset, later than Resets allows.
+* An access cut short by a register reset can reach the core with the requester's
+  lines as they stand during the reset in place of its own fields.
 
 The 512-domain derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

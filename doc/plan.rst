@@ -45,9 +45,13 @@ Clock         func          bist          shift         Notes
 ============  ============  ============  ============  ==========================================
 
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 by case analysis, in
-``func`` and ``bist`` both are 0. ``bist`` times the memory paths with the
-BIST selects at 1. Setup uncertainty is 33 ps and hold uncertainty 8 ps for
-every clock in every mode.
+``func`` and ``bist`` both are 0. ``func`` holds the memory test selects (the
+march engines' ``active`` flops) at 0, so that the functional memory paths are
+timed alone. ``bist`` leaves them free, because a select rises at the edge
+that puts the march's first write on the access lines: its own paths to every
+bank and FIFO input flop are one-cycle paths, timed there beside the march and
+functional paths, at each level and flat (``make select-paths``). Setup
+uncertainty is 33 ps and hold uncertainty 8 ps for every clock in every mode.
 
 Clock trees
 ~~~~~~~~~~~
@@ -263,6 +267,16 @@ grant reads the same bank on that edge, the write waits one cycle and the
 picker makes no grant in that cycle. If its domain is disabled while it waits
 in the pending register, it is cancelled.
 
+The lost grants set the slice's release rate. Domains served in strict turn
+never write the bank being read, and the slice releases one descriptor a
+cycle. On in-order completions over 64 domains taken at random the slice
+releases 892 descriptors per 1,000 cycles (locked slice bench, the RTL of every
+slice configuration), and ``CONFLICT_COUNT`` counts the lost grants. That is
+short of the goal of one a cycle (at least 990), and the miss is listed as
+pending for every slice configuration. Reaching the goal needs a picker that
+passes over a domain whose read bank is being written, or banks with a second
+port.
+
 Each domain has a head bit, which is set when its expected slot is valid. A
 domain is ready when its head bit and enable are set. The picker is a 128-way
 round-robin arbiter over ready domains. A grant clears the head slot's
@@ -311,7 +325,9 @@ parity is checked. One 8-way round-robin arbiter per slice picks among the
 cluster heads that target it, into a 2-entry skid register beside the slice's
 input pins. A cluster's head blocks that cluster's later completions.
 
-One 2-way round-robin arbiter per egress port merges its two slices. The
+One 2-way round-robin arbiter per egress port merges its two slices. When the
+port's release FIFO has exactly one free entry, the entry goes to the two
+slices in turn, so a FIFO that drains one descriptor a cycle serves both. The
 release FIFO of each port holds 512 descriptors in two ``fakeram_256x64``
 macros with alternate entries, keeps its head in flip-flops, and passes
 descriptors around the macros while it is nearly empty. The egress output is
@@ -439,9 +455,9 @@ change of the RTL after the freeze, made for this purpose.
 
 ``make check-spares`` reads each level's final layout and its spare plan and
 fails unless every planned spare is present, unmoved, tied and unloaded, the
-amount is met and the spread rule holds. doc/spares.rst is the spare map,
-generated from the final layouts. doc/eco.rst describes the metal-only ECO
-stage that uses the spares.
+amount is met and the spread rule holds. The spare cells document maps the
+clusters of the final layouts, and the metal-only changes document describes
+the clusters and the revision's tie cells.
 
 Sizes and margins
 -----------------
@@ -471,7 +487,10 @@ total                       10,982 um2          8,087 um2
 A ``fakeram7_128x64`` is 16.72 x 21.6 um and a ``fakeram_256x64`` is
 16.72 x 42.0 um. The slice at 2:1 is therefore about 148 x 74 um. Its eight
 banks in two rows of four take about 67 x 43 um at the end away from the
-pins.
+pins. Every macro's origin lies on the manufacturing grid and, counted from
+the core's west edge, on the placement site grid (0.054 um), so that the rows
+cut around it keep whole sites. The flow's macro check tests both in database
+units.
 
 The top is set by the slices. Two slices side by side with the 12 um channel
 and 2 um at each edge give a width of 312 um, and the 3:2 ratio gives a
@@ -602,17 +621,17 @@ and performance model stay as they are. The completion ports keep their
 500 ps and the egress ports their 722 ps outside the block, which leaves
 278 ps of each cycle inside the top on the egress ready, valid and data
 paths. The grade is its own build of both levels (``make grade-slice``,
-``make grade-top``, in ``build/1ghz``) from the same sources, with the units
-that carry revision 0x02's change (``rob_slice_regs``, ``rob_top_regs``)
-written out in ``grade/rtl`` and the grade's constraints
-``constraints/rob_slice_1ghz.sdc`` and ``constraints/rob_top_1ghz.sdc``.
+``make grade-top``, in ``build/1ghz``) from the same sources in ``rtl/``, with
+the grade's constraints ``constraints/rob_slice_1ghz.sdc`` and
+``constraints/rob_top_1ghz.sdc``.
 
 Paths at 1.000 ns
 ~~~~~~~~~~~~~~~~~
 
 Revision 0x02 on layout-8, timed flat under the grade's constraints before
-any change (``make grade-baseline``), fails 8,860 end points at SS in
-``func`` and ``bist``. No end point fails at FF, and none in ``shift``.
+any change, fails 8,860 end points at SS in ``func`` and ``bist``
+(``make grade-baseline`` makes the same timing on the 900 MHz part's
+layouts). No end point fails at FF, and none in ``shift``.
 The failing end points fall into these classes (worst at SS in ``func``,
 four slices counted together).
 
@@ -739,8 +758,7 @@ The derivative is laid out on outlines of its own under the released
 floorplan rules. It is its own build of both levels (``make d128-slice``,
 ``make d128-top``, in ``build/d128``). Its sources are ``d128/rtl/rob_slice.v``
 (``DOMAINS`` 128, seven scan chains) and ``d128/rtl/rob_top.v`` (36 scan pin
-pairs), revision 0x02's ``rob_slice_regs`` and ``rob_top_regs`` from
-``grade/rtl``, and every other unit from ``rtl/``. The slice is instantiated
+pairs), and every other unit from ``rtl/``. The slice is instantiated
 without overrides.
 
 Software tells the two parts apart by a slice's ``DOMAIN_ENABLE[3]`` (local
@@ -752,10 +770,10 @@ domain restarts it.
 Sizes
 ~~~~~
 
-The first synthesis of each level, against revision 0x02 at 104 domains (the
-patched RTL that the metal change of release 1.3 was proved against). The
-slice adds 384 flip-flops, 16 for each of the 24 domains (enable, expected
-sequence, slot-valid and head bits). Cell area leaves out the macros.
+The first synthesis of each level (run d128-1), beside revision 0x02 at 104
+domains. The slice adds 384 flip-flops, 16 for each of the 24 domains
+(enable, expected sequence, slot-valid and head bits). Cell area leaves out
+the macros.
 
 ======================  ===========  ===========  ==============  ==============
 Level                   Cells        Flip-flops   Cell area       Macros
@@ -963,30 +981,30 @@ The low-power build
 The low-power build is the 900 MHz part of revision 0x02 with its slice's
 window state clock-gated by domain. Function, registers (``ID``
 0x524F_4202), outlines, pins, bumps, clocks, modes and port budgets are
-those of the released part, so the chip takes it as a drop-in and software
+those of the 900 MHz part, so the chip takes it as a drop-in and software
 cannot tell the two apart. It is its own build in ``build/lp``
 (``make lp-slice``, ``make lp-top``). Its sources are the four changed slice
 units in ``lp/rtl`` (``rob_slice``, ``rob_slice_window``, ``rob_slice_outq``,
-``rob_slice_bank``), revision 0x02's register blocks from ``grade/rtl``, and
-every other unit from ``rtl/``. Its sign-off configurations are
-``rob_slice_lp`` and ``rob_top_lp``, which include the 900 MHz limits and add
-a goal on ``power_mw``. The 1 GHz grade and the 512-domain derivative stay
+``rob_slice_bank``) and every other unit from ``rtl/``. Its sign-off
+configurations are ``rob_slice_lp`` and ``rob_top_lp``, which include the
+900 MHz limits and add a goal on ``power_mw``. The 1 GHz grade and the 512-domain derivative stay
 ungated.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-At TT on the workload the released slice draws 58.57 mW, of which 52.41 mW
-are its banks (20.41 mW of their models and 8 x 4 mW of estimates). Its
-cells draw 6.16 mW: 2.06 mW in the clock tree, 3.64 mW in the flip-flops and
-0.46 mW in the logic. A flip-flop clocked every cycle draws about 1.09 uW
-and one behind a closed gate about 0.08 uW. The 1,664 flip-flops of window
-state, clocked every cycle behind load enables, draw 2.71 mW with their
-share of the tree, while at most two domains of a slice change state in a
-cycle. The engine's 277.86 mW are the four slices at their own figure, the
-FIFO macros (10.19 mW of models, 4 x 6 mW of estimates) and 9.39 mW of the
-top's own cells. The run record (The low-power build) gives the tables and
-the activity on the locked workloads.
+The gating was planned on layout-8's slice of revision 0x02. At TT on the
+workload it draws 58.57 mW, of which 52.41 mW are its banks (20.41 mW of
+their models and 8 x 4 mW of estimates). Its cells draw 6.16 mW: 2.06 mW in
+the clock tree, 3.64 mW in the flip-flops and 0.46 mW in the logic. A
+flip-flop clocked every cycle draws about 1.09 uW and one behind a closed gate
+about 0.08 uW. The 1,664 flip-flops of window state, clocked every cycle
+behind load enables, draw 2.71 mW with their share of the tree, while at most
+two domains of a slice change state in a cycle. Layout-8's engine draws
+277.86 mW: the four slices at their own figure, the FIFO macros (10.19 mW of
+models, 4 x 6 mW of estimates) and 9.39 mW of the top's own cells. The run
+record (The low-power build) gives the tables and the activity on the locked
+workloads.
 
 Gates
 ~~~~~
@@ -1023,9 +1041,7 @@ enable, and in ``bist`` the window clear opens every window gate for its
 cycle. Skid spares and every top unit stay ungated, since their loads depend
 on ``out_ready``, ``eg_ready`` or the window check. The gates are not scanned.
 The slice keeps its six chains on the same scan pins, stitched again by
-placement: 4,027 flip-flops with the spares, 671 on each chain and 672 on one,
-since revision 0x02's ``CONFLICT`` bit is a flip-flop of its own here where the
-metal change took a spare.
+placement (FIGURE(low-power slice flip-flops with the spares, and chain lengths)).
 
 Variants
 ~~~~~~~~
@@ -1047,12 +1063,13 @@ reason for the one kept.
 Clock tree and drop-in
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slice keeps layout-8's outline, pin file, macro places and grid, and gets
-a new placement and tree. The chip's tree and the top's are balanced to the
-slice's insertion delay, so the slice's timing views must keep layout-8's
-``min_clock_tree_path`` and ``max_clock_tree_path`` within 10 ps at SS and FF
-(``make lp-drop-in``), and the engine's port-register arrivals must stay within
-the port skew that sign-off allows (30 ps, ``make lp-clock-report``).
+The slice keeps the 900 MHz slice's outline, pin file, macro places and grid
+(layout-8's), and gets a placement and tree of its own. The chip's tree and the
+top's are balanced to the slice's insertion delay, so the slice's timing views
+must keep the 900 MHz slice's ``min_clock_tree_path`` and
+``max_clock_tree_path`` within 10 ps at SS and FF (``make lp-drop-in``), and
+the engine's port-register arrivals must stay within the port skew that
+sign-off allows (55.5 ps, ``make lp-clock-report``).
 Otherwise the top is rebuilt and closed again and the integration notes give
 the new arrivals. The tree builder balances the registers behind the gates
 against the rest; at the released slew aim of 40 ps each window gate drove
@@ -1062,14 +1079,15 @@ setup to 50 ps. Sign-off's bar on the clock pins (60 ps at TT) stands, and
 ``make lp-clock-slew`` measures every register and gate clock pin at every
 corner and mode.
 
-The top keeps layout-8's database (with revision 0x02's metal change) if it
-signs off with the low-power slice's views. Its stream is merged again with
-the low-power slice's, and its views are written again with the slice's
-views.
+The top is the 900 MHz part's database, kept whole as a copy (``make
+lp-top-kept``), if it signs off with the low-power slice's views. Its
+sign-off's frozen table compares it with the 900 MHz part's top on every
+layer. Its stream is merged again with the low-power slice's, and its views
+are written again with the slice's views.
 
 Aim
 ~~~
 
 The aim is a slice at most 56.0 mW and an engine at most 267.5 mW at TT on
-the workload. The estimate from the released instance table and the
+the workload. The estimate from layout-8's instance table and the
 activity, 3.8 mW a slice, holds it, so it was not corrected.
