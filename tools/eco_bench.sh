@@ -1,6 +1,6 @@
 #!/bin/bash
-# the metal-only change's own benches in Poppy on one RTL folder; each run must end as
-# expected: pass on the patched RTL, fail on the released one
+# revision 0x02's own benches in Poppy on one RTL folder; each run must end as expected
+# (pass or fail)
 set -u
 rtl=$1
 expect=$2
