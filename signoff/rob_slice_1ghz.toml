@@ -7,12 +7,12 @@ synth = "build/1ghz/rob_slice/synth/rob_slice.v"
 def = "build/1ghz/rob_slice/5_eco.def"
 gds = "build/1ghz/rob_slice/6_final.gds"
 
-# The grade is a drop-in for the 900 MHz slice: outline, pins, pin order and ports as in
-# layout-8, the released slice of the same build.
+# The grade is a drop-in for the 900 MHz slice: outline, pins, pin order and ports as in the
+# 900 MHz part's slice of the same build.
 [frozen]
 start = "build/rob_slice/5_eco.def"
 keep = ["outline", "pins", "pin_order", "ports"]
-reason = "drop-in speed grade: the released outline, pin shapes, pin order and ports of layout-8"
+reason = "drop-in speed grade: the 900 MHz part's outline, pin shapes, pin order and ports"
 
 # partition budgets, as the grade's slice constraints derive them from the top floorplan
 [[timing.port]]

@@ -8,12 +8,12 @@ synth = "build/1ghz/rob_top/synth/rob_top.v"
 def = "build/1ghz/rob_top/5_eco.def"
 gds = "build/1ghz/rob_top/6_final.gds"
 
-# The grade is a drop-in for the 900 MHz top: outline, pins, pin order and ports as in
-# layout-8, the released top of the same build.
+# The grade is a drop-in for the 900 MHz top: outline, pins, pin order and ports as in the
+# 900 MHz part's top of the same build.
 [frozen]
 start = "build/rob_top/5_eco.def"
 keep = ["outline", "pins", "pin_order", "ports"]
-reason = "drop-in speed grade: the released outline, pin shapes, pin order and ports of layout-8"
+reason = "drop-in speed grade: the 900 MHz part's outline, pin shapes, pin order and ports"
 
 # scan pins outside shift carry only the first and last flop of each chain, at the completion budget
 [[timing.port]]
