@@ -128,10 +128,12 @@ $(S)/1_floorplan.odb: $(S)/stamps/floorplan.sum
 	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(SLICE_FLOORPLAN_ENV) $(PNR_RUN) -log $(S)/logs/1_floorplan.log flow/rob_slice/floorplan.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/1_floorplan.log
 
+# cell padding in sites (left, right) at global placement, where a build names its own
+SLICE_PLACE_PADDING :=
 $(S)/stamps/global_place.sum: $(S)/1_floorplan.odb flow/common.tcl flow/rob_slice/global_place.tcl FORCE
-	$(stamp)
+	$(if $(SLICE_PLACE_PADDING),$(call stamp_libs,padding $(SLICE_PLACE_PADDING)),$(stamp))
 $(S)/2_1_global_place.odb: $(S)/stamps/global_place.sum
-	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(PNR_RUN) -log $(S)/logs/2_1_global_place.log flow/rob_slice/global_place.tcl > /dev/null
+	BUILD_DIR=$(S) FLOW_SDC=$(SLICE_SDC) $(if $(SLICE_PLACE_PADDING),FLOW_PLACE_PADDING="$(SLICE_PLACE_PADDING)") $(PNR_RUN) -log $(S)/logs/2_1_global_place.log flow/rob_slice/global_place.tcl > /dev/null
 	@$(MAKE) -s check-log LOG=$(S)/logs/2_1_global_place.log
 
 place-slice: $(S)/2_place.odb

@@ -31,9 +31,14 @@ LP_SLICE_OUTLINE := 158.76 79.38
 # the window and picker registers with propagated clocks.
 LP_CLOCK_SLEW := 50
 LP_CLOCK_SETUP_MARGIN := 50
+# The window's gate enables and the picker form a logic cluster east of the banks. With one
+# site each side of a cell it took 175 overflow at global route after repair and left 3,982
+# router violations there; lower density and the placer's routability options did not move it,
+# and one more site west of each cell routed clean.
+LP_PLACE_PADDING := 2 1
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) SLICE_RTL="$(LP_SLICE_RTL)" TOP_RTL="$(LP_TOP_RTL)" THREADS=$(THREADS) \
   SLICE_OUTLINE="$(LP_SLICE_OUTLINE)" SLICE_PINS=flow/rob_slice/pins.txt \
-  SLICE_CLOCK_SLEW=$(LP_CLOCK_SLEW) SLICE_CLOCK_SETUP_MARGIN=$(LP_CLOCK_SETUP_MARGIN)
+  SLICE_CLOCK_SLEW=$(LP_CLOCK_SLEW) SLICE_CLOCK_SETUP_MARGIN=$(LP_CLOCK_SETUP_MARGIN) SLICE_PLACE_PADDING="$(LP_PLACE_PADDING)"
 
 .PHONY: lp-slice lp-print
 lp-slice:
