@@ -548,7 +548,7 @@ budget-cases: $(T)/views/rob_top_ss.lib
 # a run leaves the checkout as it was. This target takes them into the documents.
 .PHONY: docs
 docs:
-	@for name in budgets bist spares spares_eco; do \
+	@for name in budgets bist spares; do \
 	  if [ -f $(BUILD)/docs/$$name.rst ]; then cp $(BUILD)/docs/$$name.rst doc/$$name.rst; echo "doc/$$name.rst updated"; fi; done
 
 # repair and placement buffers of the top's stages, counted by the nets that they sit on
@@ -588,13 +588,15 @@ own-checks: eco-rtl scan-shift clock-report flat-timing select-paths select-path
 # Every level from the sources to GDS, the sign-off of each and the project's own checks, in
 # two streams side by side, so that no more than two sign-off runs share the memory: the
 # 900 MHz part and then the low-power build, and the 512-domain derivative with the 1 GHz
-# grade. Each part is built and signed off whole. A failing level does not stop the rest, but
-# the target fails at the end.
+# grade. Each part is built and signed off whole, and the low-power build's cases that take
+# the other parts' views as bad inputs run at the end. A failing level does not stop the
+# rest, but the target fails at the end.
 .PHONY: signoff release-signoff signoff-release-stream signoff-derivative-stream
 release-signoff: eco-rtl
 	$(MAKE) -j1 -k signoff-slice signoff-top own-checks fault-benches
 signoff: handoff eco-rtl
-	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream
+	$(MAKE) -k -j2 signoff-release-stream signoff-derivative-stream; status=$$?; \
+	  $(MAKE) -j1 -k lp-drop-in-cases lp-clock-report-case || status=1; exit $$status
 signoff-release-stream:
 	$(MAKE) -j1 -k release-signoff; status=$$?; $(MAKE) -j1 lp-signoff || status=1; exit $$status
 signoff-derivative-stream:
