@@ -92,7 +92,7 @@ figure() {
 
 run_side d128 "$subject" "$tests" ""
 if [ $only -eq 0 ]; then
-  [ -f $released/patched ] || { echo "d128 bench: $released is missing, run make eco-rtl"; exit 1; }
+  [ -f build/eco/tb/patched ] || { echo "d128 bench: build/eco/tb is missing, run make eco-rtl"; exit 1; }
   run_side released $released rates "upper_locals fairness wrap no_unimpl"
 
   printf "d128 bench: %-26s %8s %8s\n" figure d128 released
