@@ -8,7 +8,7 @@ times, so the slice views are needed only for analysis of a slice on its own.
 ``build/handoff/rob_top/``. These are the views of the 900 MHz part, revision
 0x02, a layout of its own at both levels built from the sources on layout-8's
 outlines, pin places and pin order. Every view comes from the final database of
-run FIGURE(run of the 900 MHz layout). Views of another part or release must not
+run release-1.7 (layout-9). Views of another part or release must not
 be mixed with them.
 
 Slice
@@ -74,7 +74,7 @@ levels are layouts of their own on new outlines, with 36 scan pin pairs at the
 top and seven at each slice, so every view is new, the LEF abstracts included.
 Views of the derivative must not be mixed with those of the other parts. Every
 view comes from the final databases of run
-FIGURE(run of the derivative from the current sources).
+release-1.7.
 
 =================  =======================  ========================
 View               Source                   Make target
@@ -117,7 +117,7 @@ the low-power slice's, and its timing views, netlist and SPEF are written again
 with the low-power slice's views, so they are new files too, and its LEF's
 outline and pins equal the 900 MHz top's. Views of the low-power build must not
 be mixed with those of the 900 MHz part. Every view comes from the final
-databases of run FIGURE(run of the low-power build from the current sources).
+databases of run release-1.7.
 ``make lp-read-views`` reads them as for the derivative.
 
 =================  =======================  ========================

@@ -44,25 +44,25 @@ must match it within the port skew that sign-off allows (5% of the period or
 30 ps), or the difference comes out of the outside budget.
 
 The insertion delays below are the mean arrivals at the port registers, measured
-in func mode on the flat design of run FIGURE(run of the 900 MHz layout) without
+in func mode on the flat design of release-1.7 (layout-9) without
 derates, with the range in parentheses. The completion ports' capture registers
 are clocked ahead of the block's other registers by design, so that their inputs
 meet hold (plan document, Completion inputs): most of them by about
-FIGURE(capture register lead at SS) at SS and
-FIGURE(capture register lead at FF) at FF, a few at the block's mean.
+18 ps at SS and
+10 ps at FF, a few at the block's mean.
 
 ======  ==============================  ==============================  ==============================
 Corner  Completion ports (ps)           Egress ports (ps)               Register port (ps)
 ======  ==============================  ==============================  ==============================
-SS      FIGURE(completion ports, SS)    FIGURE(egress ports, SS)        FIGURE(register port, SS)
-TT      FIGURE(completion ports, TT)    FIGURE(egress ports, TT)        FIGURE(register port, TT)
-FF      FIGURE(completion ports, FF)    FIGURE(egress ports, FF)        FIGURE(register port, FF)
+SS      528.8 (525.0 to 532.0)          539.9 (535.9 to 544.4)          166.6 (158.9 to 172.6)
+TT      373.5 (371.1 to 376.3)          379.3 (377.0 to 381.8)          116.5 (111.2 to 120.7)
+FF      283.1 (280.8 to 285.7)          286.3 (283.2 to 288.5)          87.6 (83.4 to 90.8)
 ======  ==============================  ==============================  ==============================
 
 The port budgets count from the mean arrival of all of the block's core clock
-registers (FIGURE(mean core clock arrival, SS) at SS,
-FIGURE(mean core clock arrival, TT) at TT and
-FIGURE(mean core clock arrival, FF) at FF with the constraints' derates), not
+registers (538.1 ps at SS,
+380.1 ps at TT and
+288.4 ps at FF with the constraints' derates), not
 from the mean of one port group, so the chip's clock tree should deliver the
 cluster and transmitter clocks at those means.
 
@@ -118,15 +118,15 @@ The static IR-drop limit of 3% is split into 2.5% in the top's grid and 0.5%
 in each slice, because the two drops add along a path from a bump to a slice
 cell. The sign-off command's own check loads each slice at one point and
 cannot judge the split, so ``make flat-ir`` solves both levels' grids
-together at each instance's power. It reads FIGURE(flat drop, VDD worst) on
-VDD and FIGURE(flat drop, VSS worst) on VSS at the worst instance,
-FIGURE(flat drop, top grid at the slices' pins) at most in the top's grid at the
-slices' pins, and FIGURE(flat drop, inside a slice) at most inside a slice.
+together at each instance's power. It reads 1.78 % on
+VDD and 2.07 % on VSS at the worst instance,
+1.75 % at most in the top's grid at the
+slices' pins, and 0.40 % at most inside a slice.
 
 The power at TT from the workload of the top testbench is
-FIGURE(engine power at TT), of which FIGURE(power in macros and slices) is in
+277.5 mW, of which 268.3 mW is in
 the macros and slices with the specification's estimates of 4 mW a bank and 6 mW
-a FIFO macro, and FIGURE(power in the top's own cells) in the top's own cells,
+a FIFO macro, and 9.2 mW in the top's own cells,
 spare flops included, since they are clocked.
 
 Memory models
@@ -154,8 +154,8 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry clusters of spare cells for changes of function in the metal
-layers alone (plan document, Spare cells): FIGURE(spare clusters in each slice)
-clusters in each slice and FIGURE(spare clusters at the top) at the top, each
+layers alone (plan document, Spare cells): 28
+clusters in each slice and 54 at the top, each
 with two inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR, a
 buffer, a scan flop on ``core_clk``, a clock gate and a tie-high and tie-low
 cell. The spare cells document maps them. The low byte of the ID register
