@@ -8,14 +8,9 @@ synth = "build/lp/rob_top/synth/rob_top.v"
 def = "build/lp/rob_top/5_eco.def"
 gds = "build/lp/rob_top/6_final.gds"
 
-# The top is the 900 MHz part's, kept whole: the low-power slice has its outline, pins and
-# ports, so only the slice's views and stream change. The database is a copy (make lp-top-kept
-# compares it with the 900 MHz part's), and is held here to it with every layer.
-[frozen]
-start = "build/rob_top/5_eco.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the 900 MHz part's top kept: cells, pins, outline and every layer as there"
+# The top is the 900 MHz part's database, kept whole and copied byte for byte (make lp-top-kept
+# compares the DEF, database and netlist), so it has no frozen table: sign-off refuses one whose
+# start is the final layout itself. Only the slice's views and stream change.
 
 # the power aim of the low-power build (the plan document, The low-power build)
 [[goal]]
