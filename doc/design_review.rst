@@ -873,12 +873,11 @@ identity with layout-8 and the slice's sign-off sound. Findings L1 to L5:
        itself (a copy), and the levels check read the slice's report, which
        still failed its record item.
      - high
-     - The top's frozen table compares it with the 900 MHz part's top on
-       every layer, and ``make lp-top-kept`` compares the copy with that
-       top's database, with a failing case (a copy whose DEF differs by one
+     - The top, a byte copy of the 900 MHz part's top, has no frozen
+       table, and ``make lp-top-kept`` compares the copy with that top's
+       database, with a failing case (a copy whose DEF differs by one
        line). The slice is signed off with ``--record`` before the top.
-     - Sign-off of ``rob_top_lp`` (frozen), ``make lp-top-kept`` and
-       ``make lp-top-kept-case``.
+     - ``make lp-top-kept`` and ``make lp-top-kept-case``.
    * - L2
      - Revision 0x02's own benches ran on RTL alone: the sign-off's
        extra benches feed coverage and mutants, and its gate-level runs
