@@ -1080,9 +1080,8 @@ setup to 50 ps. Sign-off's bar on the clock pins (60 ps at TT) stands, and
 corner and mode.
 
 The top is the 900 MHz part's database, kept whole as a copy (``make
-lp-top-kept``), if it signs off with the low-power slice's views. Its
-sign-off's frozen table compares it with the 900 MHz part's top on every
-layer. Its stream is merged again with the low-power slice's, and its views
+lp-top-kept``, which compares the database, DEF and netlist byte for byte),
+if it signs off with the low-power slice's views. Its stream is merged again with the low-power slice's, and its views
 are written again with the slice's views.
 
 Aim
