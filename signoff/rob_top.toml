@@ -95,11 +95,12 @@ top = "rob_top_csr_reset_tb"
 files = ["tb/rob_top_csr_reset_tb.sv"]
 plusargs = ["+test=read_sweep", "+test=write_sweep"]
 
-# the egress merge under back-pressure: a port's backlog after it opens, and random ready
+# the egress merge under back-pressure: a port's backlog after it opens, random ready, and the
+# first contested single free entry after a core reset
 [[extra_bench]]
 top = "rob_top_merge_tb"
 files = ["tb/rob_top_merge_tb.sv"]
-plusargs = ["+test=backlog", "+test=random_ready"]
+plusargs = ["+test=backlog", "+test=random_ready", "+test=reset_turn"]
 
 # the starving merge put back must fail the merge bench
 [[fault]]
@@ -120,3 +121,9 @@ says = "FAULT BENCHES FAIL: rob_top_csr_reset_tb did not pass on the RTL"
 patch = "tests/cases/faults/csr_field_reload.patch"
 command = "make fault-bench FAULT_BENCH=rob_csr_front_tb"
 says = "FAULT BENCHES FAIL: rob_csr_front_tb did not pass on the RTL"
+
+# the merge's turn flop left standing over a core reset, put back, must fail the merge bench
+[[fault]]
+patch = "tests/cases/faults/merge_turn_reset.patch"
+command = "make fault-bench FAULT_BENCH=rob_top_merge_tb"
+says = "FAULT BENCHES FAIL: rob_top_merge_tb did not pass on the RTL"

@@ -107,8 +107,9 @@ top = "rob_top_csr_reset_tb"
 files = ["tb/rob_top_csr_reset_tb.sv"]
 plusargs = ["+test=read_sweep", "+test=write_sweep"]
 
-# the egress merge under back-pressure: a port's backlog after it opens, and random ready
+# the egress merge under back-pressure: a port's backlog after it opens, random ready, and the
+# first contested single free entry after a core reset
 [[extra_bench]]
 top = "rob_top_merge_tb"
 files = ["tb/rob_top_merge_tb.sv"]
-plusargs = ["+test=backlog", "+test=random_ready"]
+plusargs = ["+test=backlog", "+test=random_ready", "+test=reset_turn"]

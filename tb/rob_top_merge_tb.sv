@@ -140,6 +140,10 @@ module rob_top_merge_tb;
   bit        measuring = 0;
   int        bubbles [2] = '{0, 0};
 
+  // slice of every descriptor at each egress port, while recording
+  bit        record_order = 0;
+  int        order [2][$];
+
   function automatic bit [79:0] new_completion(int domain);
     bit [5:0]  number;
     bit [63:0] word;
@@ -198,6 +202,8 @@ module rob_top_merge_tb;
     retired[domain]++;
     slice_out[slice]++;
     port_out[port]++;
+    if (record_order)
+      order[port].push_back(slice);
 
     if (slice == run_slice[port]) begin
       run_length[port]++;
@@ -395,6 +401,111 @@ module rob_top_merge_tb;
     wait_drained(20000);
   endtask
 
+  // full windows of the first slice of each port, local indices first to last, spread over the cluster ports
+  task automatic fill_first_slices(int first, int last);
+    bit [79:0] words [$];
+
+    for (int local_index = first; local_index <= last; local_index++)
+      for (int port = 0; port < 2; port++)
+        for (int number = 0; number < 8; number++)
+          words.push_back(new_completion(local_index * 4 + 2 * port));
+    words.shuffle();
+    foreach (words[index])
+      port_queue[index % 8].push_back(words[index]);
+    wait_sent(20000);
+
+    // the slices release a few hundred cycles after the cluster ports take their last completion
+    cycles(1000);
+  endtask
+
+  // the first contested single free FIFO entry after a core reset goes to the port's first slice
+  task automatic run_reset_turn();
+    int first;
+    int size;
+    int others;
+    string trail;
+
+    if (locals < 66) begin
+      fail($sformatf("+locals=%0d, reset_turn needs local indices 0 to 65", locals));
+      return;
+    end
+
+    // first slices alone fill the FIFO, so every single free entry goes to them
+    egress_level = 2'b00;
+    fill_first_slices(0, locals - 1);
+    if (port_out[0] + port_out[1] != 0 || eg_valid !== 2'b11)
+      fail($sformatf("first fill: %0d descriptors left and eg valid %b with both egress ports held",
+                     port_out[0] + port_out[1], eg_valid));
+    egress_level = 2'b11;
+    wait_drained(20000);
+
+    // core reset, after which every domain expects sequence 0
+    egress_level = 2'b00;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    #50;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    cycles(12);
+    foreach (sent[domain]) begin
+      sent[domain] = 0;
+      retired[domain] = 0;
+    end
+    $display("NOTE core reset after %0d descriptors of the first slices", port_out[0] + port_out[1]);
+    port_out = '{0, 0};
+
+    // 512 of the first slice: 2 wait in the egress stage and 510 in the merge and FIFO, so no
+    // single free entry arises on the way
+    fill_first_slices(0, 63);
+
+    // Both slices of a port start offering in the same cycle from idle, so both arrive at once and
+    // the FIFO goes from two free entries to none. The first single free entry is then the one
+    // that the opened port frees, while both slices hold a backlog.
+    for (int local_index = 64; local_index < 66; local_index++)
+      for (int number = 0; number < 8; number++)
+        for (int slice = 0; slice < 4; slice++)
+          port_queue[slice].push_back(new_completion(local_index * 4 + slice));
+    wait_sent(20000);
+    cycles(200);
+    if (port_out[0] + port_out[1] != 0 || eg_valid !== 2'b11)
+      fail($sformatf("second fill: %0d descriptors left and eg valid %b with both egress ports held",
+                     port_out[0] + port_out[1], eg_valid));
+
+    record_order = 1;
+    egress_level = 2'b11;
+    wait_drained(20000);
+    record_order = 0;
+
+    // FIFO order: 512 of the first slice, the pair in either order, then the contested entry
+    for (int port = 0; port < 2; port++) begin
+      first = 2 * port;
+      size = order[port].size();
+      if (size != 544) begin
+        fail($sformatf("eg%0d released %0d descriptors after the core reset, expected 544", port, size));
+        continue;
+      end
+      others = 0;
+      for (int index = 0; index < 512; index++)
+        if (order[port][index] != first)
+          others++;
+      trail = "";
+      for (int index = 512; index < 520; index++)
+        trail = {trail, $sformatf(" %0d", order[port][index])};
+      $display("NOTE eg%0d: %0d of the first 512 from slice %0d, then slices%s", port, 512 - others, first, trail);
+      if (others != 0)
+        fail($sformatf("eg%0d: %0d of the first 512 descriptors after the core reset were not from slice %0d, so the pair did not meet 2 free entries",
+                       port, others, first));
+      if (order[port][512] == order[port][513])
+        fail($sformatf("eg%0d: descriptors 513 and 514 came from slices %0d and %0d, expected one each of %0d and %0d",
+                       port, order[port][512], order[port][513], first, first + 1));
+      if (order[port][514] != first)
+        fail($sformatf("eg%0d: the first contested single free entry after the core reset went to slice %0d, expected slice %0d",
+                       port, order[port][514], first));
+      else
+        $display("NOTE eg%0d: the first contested single free entry after the core reset went to slice %0d", port, first);
+    end
+  endtask
+
   // watchdog
   initial begin
     #200000;
@@ -414,6 +525,7 @@ module rob_top_merge_tb;
     case (test)
       "backlog":      run_backlog();
       "random_ready": run_random_ready();
+      "reset_turn":   run_reset_turn();
       default:        fail($sformatf("no test named %s", test));
     endcase
     for (int slice = 0; slice < 4; slice++)
