@@ -281,13 +281,13 @@ What differs for the chip:
 ===============================  =====================================  =====================================
 Item                             900 MHz part                           Low-power build
 ===============================  =====================================  =====================================
-Power at TT, workload (engine)   FIGURE(900 MHz engine power at TT)     FIGURE(low-power engine power at TT)
-Power at TT, workload (slice)    FIGURE(900 MHz slice power at TT)      FIGURE(low-power slice power at TT)
+Power at TT, workload (engine)   277.5 mW                               263.3 mW
+Power at TT, workload (slice)    58.54 mW                               54.97 mW
 Flat drop, worst                 as under Supply                        FIGURE(low-power flat drop, VDD and VSS worst)
-Slice view, insertion at SS      FIGURE(900 MHz slice insertion, SS)    FIGURE(low-power slice insertion, SS)
-Slice view, insertion at FF      FIGURE(900 MHz slice insertion, FF)    FIGURE(low-power slice insertion, FF)
-Port registers, mean at SS       as under Clocks                        FIGURE(low-power port register means, SS)
-Budget reference at SS           as under Clocks                        FIGURE(low-power budget reference, SS)
+Slice view, insertion at SS      207.8 to 352.0 ps                      232.2 to 360.3 ps
+Slice view, insertion at FF      120.2 to 188.0 ps                      124.0 to 192.4 ps
+Port registers, mean at SS       as under Clocks                        the same (+0.0 ps)
+Budget reference at SS           as under Clocks                        553.3 ps
 ===============================  =====================================  =====================================
 
 The port registers (completion, egress and register ports) are the top's, on
@@ -295,30 +295,34 @@ the 900 MHz part's tree, and ``make lp-clock-report`` holds their arrivals at
 every corner within the port skew that sign-off allows (55.5 ps) of the 900 MHz
 part's, so the chip's tree stays balanced to the arrivals given under Clocks.
 The slices' own registers arrive on the low-power slice's tree
-(FIGURE(low-power slice register shift against the 900 MHz part at SS, TT and FF)),
+21.3, 12.7 and 8.4 ps later than in the 900 MHz part at SS, TT and FF),
 which moves the port budgets' reference, the mean arrival of all core clock
-registers, to FIGURE(low-power budget reference at SS, TT and FF). Sign-off
+registers, to 553.3, 389.2 and 294.5 ps. Sign-off
 judges the block's port budgets from that reference. The slice's ``core_clk``
-pin loads the top's tree with FIGURE(low-power slice clock pin capacitance)
-instead of FIGURE(900 MHz slice clock pin capacitance). Figures are from run
-FIGURE(run of the low-power build from the current sources) (the sign-off of
+pin loads the top's tree with 3.43 fF
+instead of 1.38 fF. Figures are from run
+release-1.7 (the sign-off of
 both levels, the flat checks and ``make lp-clock-report``).
 
 Open items
 ----------
 
-The items below are open. ``signoff/pending`` holds the first two with their
+The items below are open. ``signoff/pending`` holds the first three with their
 figures.
 
 - The sign-off command's static drop check at the top loads each slice at one
   point at its centre and reads
-  FIGURE(command's drop check at the top, worst rail and instance) against
+  4.18 % on VSS at ``u_slice1`` at the 900 MHz top against
   2.5%. ``make flat-ir`` solves both levels together and passes (Supply). The
   top is therefore not signed off by the command.
 - A slice releases 892 descriptors per 1,000 cycles on in-order completions over
   64 domains taken at random, against the goal of one a cycle (990 at least),
   since a completion written into the bank that the picker reads takes the
   picker's grant in that cycle (interface document, Bank conflicts).
+- The low-power slice's SS timing view has a shortest clock tree path 24.8 ps
+  longer than the 900 MHz slice's, against the drop-in's 10 ps; its longest
+  path is within 8.5 ps and its FF view within 4.4 ps. The kept top signs off
+  with it and the flat engine passes (The low-power build).
 - The SRAM views are typical-only, so every timing, power and drop figure
   that rests on a macro is an estimate.
 - The chip's clock tree must deliver the transmitter and cluster clocks with
