@@ -283,7 +283,7 @@ Item                             900 MHz part                           Low-powe
 ===============================  =====================================  =====================================
 Power at TT, workload (engine)   277.5 mW                               263.3 mW
 Power at TT, workload (slice)    58.54 mW                               54.97 mW
-Flat drop, worst                 as under Supply                        FIGURE(low-power flat drop, VDD and VSS worst)
+Flat drop, worst                 as under Supply                        1.77 % VDD, 2.06 % VSS
 Slice view, insertion at SS      207.8 to 352.0 ps                      232.2 to 360.3 ps
 Slice view, insertion at FF      120.2 to 188.0 ps                      124.0 to 192.4 ps
 Port registers, mean at SS       as under Clocks                        the same (+0.0 ps)
