@@ -1041,7 +1041,8 @@ enable, and in ``bist`` the window clear opens every window gate for its
 cycle. Skid spares and every top unit stay ungated, since their loads depend
 on ``out_ready``, ``eg_ready`` or the window check. The gates are not scanned.
 The slice keeps its six chains on the same scan pins, stitched again by
-placement (FIGURE(low-power slice flip-flops with the spares, and chain lengths)).
+placement (4,027 flip-flops with the spares, five chains of 671 and one of 672 in
+run release-1.7).
 
 Variants
 ~~~~~~~~
