@@ -251,10 +251,11 @@ VSS    48     28.16 to 308.16, 40 um apart        13.08 to 213.08, 40 um apart
 =====  =====  ==================================  ==========================
 
 The mean arrival of the block's core clock registers, with the constraints'
-derates, is 549.5 ps at SS, 388.7 ps at TT and 295.3 ps at FF (the 900 MHz
-part's are given under Clocks), and 165.8, 116.8 and 88.3 ps on
-``reg_clk``, so the chip's tree is balanced to the derivative's figures. The
-port registers stand within 19.2 ps of that mean at SS. Both
+derates, is 536.1 ps at SS, 379.7 ps at TT and 288.7 ps at FF in run
+release-1.7 (the 900 MHz part's are given under Clocks), and 197.1, 138.3 and
+104.1 ps on ``reg_clk``, so the chip's tree is balanced to the derivative's
+figures. Sign-off reads a port skew of 50.2 ps at the top, within its 55.5 ps;
+the egress registers spread widest (526.3 to 575.7 ps at SS without derates). Both
 parts read the same ``ID``. Software tells them apart by a slice's
 ``DOMAIN_ENABLE[3]`` read after reset and before any write to it
 (interface document, The 512-domain derivative). Its hand-off views are
