@@ -88,6 +88,38 @@ lp-3       rob_slice  placement  52.0      0         26.7       n/a       n/a   
 lp-3       rob_slice  clock      64.0      0         10.0       n/a       n/a    3,638        25,859
 lp-3       rob_slice  routing    26.2      0         11.3       0         0      3,683        26,346
 lp-3       rob_slice  ECO        30.9      0         14.8       n/a       0      3,713        26,737
+layout-9   rob_slice  placement  85.0      0         27.1       n/a       n/a    3,509        25,842
+layout-9   rob_slice  clock      24.1      0         10.1       n/a       n/a    3,573        26,042
+layout-9   rob_slice  routing    20.0      0         11.4       0         0      3,602        26,249
+layout-9   rob_slice  ECO        23.5      0         15.7       n/a       0      3,622        26,499
+layout-9   rob_top    placement  53.1      0         41.1       n/a       n/a    3,866        25,849
+layout-9   rob_top    clock      41.7      0         15.0       n/a       n/a    3,842        25,631
+layout-9   rob_top    routing    45.0      0         12.6       0         0      3,845        25,680
+layout-9   rob_top    ECO        50.4      0         15.1       n/a       0      3,855        25,821
+g1ghz-4    rob_slice  placement  47.6      0         27.4       n/a       n/a    3,459        24,190
+g1ghz-4    rob_slice  clock      23.7      0         10.0       n/a       n/a    3,530        24,815
+g1ghz-4    rob_slice  routing    13.7      0         10.2       0         0      3,563        25,070
+g1ghz-4    rob_slice  ECO        15.8      0         13.9       n/a       0      3,593        25,460
+g1ghz-4    rob_top    placement  46.3      0         24.9       n/a       n/a    3,869        25,843
+g1ghz-4    rob_top    clock      10.4      0         1.0        n/a       n/a    3,890        26,602
+g1ghz-4    rob_top    routing    10.0      0         2.1        0         0      3,924        26,729
+g1ghz-4    rob_top    ECO        15.9      0         1.2        n/a       0      3,935        26,898
+d128-3     rob_slice  placement  54.9      0         26.4       n/a       n/a    3,975        29,153
+d128-3     rob_slice  clock      34.7      0         10.1       n/a       n/a    4,049        29,726
+d128-3     rob_slice  routing    17.9      0         12.1       0         0      4,088        30,040
+d128-3     rob_slice  ECO        20.7      0         15.4       n/a       0      4,102        30,216
+d128-3     rob_top    placement  64.9      0         19.4       n/a       n/a    3,868        25,845
+d128-3     rob_top    clock      47.9      0         -12.4      n/a       n/a    3,823        25,319
+d128-3     rob_top    routing    40.9      0         15.0       0         0      3,827        25,393
+d128-3     rob_top    ECO        40.9      0         15.1       n/a       0      3,842        25,606
+lp-4a      rob_slice  placement  44.5      0         27.4       n/a       n/a    3,568        25,341
+lp-4a      rob_slice  clock      57.6      0         10.1       n/a       n/a    3,665        26,199
+lp-4a      rob_slice  routing    22.7      0         10.8       175       4,571  3,695        26,447
+lp-4a      rob_slice  ECO        30.9      0         16.2       n/a       3,982  3,726        26,851
+lp-4       rob_slice  placement  58.9      0         28.4       n/a       n/a    3,555        25,314
+lp-4       rob_slice  clock      39.1      0         10.1       n/a       n/a    3,670        26,340
+lp-4       rob_slice  routing    17.3      0         11.4       0         0      3,737        26,745
+lp-4       rob_slice  ECO        21.9      0         15.1       n/a       0      3,772        27,196
 =========  =========  =========  ========  ========  =========  ========  =====  ===========  ======
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The top's figures
@@ -126,7 +158,13 @@ low-power build's slice on layout-8's outline and pins with its clock gates (`lo
 build`_): lp-1 with the released tree settings, lp-2 with a 60 ps slew aim and a 50 ps
 tree-stage margin, lp-3 (kept) with 50 and 50; its top is the released one. Run release-1.6
 rebuilt every released layout and the derivative to the byte again, and the low-power
-slice to lp-3's, so its rows are theirs. The records are
+slice to lp-3's, so its rows are theirs. Run release-1.7 built every part again with
+the mends of release 1.7 (`layout-9`_): layout-9 is the 900 MHz part from revision 0x02's
+sources on layout-8's outlines and pins, g1ghz-4 the grade, d128-3 the derivative and lp-4
+the low-power slice, whose top is layout-9's, kept. lp-4a is the development build of the
+low-power slice with one site of padding each side of a cell, which left 175 overflow after
+the route stage's repair and the router violations shown; lp-4 has two sites west. Every
+layout of the run equals its development build's. The records are
 `synthesis`_, `placement`_, `layout`_ (layout-1 and layout-2), `flat timing`_ and
 `sign-off`_.
 
@@ -137,6 +175,7 @@ slice to lp-3's, so its rows are theirs. The records are
 .. _grade: grade.rst
 .. _derivative: d128.rst
 .. _low-power build: lp.rst
+.. _layout-9: layout9.rst
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _layout: layout.rst

@@ -4,7 +4,7 @@ Sign-off of both levels
 Each level was run whole with ``signoff run signoff/NAME.toml --out build/signoff/NAME``,
 every mode at the slow, typical and fast corners, on the final DEF and GDS, with 4 to 8
 cores. Runs with ``--only`` between layouts are not listed, except the DRC draws
-(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3, release-1.4, release-1.5 and release-1.6 are ``make signoff``
+(`DRC window draws`_). Runs release-1, release-1.1, release-1.2, release-1.3, release-1.4, release-1.5, release-1.6 and release-1.7 are ``make signoff``
 from a clean checkout.
 
 Slice
@@ -59,6 +59,15 @@ slice-d128-7 (d128-2)    12 min     PASS       release-1.6, the derivative, 28 p
 slice-lp-3 (lp-3)        9 min      PASS       release-1.6, the low-power build, 29 passed
 slice-lp-4 (lp-3)        21 min     PASS       release-1.6, ``--release``, 30 passed, beside
                                                top-lp-3
+slice-15 (layout-9)      17 min     FAIL       record alone (the release rate's new figure), goals
+                                               open; development run, 4 threads
+slice-1ghz-5 (g1ghz-4)   17 min     FAIL       record alone, goals open; development run, 4 threads
+slice-16 (layout-9)      12 min     OPEN       release-1.7, goals open (892 releases per 1,000
+                                               cycles), 28 passed, figures recorded
+slice-d128-8 (d128-3)    14 min     OPEN       release-1.7, the derivative, goals open, 27 passed
+slice-lp-5 (lp-4)        8 min      OPEN       release-1.7, the low-power build, goals open, 28
+                                               passed
+slice-1ghz-6 (g1ghz-4)   9 min      OPEN       release-1.7, the 1 GHz grade, goals open, 28 passed
 =======================  =========  =========  ==========================================================
 
 Slice-1 found four faults of the layout, each mended before slice-2:
@@ -222,6 +231,20 @@ top-lp-2 (kept top)    20 min     OPEN       ir open, on its ``tool:`` row alone
                                              the low-power build, 3.9251 % VSS), 29 passed
 top-lp-3 (kept top)    21 min     FAIL       ``--release`` (release-1.6, the low-power build),
                                              on ir alone, 30 passed
+top-13 (layout-9)      55 min     FAIL       levels (slice-15's record), record; ir open; 28
+                                             passed; development run, 4 threads
+top-14 (layout-9)      33 min     OPEN       ir and levels open (release-1.7), 28 passed; the
+                                             merge bench without its reset_turn test
+top-d128-10 (d128-3)   34 min     OPEN       ir and levels open (release-1.7, the derivative),
+                                             27 passed; the merge bench without reset_turn
+top-lp-4 (kept top)    19 min     FAIL       mutants (25 of 30, the merge's turn flop among the
+                                             survivors) and frozen (its start was the final DEF
+                                             itself); ir and levels open (release-1.7)
+top-1ghz-5 (grade)     22 min     OPEN       ir and levels open (release-1.7, the 1 GHz grade),
+                                             28 passed; mutants 29 of 30
+top-lp-5 (kept top)    21 min     OPEN       ir and levels open (release-1.7, rerun after the
+                                             reset_turn test and without the frozen table), 27
+                                             passed; mutants 26 of 30
 =====================  =========  =========  ==========================================================
 
 It passed setup, hold, clocks, electrical, static drop, LVS, routing, equivalence, RTL
