@@ -889,18 +889,18 @@ identity with layout-8 and the slice's sign-off sound. Findings L1 to L5:
      - ``make lp-change-benches`` in run release-1.6.
    * - L3
      - The drop-in check compares the views' insertion tables alone. The
-       slice's ``core_clk`` pin capacitance rose from 1.40 to 3.25 fF, and
-       in the flat engine each slice's registers arrive 14.6 to 15.0 ps
-       later on average at SS (the earliest 10.6 ps), while the views'
-       insertion moves by at most 8.1 ps.
+       slice's ``core_clk`` pin capacitance is 3.43 fF against the 900 MHz
+       slice's 1.38 fF, and in the flat engine each slice's registers arrive
+       21.3 ps later on average at SS (12.7 ps at TT, 8.4 ps at FF).
      - low
-     - Not changed. The requirement (the views within 10 ps at SS and FF,
-       the engine's port registers within the port skew) holds, the kept
-       top passes sign-off and flat timing with the new views, and the
-       slices' own shift is shown beside the port groups in
-       ``make lp-clock-report`` and stated in the integration notes.
-     - ``make lp-clock-report`` and ``make lp-flat-timing`` in run
-       release-1.6.
+     - Not changed. The engine's port registers hold within the port skew,
+       the kept top passes sign-off and flat timing with the new views, and
+       the slices' own shift is shown beside the port groups in ``make
+       lp-clock-report`` and stated in the integration notes. The views'
+       insertion misses the drop-in's 10 ps at SS on the shortest path
+       (24.8 ps), listed as open.
+     - ``make lp-clock-report``, ``make lp-flat-timing`` and ``make
+       lp-drop-in`` in run release-1.7.
    * - L4
      - The clock comparison held the ports to 30 ps where sign-off allows
        55.5 ps (5 % of the period), its port groups are the kept top's own
