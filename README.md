@@ -152,6 +152,10 @@ macros have typical views only, so every figure through a macro is an estimate
   insertion delays are lower than the 900 MHz part's, so the chip's tree is
   balanced to the grade's for its bin, and two hand mutants of the output
   queue are not caught (`runs/grade.rst`, review findings G1 to G7).
+- The DRC deck of the command runs on a sampled draw of windows, and the
+  slice constraints derive their input budgets from a top register beside
+  each slice pin, which the layout does not keep for every group, though flat
+  timing passes every group (`doc/budgets.rst`).
 - The flow's figures move with small changes of its inputs: the low-power
   slice needed one more site of padding after this release's RTL change
   (`runs/layout9.rst`).
