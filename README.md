@@ -94,7 +94,11 @@ layout itself, and on a mutant draw of 25 of 30, one survivor being the
 merge's turn flop, which that test now catches. The checkout took `5a61a68` at
 09:51 UTC, before the 1 GHz grade's top was signed off, so that top ran the
 test too; the 900 MHz and derivative tops ran without it. Every layout of the
-run equals its development build's, byte for byte.
+run equals its development build's, byte for byte. The commits after `5a61a68`
+change only documents, records, pictures and the wording of pending rows. CI
+(`.ci/run` with an empty HOME) passed 26 of 26 steps on a clean clone of
+`4b447cc` (17 min 36 s); a clone of `808d58b` had failed the derivative bench
+step, which `7f4dcc5` mends.
 
 ### Figures of run release-1.7
 
