@@ -14,7 +14,9 @@ too.
 
 All transfers use valid and ready. A transfer happens at a rising edge of
 ``core_clk`` at which both are high. A source that has raised valid keeps it
-and its data until the transfer.
+and its data until the transfer. A core reset, or a march started while a
+descriptor waits at an egress port, drops ``eg<p>_valid`` and loses that
+descriptor.
 
 Top ports
 ---------
@@ -171,9 +173,9 @@ Egress flow control
 
 ``eg<p>_ready`` may change in any cycle. A descriptor leaves exactly when
 ``eg<p>_valid`` and ``eg<p>_ready`` are high at an edge. Each egress port has
-a release FIFO of 512 descriptors. When it is full the slices of that port
-stop releasing, their windows fill, and later completions of those slices'
-domains wait at the slice inputs.
+a release FIFO of 512 descriptors. When it is full each slice of that port
+grants up to 8 more descriptors, which advance ``EXPECTED``, and then stops;
+its windows fill, and later completions of its domains wait at its input.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -192,11 +194,14 @@ An access is a level handshake on ``reg_clk``. The requester raises
 until it samples ``csr_ack`` high. ``csr_ack`` is high for exactly one
 ``reg_clk`` cycle, and ``csr_rdata`` is valid in that cycle (0 after a
 write). The requester drops ``csr_req`` for at least one cycle between
-accesses. An access takes between 8 and 16 ``reg_clk`` cycles.
+accesses. An access takes between 8 and 16 ``reg_clk`` cycles, counted from
+the edge that first samples ``csr_req`` high to the edge that samples
+``csr_ack`` high, both included.
 
 Addresses are word addresses. ``csr_addr[15:12]`` selects the top (0) or
 slice ``s`` (``s + 1``). An address that maps to no register reads 0 and
-ignores writes, and is still acknowledged.
+ignores writes, and is still acknowledged. Bits that a table does not list
+read 0 and ignore writes.
 
 Top registers (``csr_addr[15:12]`` = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,15 +209,16 @@ Top registers (``csr_addr[15:12]`` = 0)
 =======  ===================  ======  ==========================================================
 Address  Name                 Access  Bits
 =======  ===================  ======  ==========================================================
-0x000    ``ID``               R       0x524F_4202 (revision 0x01: 0x524F_4201); the low byte
-                                      is the revision
+0x000    ``ID``               R       0x524F_4202; the low byte is the revision
 0x001    ``BIST_CTRL``        RW      W: bit 0 = 1 starts the march. R: bit 0 busy,
                                       bit 1 done, bit 2 fail (any macro)
 0x002    ``BIST_FAIL_SLICE``  R       bit ``8*s + b``: bank ``b`` of slice ``s`` failed
 0x003    ``BIST_FAIL_FIFO``   R       bit ``2*p + k``: FIFO macro ``k`` of port ``p`` failed
-0x004    ``BIST_CYCLES``      R       core cycles of the last march, start to done
+0x004    ``BIST_CYCLES``      R       ``core_clk`` edges of the last march after the one
+                                      at which ``BIST_CTRL`` turns busy, up to and
+                                      including the one at which it turns done
 0x010+i  ``PARITY_COUNT[i]``  RW      bits 15:0 parity discards at port ``i``, holding at
-                                      0xFFFF (revision 0x01: wrapping to 0); a write clears
+                                      0xFFFF; a write clears
 0x018    ``PARITY_STICKY``    RW1C    bit ``i``: port ``i`` saw a parity error
 0x020+p  ``EGRESS_COUNT[p]``  RW      descriptors transferred at port ``p``; a write clears
 =======  ===================  ======  ==========================================================
@@ -230,8 +236,7 @@ Address        Name                   Access  Bits
 0x080+w        ``DOMAIN_ENABLE[w]``   RW      bit ``i``: enable of domain ``32*w + i``
 0x100          ``STICKY``             RW1C    bit 0 ``DUPLICATE``, bit 1 ``STALE``, bit 2
                                               ``UNIMPLEMENTED``, bit 3 ``WINDOW_WAIT``, bit 4
-                                              ``CONFLICT`` (revision 0x02 only; bit 4 reads 0
-                                              in revision 0x01)
+                                              ``CONFLICT``
 0x101          ``WAIT_STATUS``        R       bit 31 a completion waits now; bits 13:8 its
                                               sequence and bits 6:0 its local index (of the
                                               latest one that waited)
@@ -247,16 +252,18 @@ Address        Name                   Access  Bits
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
 
-Slice sticky bits. ``DUPLICATE``, ``STALE``, ``UNIMPLEMENTED`` and ``WINDOW_WAIT``
-are set at the ``core_clk`` edge at which the counter of their event
-(``DUPLICATE_COUNT``, ``STALE_COUNT``, ``UNIMPL_COUNT``, ``WAIT_CYCLES``) counts the
-event, whether or not a write clears that counter and drops the count. ``CONFLICT`` (revision 0x02) is set at the edge that ends a cycle in which a
-write waits for a read, which is one edge before ``CONFLICT_COUNT`` counts that cycle,
-and it is set whether or not ``CONFLICT_COUNT`` is cleared then. A write to ``STICKY``
-clears, at the edge at which it acts, each bit written with 1 and keeps each bit
-written with 0. A bit that is set on the same edge as a write clears it stays set: a
-new event wins over a clear. Core reset clears every sticky bit. (``PARITY_STICKY`` at
-the top differs: there a clear wins over an error on the same edge.)
+Slice sticky bits. ``DUPLICATE``, ``STALE``, ``UNIMPLEMENTED`` and
+``WINDOW_WAIT`` are set at the ``core_clk`` edge at which the counter of their
+event (``DUPLICATE_COUNT``, ``STALE_COUNT``, ``UNIMPL_COUNT``,
+``WAIT_CYCLES``) counts the event, whether or not a write clears that counter
+and drops the count. ``CONFLICT`` is set at the edge that ends a cycle in
+which a write waits for a read, which is one edge before ``CONFLICT_COUNT``
+counts that cycle, and it is set whether or not ``CONFLICT_COUNT`` is cleared
+then. A write to ``STICKY`` clears, at the edge at which it acts, each bit
+written with 1 and keeps each bit written with 0. A bit that is set on the
+same edge as a write clears it stays set: a new event wins over a clear. Core
+reset clears every sticky bit. (``PARITY_STICKY`` at the top differs: there a
+clear wins over an error on the same edge.)
 
 A completion that passes the window check and is then cancelled by a disable
 counts in both ``ACCEPT_COUNT`` and ``DISABLED_COUNT``. Counters and
@@ -268,23 +275,15 @@ ignore writes.
 Revisions
 ~~~~~~~~~
 
-The low byte of ``ID`` gives the revision. Revision 0x02 differs from 0x01 in three
-register points:
+The low byte of ``ID`` gives the revision. Revision 0x01 differs from 0x02 in
+three register points:
 
-* ``ID`` reads 0x524F_4202 (0x524F_4201 in revision 0x01).
-* Each ``PARITY_COUNT[i]`` holds at 0xFFFF. A parity discard at port ``i`` whose
-  counter holds 0xFFFF leaves it at 0xFFFF and still sets ``PARITY_STICKY`` bit ``i``.
-  A write still clears the counter, and a counter that is written in the cycle in which
-  it would count reads 0 afterwards, as in revision 0x01, at 0xFFFE and at 0xFFFF too.
-  In revision 0x01 the counter wraps from 0xFFFF to 0.
-* Each slice's ``STICKY`` register has bit 4 ``CONFLICT``, set by every bank conflict
-  (each cycle in which a write waits for a read), whether or not ``CONFLICT_COUNT`` is
-  cleared in that cycle; cleared by a write of 1 to bit 4 and by core reset; a conflict
-  wins over a clear on the same edge, as for bits 0 to 3 (timing under Sticky bits). In
-  revision 0x01 bit 4 reads 0 and a write to it has no effect.
+* ``ID`` reads 0x524F_4201.
+* Each ``PARITY_COUNT[i]`` wraps from 0xFFFF to 0.
+* ``STICKY`` bit 4 ``CONFLICT`` reads 0, and a write to it has no effect.
 
-Software tells the two revisions apart by the ``ID`` register. Scan patterns are
-made for each part from its own netlists, since the chains and the captured values
+Software tells the two revisions apart by the ``ID`` register. Scan patterns for a
+part must come from its own netlists, since the chains and the captured values
 differ between layouts.
 
 The parts of revision 0x01 (release 1.2 and earlier) and those of releases 1.3 to
@@ -328,9 +327,9 @@ of any slice, read after reset and before any write to it.
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register write acts at one core-clock edge. A completion checked in a later
-cycle sees the new state, and one checked in the same cycle sees the state
-before it. A completion that has passed the window check and is not yet
+A register write acts at one core-clock edge. A write has acted when its
+``csr_ack`` is high. A completion checked in a later cycle sees the new
+state, and one checked in the same cycle sees the state before it. A completion that has passed the window check and is not yet
 written when its domain is disabled is cancelled, as above. A counter that
 is cleared in the cycle in which it counts reads 0 afterwards. In a slice, the event
 that a counter counts is registered on the edge after it and counted on the next one,
@@ -352,9 +351,9 @@ bits stay until the next start or a core reset.
 From the start until done, every ``cpl<i>_ready`` and ``eg<p>_valid`` is low.
 The march destroys the memory contents. When it ends every window, pipeline
 and FIFO is empty: slot-valid bits are clear and descriptors that were held
-are lost. Enables and expected sequences keep their values. Software starts
-the march only with traffic stopped, and restarts each domain that it uses
-afterwards.
+are lost. Enables, expected sequences, counters and sticky bits keep their
+values. Software starts the march only with traffic stopped, and restarts
+each domain that it uses afterwards.
 
 Resets
 ------
@@ -377,21 +376,24 @@ of ``core_clk``), with its clock running.
 Event                       Outcome
 ==========================  =================================================
 core reset                  all windows, pipelines, FIFOs, counters, sticky
-                            bits and BIST state are cleared; every domain is
-                            enabled with expected sequence 0. No
+                            bits, ``WAIT_STATUS`` (it reads 0) and BIST state
+                            are cleared; every domain is enabled with
+                            expected sequence 0. No
                             ``cpl<i>_ready`` is high and no ``eg<p>_valid``
                             is high while it lasts.
 register reset alone        the register front end returns to idle;
                             ``csr_ack`` stays low while it lasts. Core state
                             is kept. A write that had already crossed to the
-                            core clock may still act.
+                            core clock may still act. A ``csr_req`` that is
+                            still high when the reset ends starts a new access.
 core reset during access    the access completes after the core reset ends
                             and returns post-reset data, unless its
                             acknowledge was already crossing to ``reg_clk``,
                             in which case it completes with the data read
                             before the reset, up to 12 ``core_clk`` cycles
                             into the reset. That is the only ``csr_ack``
-                            while the core domain is in reset.
+                            while the core domain is in reset. A write
+                            acknowledged after the reset acts after it.
 both together               as a core reset; no ``csr_ack`` until both end
 ==========================  =================================================
 
