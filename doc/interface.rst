@@ -173,9 +173,10 @@ Egress flow control
 
 ``eg<p>_ready`` may change in any cycle. A descriptor leaves exactly when
 ``eg<p>_valid`` and ``eg<p>_ready`` are high at an edge. Each egress port has
-a release FIFO of 512 descriptors. When it is full each slice of that port
-grants up to 8 more descriptors, which advance ``EXPECTED``, and then stops;
-its windows fill, and later completions of its domains wait at its input.
+a release FIFO of 512 descriptors, and its output stage holds 2 more. When the
+FIFO is full each slice of that port grants up to 8 more descriptors, which
+advance ``EXPECTED``, and then stops; its windows fill, and later completions
+of its domains wait at its input.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
