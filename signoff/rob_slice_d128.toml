@@ -62,3 +62,10 @@ plusargs = ["+test=edges", "+test=traffic"]
 top = "rob_slice_sticky_tb"
 files = ["tb/rob_slice_sticky_tb.sv"]
 plusargs = ["+test=clear_sweep", "+test=traffic"]
+
+# every domain, sticky bit, counter and the wait status moved away from reset and then reset,
+# idle and at random points in traffic
+[[extra_bench]]
+top = "rob_slice_reset_tb"
+files = ["tb/rob_slice_reset_tb.sv"]
+plusargs = ["+test=every_domain", "+test=reset_in_traffic"]

@@ -120,3 +120,10 @@ plusargs = ["+test=read_sweep", "+test=write_sweep"]
 top = "rob_top_merge_tb"
 files = ["tb/rob_top_merge_tb.sv"]
 plusargs = ["+test=backlog", "+test=random_ready", "+test=reset_turn"]
+
+# both egress ports held until their FIFOs fill: each slice's grants beyond them, then every
+# descriptor's order and content once they open; the march's cycle count, twice
+[[extra_bench]]
+top = "rob_top_full_tb"
+files = ["tb/rob_top_full_tb.sv"]
+plusargs = ["+test=fifo_full", "+test=march_cycles"]
