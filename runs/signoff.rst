@@ -600,3 +600,56 @@ The release bars were then applied to the grade on the same build:
 The grade's top fails the release bars on its one open item, the ir check's point load,
 as the 900 MHz top does. The run took 165 minutes from the clean checkout, of which about
 80 for the grade.
+
+Function checks after release 1.7
+---------------------------------
+
+Run fn-1 (27 December 2026) ran ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 3 or 4`` for every part at commit
+``6bda39f``, which adds two extra benches to every configuration:
+``tb/rob_top_full_tb.sv`` (both egress ports held until their FIFOs fill, then
+every descriptor's order and content; the march's 2,572 cycles) and
+``tb/rob_slice_reset_tb.sv`` (every domain, sticky bit, counter and the wait
+status moved away from reset, then reset idle and in traffic). The 900 MHz part
+ran in the development checkout, the others in the release checkout brought to
+the same commit, on the netlists of run release-1.7. Every level gave SIGNOFF
+PARTIAL with its six checks passed.
+
+=================  ===============  ===============  ====================  ================
+Configuration      Mutants, all     Mutants,         Own bench alone       Coverage, lines
+                                    control          (all / control)       and branches
+=================  ===============  ===============  ====================  ================
+rob_slice          30 of 30         19 of 20         100.0 / 95.0 %        100 / 99.5 %
+rob_top            29 of 30         19 of 20         93.3 / 95.0 %         100 / 99.7 %
+rob_slice_1ghz     30 of 30         19 of 20         100.0 / 95.0 %        100 / 99.5 %
+rob_top_1ghz       29 of 30         19 of 20         93.3 / 95.0 %         100 / 99.7 %
+rob_slice_d128     30 of 30         19 of 20         100.0 / 95.0 %        99.5 / 99.0 %
+rob_top_d128       29 of 30         19 of 20         93.3 / 90.0 %         99.7 / 99.5 %
+rob_slice_lp       29 of 30         19 of 20         93.3 / 95.0 %         100 / 99.5 %
+rob_top_lp         26 of 30         19 of 20         83.3 / 95.0 %         100 / 99.7 %
+=================  ===============  ===============  ====================  ================
+
+Against run release-1.7, the 900 MHz and derivative tops catch the merge's turn
+flop kept over a core reset (draw 10) with the merge bench's ``reset_turn``
+test, which their release sign-off ran without, and the low-power slice catches
+its per-domain gate that stays shut in reset (draw 23) with the new slice bench.
+The other survivors were read in the RTL, and none of them shows at a port:
+
+- Draw 3 at the tops, the slice's march done flag set a cycle early: the FIFO
+  engine's march ends about 1,275 cycles after the slices' and sets
+  ``BIST_CYCLES``, so the controller never waits on the slice's flag. The slice
+  bench sees it (1,291 cycles in place of 1,292) but accepts 1,280 to 1,400.
+- Draws 106 and 107 at the tops, a bank's capture gate held open, and draw 97
+  at the slices, the march engine's gate held open: the extra loads take the
+  value that the next use would load anyway.
+- At the low-power build, draw 3 of the top (a spare entry of the output queue
+  written on a push into an empty queue, where the entry is free), draw 8 (the
+  reset value of the parity sticky clear, which is back to 0 on the first edge
+  after the reset, before any completion can be taken), draw 9 (a bank's data
+  gate held open), draw 97 (the reset of the egress transfer flag, whose input
+  ``eg<p>_valid`` is already held low by the earlier port reset), and draws 3
+  and 109 of the slice (a domain's gate held open).
+
+The command's prover could not settle them: it reports a loop or a cell that it
+cannot model. At a release the low-power top's own bench alone gives 25 of 30,
+below the bar of 26.

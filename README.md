@@ -100,6 +100,18 @@ change only documents, records, pictures and the wording of pending rows. CI
 `4b447cc` (17 min 36 s); a clone of `808d58b` had failed the derivative bench
 step, which `7f4dcc5` mends.
 
+After the release, the interface document states the points that a reader
+had to guess (how an access is counted, unlisted bits, when a write has acted,
+the resets' effect on an access, `WAIT_STATUS` and the march, what
+`BIST_CYCLES` counts, what a full release FIFO lets the slices grant, the
+output stage's 2 descriptors, and the descriptor lost to a core reset or a
+march). Two extra benches answer sign-off's surviving mutants: a top bench
+that fills both release FIFOs and checks the march's 2,572 cycles, and a slice
+bench that resets every domain (run fn-1 at commit `6bda39f`, in
+`runs/signoff.rst`, Function checks after release 1.7). The command's drop
+check was tried again at every top on 27 December 2026 with the same figures.
+No RTL, constraint or layout changed, so the figures below stand.
+
 ### Figures of run release-1.7
 
 | Target | Requirement | 900 MHz part (layout-9) | 1 GHz grade | 512-domain derivative | Low-power build |
@@ -130,21 +142,24 @@ macros have typical views only, so every figure through a macro is an estimate
   `tool:`), for which the project's flat drop stands in and passes.
 - No scan patterns: no pattern generator is on this machine. The scan maps and
   the shift of every chain through the netlists stand in.
-- Sign-off's mutant draws leave survivors: a slice's done flag set a cycle
-  early (draw 3 at the tops), a bank's capture gate held open (106) and the
-  slice's march gate held open (97), which change no port. At the 900 MHz and
-  derivative tops the merge's turn flop kept over a core reset (draw 10)
-  survived too: their sign-off ran before the merge bench's `reset_turn` test,
-  which catches it (fault patch `merge_turn_reset.patch`), and the grade's and
-  low-power tops, which ran with the test, no longer show it.
+- Sign-off's mutant draws leave survivors that no port shows: at every top
+  the slice's march done flag set a cycle early (draw 3; the FIFO engine's
+  march ends about 1,275 cycles later and sets `BIST_CYCLES`) and a bank's
+  capture gate held open (106 or 107), at every slice the march engine's gate
+  held open (97), and at the low-power build five more of the same kind. Each
+  was read in the RTL (`runs/signoff.rst`, Function checks after release 1.7);
+  the command's prover could not settle them. Run fn-1, after the release,
+  catches the merge's turn flop (draw 10) at the 900 MHz and derivative tops
+  and the low-power slice's per-domain gate in reset (draw 23), which release
+  1.7's sign-off let survive.
 - The low-power build: its slice's SS timing view has a shortest clock tree
   path 24.8 ps longer than the 900 MHz slice's, against the drop-in's 10 ps
   (`lp-drop-in` in `signoff/pending`; `make lp-drop-in` fails); in the flat
   engine its slices' own registers arrive 21.3 ps later at SS, which moves the
   port budgets' reference from 538.1 to 553.3 ps while the port registers hold
   (review finding L3); at a release its top's mutant draw counts the design's
-  own bench alone, 25 of 30 against the bar of 26, since the merge and sticky
-  benches are extra benches; the grant variant was built and not kept.
+  own bench alone, 25 of 30 against the bar of 26, since the merge bench is an
+  extra bench and the five other survivors show at no port; the grant variant was built and not kept.
 - The derivative's items of release 1.5 stand: the released bump rule's edge
   distances, which its wider die cannot keep (review findings R4, C1); its
   completion capture registers without a clock lead (R8); the 34 flip-flops a
@@ -213,7 +228,8 @@ The test command, which continuous integration runs, is
 It patches revision 0x02's benches (`make eco-rtl`), runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels of
 the 900 MHz part, revision 0x02's own benches (`make eco-bench`), each mend's
-bench on every part's RTL and on its fault put back (`make fault-benches`),
+bench, and the benches of the full FIFO and the slice reset, on every part's
+RTL and on their faults put back (`make fault-benches`),
 the 1 GHz grade's own bench on its RTL and on the 900 MHz RTL (`make grade-
 bench`), the 512-domain derivative's own bench on its RTL and on the 900 MHz
 RTL (`make d128-bench`), the low-power build's lockstep runs against the 900
