@@ -219,7 +219,8 @@ Address  Name                 Access  Bits
                                       at which ``BIST_CTRL`` turns busy, up to and
                                       including the one at which it turns done
 0x010+i  ``PARITY_COUNT[i]``  RW      bits 15:0 parity discards at port ``i``, holding at
-                                      0xFFFF; a write clears
+                                      0xFFFF, where a discard still sets
+                                      ``PARITY_STICKY`` bit ``i``; a write clears
 0x018    ``PARITY_STICKY``    RW1C    bit ``i``: port ``i`` saw a parity error
 0x020+p  ``EGRESS_COUNT[p]``  RW      descriptors transferred at port ``p``; a write clears
 =======  ===================  ======  ==========================================================
