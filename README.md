@@ -110,7 +110,9 @@ that fills both release FIFOs and checks the march's 2,572 cycles, and a slice
 bench that resets every domain (run fn-1 at commit `6bda39f`, in
 `runs/signoff.rst`, Function checks after release 1.7). The command's drop
 check was tried again at every top on 27 December 2026 with the same figures.
-No RTL, constraint or layout changed, so the figures below stand.
+No RTL, constraint or layout changed, so the figures below stand. CI passed
+26 of 26 steps on a clean clone of `869d41d` (about 19 minutes); the commits
+after it change documents alone.
 
 ### Figures of run release-1.7
 
